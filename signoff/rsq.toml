@@ -1,6 +1,14 @@
 include = "signoff/rsq.limits.toml"
 design = "design.json"
 
+[[mode]]
+name = "func"
+sdc = ["flow/rsq/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/rsq/shift.sdc"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.v"]
@@ -14,3 +22,47 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+[[timing.port]]
+name = "link_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.3]
+output_ns = [0.0, 1.3]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "s_axi_*"
+load_ff = 6
+
+[[macro]]
+name = "rsq_part"
+
+[files]
+synth = "build/rsq/1_synth.v"
