@@ -245,7 +245,7 @@ Every good cell of version ``E+1`` on a link at ``E`` moves that link to ``E+1``
 Link timeout
 ~~~~~~~~~~~~
 
-While the epoch waits for a change (some link is at ``E+1``), each link at ``E`` runs a timer that restarts on every good cell of that link. When the timer reaches ``LINK_TIMEOUT`` cycles, the link is forced to ``E+1``. Its open cell, and any cell that has had its last beat but is not yet queued, are dropped without a count, and its beats are ignored until its next ``link_sop``. Cells already queued on the link are released as usual. Bit ``k`` of ``LINK_FORCED`` is set, and ``LINK_TIMEOUT_EVENTS`` counts one. A force that reaches a link which has already passed to ``E+1`` by a cell of its own has no effect.
+While the epoch waits for a change (some link is at ``E+1``), each link at ``E`` runs a timer that restarts on every good cell of that link. When the timer reaches ``LINK_TIMEOUT`` cycles, the link is forced to ``E+1``. Its open cell is dropped without a count, and its beats are ignored until its next ``link_sop``. A cell whose last beat came before the force is judged as usual, so every complete cell is either queued or counted. Cells already queued on the link are released as usual. Bit ``k`` of ``LINK_FORCED`` is set, and ``LINK_TIMEOUT_EVENTS`` counts one. A force that reaches a link which has already passed to ``E+1`` by a cell of its own has no effect.
 
 Release
 -------

@@ -183,7 +183,7 @@ The numbers count rising edges of ``core_clk`` after the last beat of a cell is 
 
 The receiver opens a cell on ``link_sop`` and counts its beats. The CRC register takes one 64-bit beat a cycle. The queue slot is reserved at beat 0 of a data cell. Beats of data cells pass into the skid buffer of ``SKID_BEATS`` beats, where two beats make one 128-bit word, written at address ``{slot, word}``. A cell's commit waits until its last word is written. A dropped cell releases its slot, and the words that it wrote are overwritten later.
 
-The version change of a good cell travels through the skid buffer with the cell, so it takes effect after every earlier cell of the link has been queued. A force strobe is taken only if ``force_version`` equals the link version. It moves the link version on by one, marks the open cell and every uncommitted cell of the link as dropped, and makes the receiver ignore beats until the next ``link_sop``.
+The version change of a good cell travels through the skid buffer with the cell, so it takes effect after every earlier cell of the link has been queued. A force strobe is taken only if ``force_version`` equals the link version. It moves the link version on by one, drops the open cell, and makes the receiver ignore beats until the next ``link_sop``. Cells past their last beat go on to judgement and commit as usual.
 
 SRAM port and cell buffers
 --------------------------
@@ -257,3 +257,132 @@ Register file and core requests
 ``rsq_regs`` holds the AXI4-Lite slave and the configuration registers in the ``axi_clk`` domain, and the core-domain side of the register path, the event counters and the sticky status in the ``core_clk`` domain. A core-domain access is passed as a request held for one ``axi_clk`` cycle and taken once by the core. The core answers with a response held until the next ``axi_clk`` edge has sampled it. While the core domain is in reset, the slave accepts no access to a core-domain address, and answers SLVERR for one that it had already accepted. While ``axi_rst_n`` is asserted, the core drops any request not yet carried out and any response not yet taken.
 
 The counters take each partition's events through one register and add up to 16 events a cycle.
+
+Model checking of the release order
+-----------------------------------
+
+The release ordering rule is checked with two Murphi models in ``model/``, run by ``make model`` with rumur. Both use the smallest size at which requests collide, and both hold versions as offsets from the epoch (older, current, next), which gives the same comparisons as the 4-bit modulo-16 numbers of the design while no more than three versions are live. Every advance of the epoch checks that bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - states
+     - run time (2 threads)
+     - result
+   * - ``rsq_messages.m``
+     - 2 links, link channel of 1 cell, queue of 2 cells, one judged cell awaiting commit
+     - 9,644,952
+     - 155 s
+     - no error
+   * - ``rsq_pipeline.m``
+     - P0 with 2 links, P1 with 1 link, 1 cell a link, 2 lanes, 4 table slot stages
+     - 423,020
+     - 159 s
+     - no error
+
+Message model
+~~~~~~~~~~~~~
+
+The message model contains the fabric, one channel a link, the receiver, the judged cell awaiting commit, the queues, the link versions, the epoch, the link timeout and force strobe, the two table halves and the release. The fabric sends data and idle cells of its current version and markers of the next version. Any cell can arrive with a bad CRC, and the link can fail inside any cell, which leaves the cell open until the next start of cell. A link timeout can occur at any time while its conditions hold, and its strobe carries the version being left.
+
+The checks are:
+
+- no cell is released while a cell of the previous version is queued, or while a good data cell of that version can still reach a link that has not passed to the newer version
+- the table half read for a released cell holds the configuration of that cell's version
+- a good cell falls to the version checks only on a link that was forced past it
+- every slot is reserved once and released once, and no commit meets a full queue
+- no queue holds a cell older than the epoch, and every link is at the epoch or the next
+- from every reachable state every queue can drain (rumur liveness, with credit always given)
+
+Queues and channels are FIFO arrays in this model, so per-link order and the absence of duplicates hold by construction. The loss check is made on every drop path instead.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+One rule firing is one rising edge of ``core_clk``. The model contains the registers of the release loop as the plan states them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - loads at
+   * - ``head_valid``, ``head_version`` (partition report)
+     - ``g+2``, from the queue after the pop
+   * - ``link_version``, ``link_oldest`` (partition report)
+     - the edge after a commit or pop
+   * - top input registers of the link reports
+     - one edge after the partition report
+   * - epoch register
+     - the edge after no top input register shows the epoch as ``link_oldest``
+   * - partition copy of the epoch
+     - one edge after the epoch register
+   * - scheduler mask
+     - ``g+1``, links granted in cycle ``g``
+   * - grant register
+     - ``g+1``
+   * - cell register with ``cell_parity``
+     - ``g+2``, after the pop in cycle ``g+1``
+   * - top input register of the cell bus, lane register
+     - ``g+3``, ``g+4``
+   * - table slot stages
+     - ``g+1`` to ``g+4``, memory used in cycle ``g+4``
+   * - partition force register
+     - one edge after the strobe, taken only at the version being left
+
+The scheduler may grant any eligible head within the plan's limits: one grant a partition, two a cycle on different lanes, none in a table slot, none to a masked link. The link side commits a data cell or a marker, completes a head load, or starts a link timeout, on one link a cycle. Software asks for a table write to the next version's half, which takes a slot.
+
+The checks are:
+
+- no link is granted twice for one cell, and every pop is of a granted, whole head
+- the head report matches the queue head at every grant
+- no newer cell is granted while an older one is queued, or while a link has not passed to the granted version
+- ``cell_parity`` equals the parity of the cell's version, and the half read at the lookup holds that version
+- a table access never meets a lookup, and two cells never steer to one lane
+- from every reachable state every queue can drain, and every table request gets a slot
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each check was run once against a faulty copy of its model. Every copy failed with the expected error, and each trace is also a directed test for the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault put into the copy
+     - error
+     - trace, as a directed test
+   * - epoch advances when every link has passed, without looking at the queues
+     - queue holds a cell older than the epoch
+     - link 1 queues a good data cell of ``E``, link 0 passes to ``E+1`` by a marker, link 1 is forced to ``E+1`` by its timeout, and the epoch advances with the cell still queued
+   * - scheduler mask removed
+     - link granted twice for one cell
+     - a cell of ``E`` becomes the whole head of link 1 and is granted in cycle ``g``, and the unchanged head report in cycle ``g+1`` gives a second grant to the same cell
+   * - lookup half taken from the live epoch instead of ``cell_parity``
+     - lookup reads a half written for another version
+     - links 0 and 1 pass to ``E+1``, link 2 holds the last cell of ``E`` and commits its marker, the cell is granted in cycle ``g``, the epoch advances at edge ``g+4``, and the lookup in cycle ``g+4`` reads the half of ``E+1``
+
+Counterexample in the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first version of the link timeout dropped, with the open cell, every cell of the link that had had its last beat but was not yet queued. The message model found that a good data cell is then lost and counted nowhere: link 0 passes to ``E+1``, link 1 stays silent until its timer is a few cycles from ``LINK_TIMEOUT`` and then carries one good data cell of ``E``, and the timer expires between the cell's last beat and its commit. The timer restarts on ``event_commit``, about four cycles after the last beat, so the window is short but open on every forced link. The rule is now that only the open cell is dropped, and a cell whose last beat came before the force is judged as usual, so every complete cell is either queued or counted. A queued cell of ``E`` on a link forced to ``E+1`` is safe for order, because ``link_oldest`` reports it and the epoch waits for its release. The trace is the bench case ``timeout`` (force against a complete cell).
+
+Decisions the specification leaves open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The fabric keeps its links within one version of each other and starts a version only when its table half has been written. The specification's rule that ``E+2`` waits for the epoch to reach ``E+1`` is kept as well. Without the first rule a link that is forced past several versions can, after 16 version changes, deliver an old cell that the 4-bit window takes for a new one. Cells older than the skew do not occur in practice, so no change is proposed.
+- A force strobe is applied in the partition before the epoch can advance. In the design the strobe passes one register and the advance at least three, so the message model makes the advance wait for a pending strobe.
+- The judgement of a cell waits until the previous cell of the link has committed. With the design's cell spacing of eight beats this is the only order that occurs.
+- In the pipeline model the fabric starts ``E+1`` only while the partition copy of the epoch equals the epoch register. A cell of ``E+2`` judged in the cycle after an advance would be dropped as ``VERSION_WINDOW``, since the copy is one cycle behind. The fabric cannot see an advance that soon, because ``EPOCH`` is read over AXI4-Lite.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Credits are always available in the message model and are a free choice each cycle in the pipeline model. The counters and their saturation are covered by the bench.
+- Arbitration is any choice within the plan's limits, so the round robin and the rotating partition pointer are not modelled, and fairness between links is not checked. Deadlock freedom is shown for some order of service, not for the plan's own.
+- The link timer is a free choice while its conditions hold. Its length against the skew is not modelled.
+- The message model has two links and one partition in effect, because releases are interleaved. Three links did not finish within five minutes (36 million states, no error).
+- The pipeline model holds one cell a link, so a prefetched next head is not modelled and the report after a pop always shows an empty head. Two cells a link did not finish within five minutes (3.2 million states, no error). The case of R6, a next cell one version newer at ``g+3``, is therefore left to the bench.
+- A data cell that moves its link, after a lost marker, is modelled in the pipeline as a marker and a data cell one cycle apart. The receiver, CRC and skid buffer are not modelled in the pipeline, and the link side changes one link a cycle.
+- Resets, register accesses other than table writes, and the output stage after the lookup are not modelled.
