@@ -370,14 +370,14 @@ Registers in the ``axi_clk`` domain answer in the cycle after the access is acce
      - kept
      - group table, see below
 
-The eight counters at 0x0200 to 0x021C are 32 bits wide, count every event of all 16 links exactly, however many fall in one cycle, and wrap. Writes to read-only registers are ignored and answered OKAY. An address outside the map is answered DECERR, and a write to it has no effect. A core-domain access cut by ``core_rst_n`` is answered SLVERR. Every other access is answered OKAY. A write of 1 to a bit of ``LINK_FORCED`` or ``CREDIT_ERROR`` clears it, and an event in the same cycle sets it again.
+The eight counters at 0x0200 to 0x021C are 32 bits wide, count every event of all 16 links exactly, however many fall in one cycle, and wrap. A counter read returns the count of the events up to a few cycles before the response, so a read that must match an exact figure is made with the links and lanes idle. Writes to read-only registers are ignored and answered OKAY. An address whose bits [1:0] are not zero is outside the map. An address outside the map is answered DECERR, and a write to it has no effect. A core-domain access cut by ``core_rst_n`` is answered SLVERR. Every other access is answered OKAY. A write of 1 to a bit of ``LINK_FORCED`` or ``CREDIT_ERROR`` clears it, and an event in the same cycle sets it again.
 
 Group table
 ~~~~~~~~~~~
 
-Entry ``g`` of half ``h`` is at byte address ``0x2000 + 0x1000*h + 8*g``, with bits [31:0] at that address and bits [63:32] four bytes above it. A write to the low word is held in a staging register. A write to the high word writes the entry, with the staged low word, into both lane copies. A read of either word reads the entry from lane 0's copy. Software normally writes the half that is not in use, which is the half of parity ``(E+1) mod 2`` before version ``E+1`` starts, but any access is safe at any time.
+Entry ``g`` of half ``h`` is at byte address ``0x2000 + 0x1000*h + 8*g``, with bits [31:0] at that address and bits [63:32] four bytes above it. A write to the low word is held in a staging register, which ``core_rst_n`` clears. A write to the high word writes the entry, with the staged low word, into both lane copies. A read of either word reads the entry from lane 0's copy. Software normally writes the half that is not in use, which is the half of parity ``(E+1) mod 2`` before version ``E+1`` starts, but any access is safe at any time.
 
-Every table access takes one release slot: RSQ grants no cell in one cycle, and the access uses the memories in the cycle in which that slot's lookups would have been. A cell released at any time, before or after an epoch change, therefore gets the entry of its own version's half as it stood when its lookup was made. A write and a lookup of the same entry are never in the same cycle. The order of a table write and a cell lookup in different cycles is the order of their slots.
+Every table access, a write to the low word included, takes one release slot: RSQ grants no cell in one cycle, and the access uses the memories in the cycle in which that slot's lookups would have been. A cell released at any time, before or after an epoch change, therefore gets the entry of its own version's half as it stood when its lookup was made. A write and a lookup of the same entry are never in the same cycle. The order of a table write and a cell lookup in different cycles is the order of their slots.
 
 Requests that meet
 ------------------
@@ -406,7 +406,7 @@ Requests that meet
    * - link timeout and the link's own first cell of ``E+1``
      - the link moves to ``E+1`` once
    * - core-domain access and ``core_rst_n``
-     - accepted access ends SLVERR, waiting access held until the reset ends
+     - accepted access ends SLVERR, waiting access held until the reset ends, and a read waiting behind a held write waits too
    * - any access and ``axi_rst_n``
      - no response; a core-domain access not yet carried out is cancelled, one already carried out stands
    * - ``link_sop`` inside an open cell

@@ -158,7 +158,7 @@ Every output of ``rsq_part`` is driven from a register, except ``thru_out_*``, w
      - out
      - one-cycle event pulses, one bit a link
 
-Version ``k`` of a 16-bit version bus is bits ``[4k+3:4k]``. ``event_commit`` marks each good cell of any type, and the other events each counted case of the cell rules in ``interface.rst``. A framing event is one bit a cycle, whatever it drops.
+Version ``k`` of a 16-bit version bus is bits ``[4k+3:4k]``. In ``u_part0`` and ``u_part1`` local link ``j`` is link ``4p+j``. ``u_part2`` and ``u_part3`` are placed mirrored, so there local link ``j`` is link ``4p+3-j``, and the top wires their links and reports in that order, which keeps the link wires straight. ``event_commit`` marks each good cell of any type, and the other events each counted case of the cell rules in ``interface.rst``. A framing event is one bit a cycle, whatever it drops.
 
 Link pipeline
 -------------
@@ -224,9 +224,9 @@ The lookup uses the lane's own table copy, in the half given by ``cell_parity`` 
 Epoch and link timeout
 ----------------------
 
-The top registers every partition's ``link_version`` and ``link_oldest``. The epoch advances by one, modulo 16, in the cycle after no link reports it as ``link_oldest``. The epoch register feeds the scheduler directly and each partition through one register. After ``core_rst_n`` the epoch is ``START_VERSION``.
+The top registers every partition's ``link_version`` and ``link_oldest``. The epoch advances by one, modulo 16, in the cycle after no link reports it as ``link_oldest``. The epoch register feeds the scheduler directly and each partition through one register. After ``core_rst_n`` the epoch is ``START_VERSION``, and it does not advance in the first seven cycles, while the partitions' reports settle after their own registered reset.
 
-Each link has a timer in ``rsq_epoch``. It counts while the link reports ``link_version`` equal to the epoch and some other link reports the epoch plus one, and it restarts on every ``event_commit`` of the link, on every epoch change, and while these conditions do not hold. When it reaches ``LINK_TIMEOUT``, the top sends a one-cycle force strobe with ``force_version`` equal to the epoch, sets the link's ``LINK_FORCED`` bit and counts one timeout event. The timer restarts then, so a strobe that is ignored because the link has moved on by itself is harmless.
+Each link has a timer in ``rsq_epoch``. It counts while the link reports ``link_version`` equal to the epoch and some other link reports the epoch plus one, and it restarts on every ``event_commit`` of the link, on every epoch change, and while these conditions do not hold. The run condition is registered, so a timer starts and stops one cycle after its condition, while a commit restarts it at once. When it reaches ``LINK_TIMEOUT``, the top sends a one-cycle force strobe with ``force_version`` equal to the epoch, sets the link's ``LINK_FORCED`` bit and counts one timeout event. The timer restarts then, so a strobe that is ignored because the link has moved on by itself is harmless.
 
 Latency from the last marker
 ----------------------------
