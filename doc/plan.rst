@@ -183,12 +183,12 @@ The numbers count rising edges of ``core_clk`` after the last beat of a cell is 
 
 The receiver opens a cell on ``link_sop`` and counts its beats. The CRC register takes one 64-bit beat a cycle. The queue slot is reserved at beat 0 of a data cell. Beats of data cells pass into the skid buffer of ``SKID_BEATS`` beats, where two beats make one 128-bit word, written at address ``{slot, word}``. A cell's commit waits until its last word is written. A dropped cell releases its slot, and the words that it wrote are overwritten later.
 
-The version change of a good cell travels through the skid buffer with the cell, so it takes effect after every earlier cell of the link has been queued. A force strobe is taken only if ``force_version`` equals the link version. It moves the link version on by one, drops the open cell, and makes the receiver ignore beats until the next ``link_sop``. Cells past their last beat go on to judgement and commit as usual.
+The version change of a good cell travels through the skid buffer with the cell, so it takes effect after every earlier cell of the link has been queued. A force strobe is taken only if ``force_version`` equals the link version. It moves the link version on by one, drops the open cell, and makes the receiver ignore beats until the next ``link_sop``. Cells past their last beat go on to judgement and commit as usual, and a cell of the old version that commits after the force leaves the link version where the force put it. The strobe is registered on entry and acts one cycle later. A commit in that cycle goes first, and the strobe is compared with the link version that results. While ``core_rst_n`` is asserted, the partition loads every link version, its link reports and its epoch copy from the ``epoch`` input.
 
 SRAM port and cell buffers
 --------------------------
 
-Each link has one single-port 256x128 SRAM. Writes come at most once every two cycles and reads four times a cell. The schedule gives the port to a write when the skid buffer cannot take two more beats, and otherwise to a read when a cell buffer is waiting for a word. At the link mix of the requirements the port is 92% busy, and the skid buffer holds beats while reads take the port.
+Each link has one single-port 256x128 SRAM. Writes come at most once every two cycles and reads four times a cell. The schedule gives the port to a write when the skid buffer cannot take two more beats or holds the last word of a cell, otherwise to a read when a cell buffer is waiting for a word, and otherwise to a write of any whole word. The last-word rule keeps a commit, and a version change behind it, from waiting on reads while the link carries only markers or idle cells. At the link mix of the requirements the port is 92% busy, and the skid buffer holds beats while reads take the port.
 
 Each link holds its head cell and prefetches the next one, in two 512-bit buffers used as a two-entry queue and loaded a word at a time behind clock gates. Read data is taken two edges after the read address, so a cell takes at least five cycles to load. A queue slot is freed when its cell is popped from the head buffer.
 
