@@ -50,14 +50,17 @@ module rsq_assembler (
 
   always_ff @(posedge cell_clock) begin
     if (!rst_n) begin
-      cell_data <= '0;
       cell_lane <= 1'b0;
       cell_parity <= 1'b0;
     end else begin
-      cell_data <= selected;
       cell_lane <= granted_lane;
       cell_parity <= selected[4];
     end
+  end
+
+  // the top reads cell_data only behind cell_valid, so it carries no reset
+  always_ff @(posedge cell_clock) begin
+    cell_data <= selected;
   end
 
   always_ff @(posedge clk) begin

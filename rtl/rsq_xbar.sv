@@ -36,16 +36,18 @@ module rsq_xbar (
       input_valid <= '0;
       input_lane <= '0;
       input_parity <= '0;
-      for (int p = 0; p < 4; p++) begin
-        input_data[p] <= '0;
-      end
     end else begin
       input_valid <= bus_valid;
       input_lane <= bus_lane;
       input_parity <= bus_parity;
-      for (int p = 0; p < 4; p++) begin
-        input_data[p] <= bus_data[512*p +: 512];
-      end
+    end
+  end
+
+  // cell data is read only behind its valid bit, so the wide registers up to
+  // the output register carry no reset
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      input_data[p] <= bus_data[512*p +: 512];
     end
   end
 
@@ -94,20 +96,18 @@ module rsq_xbar (
 
     always_ff @(posedge lane_clock[l]) begin
       if (!reset_n) begin
-        lane_data <= '0;
         lane_parity_held <= 1'b0;
       end else begin
-        lane_data <= lane_data_next[l];
         lane_parity_held <= lane_parity_next[l];
       end
     end
 
+    always_ff @(posedge lane_clock[l]) begin
+      lane_data <= lane_data_next[l];
+    end
+
     always_ff @(posedge stage_clock[l]) begin
-      if (!reset_n) begin
-        stage_data <= '0;
-      end else begin
-        stage_data <= lane_data;
-      end
+      stage_data <= lane_data;
     end
 
     always_ff @(posedge output_clock[l]) begin
