@@ -83,3 +83,4 @@ model:
 	$(MAKE) -C model
 
 -include flow/pnr.mk
+-include check/checks.mk

@@ -152,7 +152,7 @@ All data ports are sampled or driven on the rising edge of the clock named in th
      - per chain
      - scan chain outputs
 
-Every output is driven from a register. Scan chains 0 to 31 belong to the partitions, eight each (chain ``8p+c`` is chain ``c`` of ``u_part{p}``), chains 32 to 39 to the top's ``core_clk`` registers, and chain 40 to its ``axi_clk`` registers.
+Every output is driven from a register. Scan chains 0 to 31 belong to the partitions, eight each (chain ``8p+c`` is chain ``c`` of ``u_part{p}``), chains 32 to 39 to the top's ``core_clk`` registers, and chain 40 to its ``axi_clk`` registers. Each chain lies wholly within one level and one clock domain, so chains 0 to 31 are tested at the partition and chains 32 to 40 at the top. The SDFH scan flops have an inverting output, so each chain inverts its data once for every flop.
 
 Clocks and resets
 -----------------

@@ -1,0 +1,141 @@
+CHECKS := $(BUILD)/checks
+STAGE ?= 6_final
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECK_OPENROAD := timeout 900 openroad -no_init -no_splash -exit
+
+.PHONY: check-four-state check-four-state-bad check-scan-shift check-scan-shift-bad
+.PHONY: check-scan-shift-rsq_part check-scan-shift-rsq check-flat-timing check-flat-timing-bad
+
+# Each simulation log ends with the exit code of vvp, and passes only with a zero code and the
+# PASS verdict of its testbench.
+# log, verdict word
+define check_verdict
+	@grep "^$(2) " $(1) || echo "$(2) FAIL: no verdict in $(1)"
+	@tail -n 1 $(1) | grep -qx "exit 0"
+	@grep -q "^$(2) PASS" $(1)
+endef
+
+# four-state simulation
+FOUR_STATE_MODELS := tb/fakeram_256x128.v tb/fakeram_256x64.v $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# rtl files, log
+define four_state_run
+	@mkdir -p $(dir $(2))
+	iverilog -g2012 -o $(2:.log=.vvp) -s rsq_four_state check/four_state.sv $(1) $(FOUR_STATE_MODELS) > $(2) 2>&1 \
+		|| { tail -n 20 $(2); echo "FOUR-STATE FAIL: compile error"; exit 1; }
+	timeout 300 vvp -n $(2:.log=.vvp) >> $(2) 2>&1; echo "exit $$?" >> $(2)
+endef
+
+check-four-state: check/four_state.sv $(RTL_rsq)
+	$(call four_state_run,$(RTL_rsq),$(CHECKS)/four_state/four_state.log)
+	$(call check_verdict,$(CHECKS)/four_state/four_state.log,FOUR-STATE)
+
+# the register file with the reset of write_response removed must fail
+check-four-state-bad: check/four_state.sv $(RTL_rsq) tests/cases/four_state_bvalid_no_reset.patch
+	@rm -rf $(CHECKS)/four_state_bad && mkdir -p $(CHECKS)/four_state_bad/rtl
+	cp rtl/rsq_regs.sv $(CHECKS)/four_state_bad/rtl/
+	patch -s -p1 -d $(CHECKS)/four_state_bad < tests/cases/four_state_bvalid_no_reset.patch
+	$(call four_state_run,$(subst rtl/rsq_regs.sv,$(CHECKS)/four_state_bad/rtl/rsq_regs.sv,$(RTL_rsq)),$(CHECKS)/four_state_bad/four_state.log)
+	@! tail -n 1 $(CHECKS)/four_state_bad/four_state.log | grep -qx "exit 0"
+	@grep -q "^FOUR-STATE FAIL" $(CHECKS)/four_state_bad/four_state.log
+	@grep -q "s_axi_bvalid is x" $(CHECKS)/four_state_bad/four_state.log
+	@echo "check-four-state-bad: unreset write response rejected"
+
+# scan shift simulation
+# The kit has Verilog models for RVT only, so the LVT and SLVT cells are renamed copies. Every
+# flop output gets 10 ps, because the clock trees have no delay in this simulation and a flop
+# behind a deeper tree would otherwise take the new value of its neighbour.
+KIT_CELL_MODELS := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020,\
+	$(KIT_VERILOG)/asap7sc7p5t_$(group).v)
+
+$(CHECKS)/scan_shift/cells.v: $(KIT_CELL_MODELS) check/checks.mk
+	@mkdir -p $(dir $@)
+	awk '/^primitive/ {inside = 1; keep = !($$2 in seen); seen[$$2] = 1} inside && keep {print} /^endprimitive/ {inside = 0}' \
+		$(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v > $@.new
+	for vt in R L SL; do \
+		awk '/^primitive/,/^endprimitive/ {next} {print}' $(KIT_CELL_MODELS) \
+			| sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e 's/^\(\s*\)buf (\(QN\?\), /\1buf #0.01 (\2, /' >> $@.new; \
+	done
+	mv $@.new $@
+
+# block, database, chain file, output folder
+define scan_shift_run
+	@rm -rf $(4) && mkdir -p $(4)
+	@test -f $(2) || { echo "SCAN-SHIFT FAIL $(1): $(2) is missing"; exit 1; }
+	@test -f $(3) || { echo "SCAN-SHIFT FAIL $(1): $(3) is missing"; exit 1; }
+	BLOCK=$(1) DATABASE=$(2) CHAIN_FILE=$(3) OUT_DIR=$(4) $(CHECK_OPENROAD) check/scan_shift.tcl > $(4)/netlist.log 2>&1 \
+		|| { tail -n 5 $(4)/netlist.log; echo "SCAN-SHIFT FAIL $(1): netlist or chain file not read"; exit 1; }
+	iverilog -g2012 -o $(4)/shift.vvp -s rsq_scan_shift -I $(4) check/scan_shift.sv $(4)/netlist.v $(4)/black_boxes.v \
+		tb/fakeram_256x128.v tb/fakeram_256x64.v $(CHECKS)/scan_shift/cells.v > $(4)/compile.log 2>&1 \
+		|| { tail -n 20 $(4)/compile.log; echo "SCAN-SHIFT FAIL $(1): compile error"; exit 1; }
+	timeout 900 vvp -n $(4)/shift.vvp > $(4)/shift.log 2>&1; echo "exit $$?" >> $(4)/shift.log
+endef
+
+check-scan-shift: check-scan-shift-rsq_part check-scan-shift-rsq
+
+check-scan-shift-rsq_part check-scan-shift-rsq: check-scan-shift-%: check/scan_shift.tcl check/scan_shift.sv $(CHECKS)/scan_shift/cells.v
+	$(call scan_shift_run,$*,$(BUILD)/$*/$(STAGE).odb,$(BUILD)/$*/scan_chains.txt,$(CHECKS)/scan_shift/$*)
+	$(call check_verdict,$(CHECKS)/scan_shift/$*/shift.log,SCAN-SHIFT)
+
+# the partition with the scan inputs of two flops in chains 3 and 4 swapped must fail
+check-scan-shift-bad: check/scan_shift.tcl check/scan_shift.sv $(CHECKS)/scan_shift/cells.v tests/cases/scan_shift_swap.tcl
+	@rm -rf $(CHECKS)/scan_shift_bad && mkdir -p $(CHECKS)/scan_shift_bad
+	DATABASE=$(BUILD)/rsq_part/$(STAGE).odb CHAIN_FILE=$(BUILD)/rsq_part/scan_chains.txt OUT=$(CHECKS)/scan_shift_bad/swapped.odb \
+		$(CHECK_OPENROAD) tests/cases/scan_shift_swap.tcl > $(CHECKS)/scan_shift_bad/swap.log 2>&1 \
+		|| { tail -n 5 $(CHECKS)/scan_shift_bad/swap.log; exit 1; }
+	$(call scan_shift_run,rsq_part,$(CHECKS)/scan_shift_bad/swapped.odb,$(BUILD)/rsq_part/scan_chains.txt,$(CHECKS)/scan_shift_bad/rsq_part)
+	@! tail -n 1 $(CHECKS)/scan_shift_bad/rsq_part/shift.log | grep -qx "exit 0"
+	@grep -q "^SCAN-SHIFT FAIL rsq_part: 2 of 8 chains wrong" $(CHECKS)/scan_shift_bad/rsq_part/shift.log
+	@grep -q "^chain 3: " $(CHECKS)/scan_shift_bad/rsq_part/shift.log
+	@grep -q "^chain 4: " $(CHECKS)/scan_shift_bad/rsq_part/shift.log
+	@echo "check-scan-shift-bad: swapped scan inputs rejected"
+
+# flat timing
+# Up to placement there is no clock tree and no extraction, so each level's netlist and
+# estimated parasitics are written from its database and the clocks stay ideal.
+FLAT_DIR := $(CHECKS)/flat_timing/$(STAGE)
+FLAT_PLACED := $(filter 2_% 3_%,$(STAGE))
+FLAT_STA := timeout 1800 sta -no_init -no_splash -threads 3 -exit
+
+# level, file type
+flat_view = $(if $(FLAT_PLACED),$(FLAT_DIR)/$(1).$(2),$(BUILD)/$(1)/$(STAGE).$(2))
+
+# mode, log, extra settings
+define flat_timing_run
+	STAGE=$(STAGE) MODE=$(1) REPORT_DIR=$(FLAT_DIR)/$(1) \
+		PARASITICS="$(if $(FLAT_PLACED),parasitics estimated from placement,extracted parasitics)" \
+		CLOCKS=$(if $(FLAT_PLACED),ideal,propagated) \
+		PART_NETLIST=$(call flat_view,rsq_part,v) PART_SPEF=$(call flat_view,rsq_part,spef) \
+		TOP_NETLIST=$(call flat_view,rsq,v) TOP_SPEF=$(call flat_view,rsq,spef) $(3) \
+		$(FLAT_STA) check/flat_timing.tcl > $(2) 2>&1; echo "exit $$?" >> $(2)
+	@grep "^\(func\|shift\) \|^FLAT-TIMING" $(2) || echo "FLAT-TIMING FAIL $(1) $(STAGE): no verdict in $(2)"
+endef
+
+define flat_views
+	@mkdir -p $(FLAT_DIR)
+	@for block in $(if $(FLAT_PLACED),rsq_part rsq); do \
+		test -f $(BUILD)/$$block/$(STAGE).odb || { echo "FLAT-TIMING FAIL $(STAGE): $(BUILD)/$$block/$(STAGE).odb is missing"; exit 1; }; \
+		echo "views of $$block from $(BUILD)/$$block/$(STAGE).odb"; \
+		BLOCK=$$block DATABASE=$(BUILD)/$$block/$(STAGE).odb OUT_DIR=$(FLAT_DIR) $(CHECK_OPENROAD) check/flat_timing_views.tcl \
+			> $(FLAT_DIR)/$${block}_views.log 2>&1 || { tail -n 5 $(FLAT_DIR)/$${block}_views.log; echo "FLAT-TIMING FAIL $(STAGE): views of $$block not written"; exit 1; }; \
+	done
+endef
+
+check-flat-timing: check/flat_timing.tcl check/flat_timing_views.tcl
+	@rm -rf $(FLAT_DIR)
+	$(flat_views)
+	$(call flat_timing_run,func,$(FLAT_DIR)/func.log)
+	$(call flat_timing_run,shift,$(FLAT_DIR)/shift.log)
+	@grep -q "^FLAT-TIMING PASS" $(FLAT_DIR)/func.log && tail -n 1 $(FLAT_DIR)/func.log | grep -qx "exit 0"
+	@grep -q "^FLAT-TIMING PASS" $(FLAT_DIR)/shift.log && tail -n 1 $(FLAT_DIR)/shift.log | grep -qx "exit 0"
+
+# Both inputs must fail, the second for the negative slack of the release loop.
+check-flat-timing-bad: check/flat_timing.tcl check/flat_timing_views.tcl tests/cases/flat_timing_slow_partition.sdc
+	$(flat_views)
+	@mkdir -p $(FLAT_DIR)/bad
+	$(call flat_timing_run,func,$(FLAT_DIR)/bad/missing.log,PART_SPEF=$(FLAT_DIR)/bad/none.spef)
+	@grep -q "^FLAT-TIMING FAIL func $(STAGE): .*none.spef is missing" $(FLAT_DIR)/bad/missing.log
+	$(call flat_timing_run,func,$(FLAT_DIR)/bad/slow.log,EXTRA_SDC=tests/cases/flat_timing_slow_partition.sdc)
+	@grep -q "^FLAT-TIMING FAIL func $(STAGE)" $(FLAT_DIR)/bad/slow.log
+	@grep -q "^func  ss setup release loop *FAIL slack *-" $(FLAT_DIR)/bad/slow.log
+	@echo "check-flat-timing-bad: missing parasitics and a slow partition rejected"
