@@ -1,5 +1,5 @@
 module rsq_part #(
-  parameter int SKID_BEATS = 4
+  parameter int SKID_BEATS = 2
 ) (
   input  logic          core_clk,
   input  logic          core_rst_n,
