@@ -258,6 +258,243 @@ Register file and core requests
 
 The counters take each partition's events through one register and add up to 16 events a cycle.
 
+Floorplan
+---------
+
+RSQ is laid out as one row of four partition copies at full height, with the top region between the second and the third copy under the output pins. The partition is hardened once and placed four times, P2 and P3 mirrored about the vertical axis (MY), so that the east edge of every copy, in its own frame, faces the top region. The flow computes every size below from the synthesized netlist at each run, so the figures given here are those of the current netlist.
+
+Partition
+~~~~~~~~~
+
+The four link SRAMs (``fakeram_256x128``, 16.72 x 84 um, all pins on the west edge on M4) stand in a row on the south and west core edges. Links 0 and 1 face each other across the west channel and links 2 and 3 across the east one, so the SRAMs are oriented MY, R0, MY and R0 in link order, and the backs of links 1 and 2 abut. Each channel is 8 um of rows between the SRAM halos, which is 12 um between the pin edges. It holds the SRAM side of two link queues and their hold buffers. About five whole-drive buffers on each of the 138 inputs of an SRAM take 50 um2, so the buffers of both SRAMs fill about 15% of the 672 um2 of the channel. East of the row a column of at least 8 um of rows runs the full height of the partition for the cell buffers, the 4:1 select and the feedthrough.
+
+Every SRAM has a halo of 2 um in which no row is made. The receivers are placed under the north edge, where the link pins arrive, and the cell buffers and the select are placed by the east edge by timing-driven placement, with no fence.
+
+The width is set by the SRAM row and the east column, and the height by the area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - synthesized standard-cell area
+     - ``build/rsq_part/1_synth.v``
+     - 4,234 um2
+   * - growth to the placed netlist
+     - scan swap +11% (SDFHx1 is 0.27 um wider than DFFHQNx1), taps and endcaps +2%, scan enable tree, port buffers and placement repair +11%
+     - 1.24
+   * - free area at 52%
+     - 4,234 x 1.24 / 0.52
+     - 10,096 um2
+   * - SRAM row
+     - 4 x 16.72 + 5 halos of 2 um + 2 channels of 8 um
+     - 92.88 um
+   * - die width
+     - row + 8 um east column + 2 x 1.08 um core margin, rounded up to 1.728 um
+     - 103.68 um
+   * - core area kept out by the SRAMs and halos
+     - (92.88 - 16) x (84 + 2)
+     - 6,612 um2
+   * - core height
+     - (10,096 + 6,612) / 101.52, rounded up to a 0.27 um row
+     - 164.70 um
+   * - die
+     -
+     - 103.68 x 166.86 um
+
+The die sides are multiples of 1.728 um (x) and 0.27 um (y). A copy placed at a multiple of 0.048 um in x and 0.192 um in y, or 0.024 um off that grid in x when mirrored, then has its pin tracks on the tracks of the top. The utilization of the project is the standard-cell area, taps included and fill excluded, over the core less the macros and their halos. After placement it must lie within 3 points of 52%.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+Pins are spread at an even pitch 2 um in from the corners. On the east and west edges the layer alternates between M4 and M6, so each layer carries every second pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, in order
+     - layer
+     - pitch
+   * - north, west to east
+     - links 0 to 3, each as ``link_sop``, ``link_valid``, then ``link_data`` bits 0 to 63 (264 pins)
+     - M5
+     - 0.378 um
+   * - east, south to north
+     - ``head_*``, ``grant_*``, ``epoch``, ``force_*``, ``link_version``, ``link_oldest``, ``event_*``, then ``cell_*`` and ``thru_out_*`` in pairs (valid, lane, parity, data bits 0 to 255), then ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, then the pairs of data bits 256 to 511 (1,145 pins)
+     - M4, M6
+     - 0.142 um
+   * - west
+     - ``thru_in_*``, each level with the ``cell_*`` pin of the same name and on its layer (515 pins)
+     - M4, M6
+     - 0.284 um
+
+Because each ``thru_in`` pin is level with its ``cell`` pin, the bus from P0 to P1, and from P3 to P2, crosses its channel straight. The report and loop pins stand at the south end of the edge, so that those of P0 and P3 run to the top region along the south channel, which holds no other partition traffic. The clock pin stands near the middle of the edge.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - channels
+     - die edge to P0 and P3, P0 to P1, P2 to P3, and north and south of every copy (45 x 0.192 um)
+     - 8.64 um
+   * - top region
+     - set by the 1,157 lane and credit pins at about 0.1 um and by the two table columns
+     - 120 um
+   * - die width
+     - 4 x 103.68 + 4 x 8.64 + 120, rounded up to 1.728 um
+     - 570.24 um
+   * - die height
+     - 166.86 + 2 x 8.64
+     - 184.14 um
+   * - outline
+     - 570.24 / 184.14, long edge north
+     - 3.10:1, 0.1050 mm2
+   * - top region span
+     - P1 east edge to P2 west edge, inside the middle third (190.08 to 380.16 um)
+     - 224.64 to 345.60 um
+
+An 8.64 um channel gives 315 horizontal tracks on M4 and M6. The outer partitions send 96 report and loop signals each along the south channel, which is 31% of its tracks, and their cell buses cross the vertical channels straight into the feedthroughs. The north channel also takes the crossings of the link bits of P2 and P3, whose links are wired in reverse order at the top.
+
+The two group-table copies (``fakeram_256x64``, 16.72 x 42 um) stand back to back in the middle of the region, copy 0 (lane 0) with its pins to the west (R0) and copy 1 (lane 1) with its pins to the east (MY). Each copy is a column of four banks spread over the core height, with the spare height shared as three equal gaps between the banks (about 4.6 um). About 40 um of rows remain on each side between a column and its partition. The partition buses enter these rows straight from the partition edges, and the crossbar bits that change side cross the columns on M6 or through the gaps between the banks on M2 to M4. The lane and output registers sit at the north under the output pins, the scheduler and the epoch unit in the middle, and the register file at the south by the AXI pins. The top region is sized by its pins and wiring, so its standard cells (3,245 um2 synthesized) fill only about 21% of the free core after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, west to east
+     - layer
+   * - north
+     - links 0 to 3 over P0 and links 4 to 7 over P1, each link as ``link_sop``, ``link_valid``, then ``link_data`` bits 0 to 63, spread over the span of the copy less 2 um at each end
+     - M5
+   * - north
+     - lane 0 (``out_valid[0]``, ``out_cell`` bits 0 to 511, ``out_bitmap`` bits 0 to 63), lane 1 in the same order, ``out_credit[0]``, ``out_credit[1]``, ``out_credit_ready``, over the top region
+     - M5, M7
+   * - north
+     - links 8 to 11 over P2 and links 12 to 15 over P3
+     - M5
+   * - south
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``core_clk``, ``axi_clk``, ``core_rst_n``, ``axi_rst_n``, ``s_axi_*``, over the top region
+     - M5, M7
+
+Over P0 and P1 each die link pin stands exactly over the partition pin that it feeds. Over the mirrored copies the bits inside each link cross in the north channel.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signals
+     - clocks
+     - power
+   * - ``rsq_part``
+     - M2 to M6
+     - M4 to M6
+     - M1, M2, M5, M6, pins on M6
+   * - ``rsq``
+     - M2 to M7, M7 alone over the partitions
+     - M4 to M7
+     - M1, M2, M5, M6 in the top region, M7, M8, M9 over the die, pins on M9
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width
+     - pitch of a VDD and VSS pair
+   * - M1, M2
+     - rails over the rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - straps, also over the SRAMs, joined to their M4 rails
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - straps, pins of the partition
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - top straps over the die, joined to the partition M6 pins where they cross
+     - 0.544 um
+     - 10.8 um
+   * - M8, M9
+     - top mesh, pins of the top on M9
+     - 1.6 um
+     - 21.6 um
+
+The V6 arrays between M6 and M7 use a cut pitch of 0.34 by 0.08 um and the V8 arrays between M8 and M9 a pitch of 0.114 um, because the default arrays break the cut spacing of the kit's deck. The platform gives M8 and M9 no resistance, so the flow sets 8.4 and 8.9 mohm a square for them. The static drop limit of 3% a rail is shared as 1.5% in the partition and 1.5% at the top. At 33 mW (SS, 10% activity on every net, no clock tree, fed from the M6 pins) the partition grid drops 6.2 mV, 0.98% of 0.63 V. This figure is an estimate, and the top grid has not been analysed yet.
+
+Partition port budgets
+----------------------
+
+The partition is timed alone against budgets at its ports. Every budget counts from the mean clock arrival at the registers, which is the same in the partition and at the top because the top's tree drives each partition's clock pin early by that partition's insertion delay. The timer applies the 35 ps of setup uncertainty and the 5% derate to the partition's own part of each path, so a budget leaves them out of the part outside. Minimum delays are 0 ps at every port.
+
+The release loop sets the budgets of the head report and the grant. Of the 1,176 ps cycle it gives 100 ps from the partition's clock to its pin, 150 ps of wire and repeaters each way, 400 ps of top logic and 150 ps for setup, uncertainty and derate at the grant register. These add up to 950 ps, and the other 226 ps are kept at the top for its logic and repeaters. The head report therefore has an output delay of 1,176 − 35 − 100 = 1,041 ps, and the grant arrives 100 + 150 + 400 + 150 = 800 ps after the clock.
+
+A top register that feeds the partition (epoch, force strobes, the registered reset) is given the loop's 100 ps from clock to pin and its 150 ps of wire, 250 ps in all. A partition output that goes to a top register (link reports and events) is given 150 ps of wire and the 115 ps of setup and derate that remain of the loop's 150 ps once the uncertainty is taken out, 265 ps in all.
+
+The links come from the die pins, where the PCS leaves 470 ps. A further 30 ps covers the north channel, where the mirrored partitions' link bits cross, so the partition sees 500 ps.
+
+The cell bus of an outer partition runs about 250 um in one cycle, through the 12 um channel and the inner partition's feedthrough, to the top's input register. The cell register is given 150 ps from clock to pin, so its output delay is 1,176 − 35 − 150 = 991 ps. The feedthrough input arrives 170 ps after the clock (150 ps in the outer partition and 20 ps of channel). The feedthrough is given 300 ps across the partition, so its output delay is 1,176 − 35 − 170 − 300 = 671 ps, which the top spends on the wire from the inner partition's east edge to its input register.
+
+In shift mode the scan ports of the top carry 1,500 ps at the die pins, and the top's wire to a partition's scan pins is given 500 ps, so the partition sees 2,000 ps at its scan ports. In functional mode scan_in is held and scan_out is not read, and both carry a nominal 500 ps. The functional budgets are kept in shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - maximum delay (ps)
+     - part outside the partition
+   * - ``link_data``, ``link_valid``, ``link_sop``
+     - in
+     - 500
+     - PCS 470, north channel 30
+   * - ``grant_valid``, ``grant_link``, ``grant_lane``
+     - in
+     - 800
+     - partition clock to pin 100, wire 150, top logic 400, wire 150
+   * - ``epoch``, ``force_valid``, ``force_version``, ``core_rst_n``
+     - in
+     - 250
+     - top clock to pin 100, wire 150
+   * - ``thru_in_*``
+     - in
+     - 170
+     - outer partition clock to pin 150, channel 20
+   * - ``head_valid``, ``head_version``
+     - out
+     - 1,041
+     - all of the loop but the partition's 100
+   * - ``cell_data``, ``cell_valid``, ``cell_lane``, ``cell_parity``
+     - out
+     - 991
+     - all of the cycle but the partition's 150
+   * - ``thru_out_*``
+     - out
+     - 671
+     - top wire and input register
+   * - ``link_version``, ``link_oldest``, ``event_*``
+     - out
+     - 265
+     - wire 150, top setup and derate 115
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 500 (functional), 2,000 (shift)
+     - tester 1,500 and top wire 500 in shift
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R``, and every output drives 4 fF, which stand for the top's repeater and a short wire. The timing views of the partition are written without the driving cells, so that the clock port's driver is not counted into every arc.
+
 Model checking of the release order
 -----------------------------------
 

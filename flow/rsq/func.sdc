@@ -56,6 +56,9 @@ set_output_delay {*}$axi_arrival -min 0 $axi_outputs
 
 # resets
 # both resets assert asynchronously into a two-flop synchronizer, so only the wire to its first stage is bounded, by one period of its clock
+# the zero input delays only give the timer a start for the bound, which the maximum delays set
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock axi_clk [get_ports axi_rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 2352 -ignore_clock_latency -from [get_ports axi_rst_n]

@@ -69,5 +69,8 @@ set_output_delay {*}$axi_arrival -min 0 $axi_outputs
 
 # resets
 # both resets assert asynchronously into a two-flop synchronizer, so only the wire to its first stage is bounded, by one period of its clock
+# the zero input delays only give the timer a start for the bound, which the maximum delay sets
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock axi_clk [get_ports axi_rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]

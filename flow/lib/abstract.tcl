@@ -1,0 +1,27 @@
+set block_name $::env(BLOCK)
+set stage $::env(STAGE)
+source flow/$block_name/setup.tcl
+set corners [list $::env(CORNER)]
+source flow/lib/platform.tcl
+source flow/lib/stage.tcl
+
+# The SDC leaves out its driving cells for a timing view, which would otherwise count the
+# clock driver into every arc.
+set ::timing_view 1
+open_block $build_dir/$stage.odb
+
+if {[file exists $build_dir/$stage.spef]} {
+  read_spef $build_dir/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
+if {[regexp {^[4-6]_} $stage]} {
+  set_propagated_clock [all_clocks]
+}
+
+# write_timing_model counts the clock source latency into the arcs
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${block_name}_$::env(CORNER) $build_dir/${block_name}_$::env(CORNER).lib
+if {$::env(CORNER) eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$block_name.lef
+}

@@ -1,0 +1,35 @@
+set design rsq
+set build_dir build/rsq
+set sdc flow/rsq/func.sdc
+set threads [expr {min($::env(THREADS), 6)}]
+
+set corners {ss}
+set macro_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef build/rsq_part/rsq_part.lef]
+set macro_libs [dict create \
+  ss [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib build/rsq_part/rsq_part_ss.lib] \
+  ff [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib build/rsq_part/rsq_part_ff.lib]]
+
+# floorplan
+set core_margin 1.08
+set channel 8.64
+set region_width 120.0
+set macro_halo 2.0
+set sram_channel 8.0
+set tap_distance 25
+
+# pins
+set link_layer M5
+set edge_layers {M5 M7}
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan
+set scan_async_ports {core_rst_n axi_rst_n}
+set scan_excluded {}
+set scan_chains {core_clk {32 33 34 35 36 37 38 39} axi_clk {40}}
+
+# placement
+set place_density 0.60
+set setup_margin 10.0
