@@ -51,8 +51,17 @@
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=versions",
+      "+test=errors",
+      "+test=lost_marker",
+      "+test=timeout",
+      "+test=credits",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=axi_reset"
     ]
   },
   "spec": "doc/interface.rst",
