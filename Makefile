@@ -84,3 +84,33 @@ model:
 
 -include flow/pnr.mk
 -include check/checks.mk
+
+# checks of every landing
+CI_OUT := $(BUILD)/ci
+CI_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci ci-bench ci-flow ci-early
+ci: ci-bench ci-flow ci-early
+
+ci-bench:
+	signoff run signoff/rsq_part.toml --only $(CI_CHECKS) --out $(CI_OUT)/rsq_part -j $(THREADS)
+	signoff run signoff/rsq.toml --only $(CI_CHECKS) --out $(CI_OUT)/rsq -j $(THREADS)
+
+ci-flow: place-rsq_part check-floorplan-rsq_part check-floorplan-bad check-cells check-cells-bad check-four-state check-four-state-bad
+
+ci-early: place-rsq_part synth-rsq
+	signoff run signoff/rsq_part.toml --early $(BUILD)/rsq_part/3_place.odb --out $(CI_OUT)/early_rsq_part -j $(THREADS)
+	signoff run signoff/rsq.toml --early $(BUILD)/rsq/1_synth.v --out $(CI_OUT)/early_rsq -j $(THREADS)
+
+# whole rebuild and sign-off, outside CI
+OWN_CHECKS := check-cells check-floorplan check-scan-shift check-flat-timing check-four-state
+
+.PHONY: signoff
+signoff:
+	$(MAKE) final-rsq_part
+	$(MAKE) final-rsq
+	status=0; \
+	signoff run signoff/rsq_part.toml -j $(THREADS) || status=1; \
+	signoff run signoff/rsq.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status

@@ -1,0 +1,115 @@
+Runs
+====
+
+Every run below was made from a clean build of the commit named, with the flow's pinned thread count. Slack is at the SS corner with 5% OCV and 35 ps of setup uncertainty, from the flow's own reports. Figures before routing use estimated parasitics and, before the clock tree, ideal clocks. Overflow is the global-route estimate that placement makes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area
+   * - ``synth-part-skid4``
+     - d0f5952
+     - rsq_part
+     - synthesis
+     - -12.2
+     - -47.1
+     -
+     -
+     -
+     - 29,283
+     -
+   * - ``synth-part-skid2``
+     - d86278f
+     - rsq_part
+     - synthesis
+     - -12.2
+     - -40.4
+     -
+     -
+     -
+     - 25,340
+     -
+   * - ``synth-top-reset``
+     - e2cab16
+     - rsq
+     - synthesis
+     - +444.8
+     - 0
+     -
+     -
+     -
+     - 24,545
+     -
+   * - ``synth-top``
+     - d0f5952
+     - rsq
+     - synthesis
+     - +444.8
+     - 0
+     -
+     -
+     -
+     - 22,274
+     -
+   * - ``place-part``
+     - d86278f
+     - rsq_part
+     - placement
+     - -0.3
+     - -0.3
+     - not timed
+     - 84
+     -
+     - 30,402 instances
+     - 103.68 x 166.86 um, 53.1%
+   * - ``place-top-a``
+     - scratch floorplan
+     - rsq
+     - placement
+     - -37.0
+     - -361
+     - not timed
+     - 38,007
+     -
+     - 
+     - 570.24 x 184.14 um
+   * - ``place-top-b``
+     - scratch floorplan
+     - rsq
+     - placement
+     - +55.8
+     - 0
+     - not timed
+     - 1,409
+     -
+     - 37,396 instances
+     - 570.24 x 184.14 um
+   * - ``place-top``
+     - 0f809f0
+     - rsq
+     - placement
+     - +67.7
+     - 0
+     - not timed
+     - 39,254
+     -
+     - 35,453 instances
+     - 570.24 x 184.14 um
+
+The synthesis slack of ``rsq`` leaves out every path through the partitions, whose Liberty views did not yet exist. The top's synthesis counts include 1,039 tie cells on the unused feedthrough inputs of ``u_part0`` and ``u_part3``.
+
+Records
+-------
+
+- ``sizing.rst``: partition size against ``SKID_BEATS``, and the reset gates of the wide data registers
+- ``placement.rst``: first placement of both levels, and the top floorplan
