@@ -245,7 +245,7 @@ Every good cell of version ``E+1`` on a link at ``E`` moves that link to ``E+1``
 Link timeout
 ~~~~~~~~~~~~
 
-While the epoch waits for a change (some link is at ``E+1``), each link at ``E`` runs a timer that restarts on every good cell of that link. When the timer reaches ``LINK_TIMEOUT`` cycles, the link is forced to ``E+1``. Its open cell is dropped without a count, and its beats are ignored until its next ``link_sop``. A cell whose last beat came before the force is judged as usual, so every complete cell is either queued or counted. Cells already queued on the link are released as usual. Bit ``k`` of ``LINK_FORCED`` is set, and ``LINK_TIMEOUT_EVENTS`` counts one. A force that reaches a link which has already passed to ``E+1`` by a cell of its own has no effect.
+While the epoch waits for a change (some link is at ``E+1``), each link at ``E`` runs a timer that restarts on every good cell of that link. When the timer reaches ``LINK_TIMEOUT`` cycles, the link is forced to ``E+1``. Its open cell is dropped without a count, and its beats are ignored until its next ``link_sop``. A cell whose last beat came before the force is judged as usual, so every complete cell is either queued or counted. Cells already queued on the link are released as usual. Bit ``k`` of ``LINK_FORCED`` is set, and ``LINK_TIMEOUT_EVENTS`` counts one. A force that reaches a link which has already passed to ``E+1`` by a cell of its own has no effect on the link, but the timeout still sets the link's ``LINK_FORCED`` bit and counts one event.
 
 Release
 -------
@@ -254,7 +254,7 @@ A queued cell of version ``E`` may be released. Cells of ``E+1`` wait until the 
 
 A released cell leaves on one lane with its bitmap, the 64-bit entry of the group table for the cell's multicast group in the half given by bit 0 of the cell's version. ``out_cell`` and ``out_bitmap`` keep their last values while ``out_valid`` is low, and are zero after ``core_rst_n``.
 
-From the last beat of the last link's marker on the pins to the first newer cell on a lane takes at most 16 cycles of ``core_clk``, when a newer cell is at the head of its queue and the lanes have credit.
+From the last beat of the last link's marker on the pins to the first newer cell on a lane takes at most 16 cycles of ``core_clk``, when a newer cell is at the head of its queue and each lane has at least one credit.
 
 Credits
 -------
@@ -320,7 +320,7 @@ Registers in the ``axi_clk`` domain answer in the cycle after the access is acce
      - RO
      - core
      - 0
-     - cells released on both lanes
+     - cells released on both lanes, each counted in the cycle it is valid on its lane
    * - 0x0204
      - ``CRC_DATA``
      - RO
@@ -370,7 +370,7 @@ Registers in the ``axi_clk`` domain answer in the cycle after the access is acce
      - kept
      - group table, see below
 
-The eight counters at 0x0200 to 0x021C are 32 bits wide, count every event of all 16 links exactly, however many fall in one cycle, and wrap. A counter read returns the count of the events up to a few cycles before the response, so a read that must match an exact figure is made with the links and lanes idle. Writes to read-only registers are ignored and answered OKAY. An address whose bits [1:0] are not zero is outside the map. An address outside the map is answered DECERR, and a write to it has no effect. A core-domain access cut by ``core_rst_n`` is answered SLVERR. Every other access is answered OKAY. A write of 1 to a bit of ``LINK_FORCED`` or ``CREDIT_ERROR`` clears it, and an event in the same cycle sets it again.
+The eight counters at 0x0200 to 0x021C are 32 bits wide, count every event of all 16 links exactly, however many fall in one cycle, and wrap. A counter read returns the count of the events up to a few cycles before the response, so a read that must match an exact figure is made with the links and lanes idle. Bits outside a register's named fields read as zero, and writes to them are ignored. Writes to read-only registers are ignored and answered OKAY. An address whose bits [1:0] are not zero is outside the map. An address outside the map is answered DECERR, and a write to it has no effect. A core-domain access cut by ``core_rst_n`` is answered SLVERR, and a write so answered, or cut by ``axi_rst_n``, may or may not have been carried out. Every other access is answered OKAY. A write of 1 to a bit of ``LINK_FORCED`` or ``CREDIT_ERROR`` clears it, and an event in the same cycle sets it again.
 
 Group table
 ~~~~~~~~~~~

@@ -32,60 +32,77 @@ package rsq_model_pkg;
 
   logic [31:0] crc_table [256];
 
-  function automatic logic [31:0] crc_bit(input logic [31:0] crc, input logic data_bit);
-    logic feedback;
-    feedback = crc[31] ^ data_bit;
-    crc = {crc[30:0], 1'b0};
-    if (feedback)
-      crc = crc ^ CRC_POLY;
-    return crc;
-  endfunction
+  // class methods are called, not inlined and unrolled at every use
+  class rsq_crc;
+
+    static function logic [31:0] crc_bit(input logic [31:0] crc, input logic data_bit);
+      logic feedback;
+      feedback = crc[31] ^ data_bit;
+      crc = {crc[30:0], 1'b0};
+      if (feedback)
+        crc = crc ^ CRC_POLY;
+      return crc;
+    endfunction
+
+    static function logic [31:0] crc_check_string();
+      logic [71:0] text;
+      logic [31:0] crc;
+      text = "123456789";
+      crc = 32'hFFFFFFFF;
+      for (int i = 71; i >= 0; i--)
+        crc = crc_bit(crc, text[i]);
+      return crc;
+    endfunction
+
+    // bit-serial reference in the order of the cell format
+    static function logic [31:0] cell_crc_reference(input logic [511:0] cell_bits);
+      logic [31:0] crc;
+      crc = 32'hFFFFFFFF;
+      for (int beat = 0; beat < 7; beat++)
+        for (int i = 63; i >= 0; i--)
+          crc = crc_bit(crc, cell_bits[64*beat+i]);
+      for (int i = 31; i >= 0; i--)
+        crc = crc_bit(crc, cell_bits[448+i]);
+      return crc;
+    endfunction
+
+    static function void crc_table_init();
+      logic [31:0] value;
+      for (int n = 0; n < 256; n++) begin
+        value = 32'(n) << 24;
+        for (int i = 0; i < 8; i++)
+          value = value[31] ? ({value[30:0], 1'b0} ^ CRC_POLY) : {value[30:0], 1'b0};
+        crc_table[n] = value;
+      end
+    endfunction
+
+    // bytewise over 60 bytes, each beat most significant byte first
+    static function logic [31:0] cell_crc(input logic [511:0] cell_bits);
+      logic [31:0] crc;
+      logic [7:0] data_byte;
+      crc = 32'hFFFFFFFF;
+      for (int beat = 0; beat < 8; beat++)
+        for (int i = 7; i >= 0; i--) begin
+          if (beat == 7 && i >= 4)
+            continue;
+          data_byte = cell_bits[64*beat+8*i +: 8];
+          crc = {crc[23:0], 8'h00} ^ crc_table[crc[31:24] ^ data_byte];
+        end
+      return crc;
+    endfunction
+
+  endclass
 
   function automatic logic [31:0] crc_check_string();
-    logic [71:0] text;
-    logic [31:0] crc;
-    text = "123456789";
-    crc = 32'hFFFFFFFF;
-    for (int i = 71; i >= 0; i--)
-      crc = crc_bit(crc, text[i]);
-    return crc;
+    return rsq_crc::crc_check_string();
   endfunction
 
-  // bit-serial reference in the order of the cell format
   function automatic logic [31:0] cell_crc_reference(input logic [511:0] cell_bits);
-    logic [31:0] crc;
-    crc = 32'hFFFFFFFF;
-    for (int beat = 0; beat < 7; beat++)
-      for (int i = 63; i >= 0; i--)
-        crc = crc_bit(crc, cell_bits[64*beat+i]);
-    for (int i = 31; i >= 0; i--)
-      crc = crc_bit(crc, cell_bits[448+i]);
-    return crc;
+    return rsq_crc::cell_crc_reference(cell_bits);
   endfunction
 
-  function automatic void crc_table_init();
-    logic [31:0] value;
-    for (int n = 0; n < 256; n++) begin
-      value = 32'(n) << 24;
-      for (int i = 0; i < 8; i++)
-        value = value[31] ? ({value[30:0], 1'b0} ^ CRC_POLY) : {value[30:0], 1'b0};
-      crc_table[n] = value;
-    end
-  endfunction
-
-  // bytewise over 60 bytes, each beat most significant byte first
   function automatic logic [31:0] cell_crc(input logic [511:0] cell_bits);
-    logic [31:0] crc;
-    logic [7:0] data_byte;
-    crc = 32'hFFFFFFFF;
-    for (int beat = 0; beat < 8; beat++)
-      for (int i = 7; i >= 0; i--) begin
-        if (beat == 7 && i >= 4)
-          continue;
-        data_byte = cell_bits[64*beat+8*i +: 8];
-        crc = {crc[23:0], 8'h00} ^ crc_table[crc[31:24] ^ data_byte];
-      end
-    return crc;
+    return rsq_crc::cell_crc(cell_bits);
   endfunction
 
   function automatic logic crc_good(input logic [511:0] cell_bits);
@@ -153,7 +170,7 @@ package rsq_model_pkg;
     bit table_changing [2][GROUPS];
     bit table_known [2][GROUPS];
 
-    // queued cell of the epoch before this cycle's outputs
+    // queued cells of the epoch before this cycle's outputs
     int older_at_start;
 
     // marker latency
@@ -174,7 +191,7 @@ package rsq_model_pkg;
     int error_limit;
 
     function new();
-      crc_table_init();
+      rsq_crc::crc_table_init();
       start_version = 0;
       link_timeout = 1024;
       cycle = 0;
@@ -186,6 +203,8 @@ package rsq_model_pkg;
       tracked_first = 0;
       tracked_last = 0;
       tracked_released = 0;
+      for (int k = 0; k < LINKS; k++)
+        released_per_link[k] = 0;
       for (int h = 0; h < 2; h++)
         for (int g = 0; g < GROUPS; g++) begin
           table_value[h][g] = '0;
@@ -401,10 +420,6 @@ package rsq_model_pkg;
       count(COUNT_LINK_TIMEOUT);
       timer[k] = 0;
       force_possible[k] = 0;
-    endfunction
-
-    function logic [63:0] expected_bitmap(int half, int group);
-      return table_value[half][group];
     endfunction
 
     // a cell seen on a lane

@@ -145,7 +145,6 @@ module rsq_tb;
   logic previous_rready;
   logic [31:0] previous_rdata;
   logic [1:0] previous_rresp;
-  int write_accept_cycle;
   int read_accept_cycle;
   bit random_ready;
 
@@ -402,7 +401,6 @@ module rsq_tb;
         return;
       end
     end
-    write_accept_cycle = cycle + 1;
     axi_drive_point();
     s_axi_awvalid = 0;
     s_axi_wvalid = 0;
@@ -939,6 +937,7 @@ module rsq_tb;
     int start;
     int minimum;
     int unsigned first;
+    int unsigned served [LINKS];
     real rate;
     start_run(4'd0, 1024, 32);
     table_fill();
@@ -979,6 +978,8 @@ module rsq_tb;
     wait_cycles(64);
 
     start = lane_cells[0] + lane_cells[1];
+    for (int k = 0; k < LINKS; k++)
+      served[k] = model.released_per_link[k];
     minimum = QUEUE_CELLS;
     for (window = 0; window < 4000; window++) begin
       @(negedge core_clk);
@@ -989,6 +990,11 @@ module rsq_tb;
     rate = real'(lane_cells[0] + lane_cells[1] - start) / real'(window);
     $display("throughput window: %0d cycles, %0d cells, smallest queue %0d", window, lane_cells[0] + lane_cells[1] - start, minimum);
     $display("FIGURE cells_out_per_cycle %.4f", rate);
+
+    // with every queue holding cells, round robin gives each link about a sixteenth of the slots
+    for (int k = 0; k < LINKS; k++)
+      if (minimum > 0 && model.released_per_link[k] - served[k] < 400)
+        fail($sformatf("link %0d served %0d cells in the window", k, model.released_per_link[k] - served[k]));
 
     fill_limit = 0;
     traffic_stop();
@@ -1068,7 +1074,7 @@ module rsq_tb;
     wait_cycles(200);
     check_registers(0);
 
-    // cell older than their link
+    // cells older than their link
     schedule_change(30, 16'h8000, '0);
     wait_passed(16'h7FFF, 500);
     push_cell(12, make_cell(CELL_DATA, epoch, pick_group(), 12));
@@ -1080,13 +1086,15 @@ module rsq_tb;
     wait_epoch(4'(epoch + 1), 1000);
     epoch = model.epoch;
 
-    // full queue on link 10, with no credit left
+    // every queue full, with no credit left
     exhaust_credits();
     traffic_stop();
     wait_cycles(30);
-    repeat (QUEUE_CELLS - model.occupancy(10))
-      push_cell(10, make_cell(CELL_DATA, epoch, pick_group(), 10));
-    push_cell(10, make_cell(CELL_DATA, epoch, pick_group(), 10));
+    for (k = 0; k < LINKS; k++) begin
+      repeat (QUEUE_CELLS - model.occupancy(k))
+        push_cell(k, make_cell(CELL_DATA, epoch, pick_group(), k));
+      push_cell(k, make_cell(CELL_DATA, epoch, pick_group(), k));
+    end
     push_cell(10, corrupt(make_cell(CELL_DATA, epoch, pick_group(), 10)));
     push_beats(10, make_cell(CELL_DATA, epoch, pick_group(), 10), 0, 4, 0);
     push_cell(10, make_cell(CELL_DATA, epoch, pick_group(), 10));
@@ -1097,7 +1105,7 @@ module rsq_tb;
     wait_cycles(20);
     check_registers();
     release_credits();
-    wait_drained(1500);
+    wait_drained(3000);
 
     // every link in one cycle, and events in back-to-back cycles
     for (k = 0; k < LINKS; k++)
@@ -1157,40 +1165,44 @@ module rsq_tb;
     int timeout;
     int expiry;
     logic [511:0] cell_bits;
-    logic [31:0] data;
     timeout = 120;
-    start_run(4'd5, timeout, 16);
+    start_run(4'd13, timeout, 16);
     table_fill();
     traffic(750, 100);
     wait_cycles(60);
 
+    // two silent links in different partitions, at an epoch with bit 3 set
     traffic_on[5] = 0;
+    traffic_on[14] = 0;
     wait_cycles(20);
-    schedule_change(60, 16'h0020, '0);
-    wait_epoch(4'd6, 1000);
+    schedule_change(60, 16'h4020, '0);
+    wait_epoch(4'd14, 1000);
     wait_cycles(40);
     check_registers(0);
-    register_write(ADDRESS_LINK_FORCED, 32'h0000_0020);
-    model.clear_link_forced(16'h0020);
+    register_write(ADDRESS_LINK_FORCED, 32'h0000_4020);
+    model.clear_link_forced(16'h4020);
     register_expect(ADDRESS_LINK_FORCED, 32'hFFFF, 32'h0, "LINK_FORCED");
     marker_pending[5] = 0;
-    send_version[5] = 4'd6;
+    marker_pending[14] = 0;
+    send_version[5] = 4'd14;
+    send_version[14] = 4'd14;
     traffic_on[5] = 1;
+    traffic_on[14] = 1;
     wait_cycles(60);
 
     traffic_on[9] = 0;
     while (beat_queue[9].size() != 0)
       @(negedge core_clk);
-    cell_bits = make_cell(CELL_DATA, 4'd6, pick_group(), 9);
+    cell_bits = make_cell(CELL_DATA, 4'd14, pick_group(), 9);
     push_beats(9, cell_bits, 0, 3, 0);
     wait_cycles(10);
     schedule_change(30, 16'h0200, '0);
-    wait_epoch(4'd7, 1000);
+    wait_epoch(4'd15, 1000);
     wait_cycles(40);
     push_beats(9, cell_bits, 4, 7, 0);
     push_gap(9, 3);
     marker_pending[9] = 0;
-    send_version[9] = 4'd7;
+    send_version[9] = 4'd15;
     traffic_on[9] = 1;
     wait_cycles(60);
     check_registers(0);
@@ -1222,7 +1234,6 @@ module rsq_tb;
 
   // one credit, no credit, slow return, saturation, and pulses before out_credit_ready
   task automatic run_credits();
-    logic [31:0] data;
     junk_pulses = 1;
     tm_advertise = 0;
     start_run(4'd0, 1024, 0);
@@ -1237,9 +1248,10 @@ module rsq_tb;
     table_fill();
     register_expect(ADDRESS_CREDITS, 32'h003F_003F, 32'h1, "CREDITS with one credit on lane 0");
 
-    for (int k = 0; k < LINKS; k += 5)
+    for (int k = 0; k < LINKS; k += 5) begin
       traffic_on[k] = 1;
-    data_permille = '{default: 400};
+      data_permille[k] = 400;
+    end
     gap_permille = 400;
     wait_cycles(400);
 
@@ -1397,7 +1409,7 @@ module rsq_tb;
       wait_cycles(i);
     end
 
-    // table access just after the epoch moves, with old cell still in the output pipeline
+    // table access just after the epoch moves, with old cells still in the output pipeline
     for (int attempt = 0; attempt < 2; attempt++) begin
       logic [3:0] version;
       logic [3:0] old;
