@@ -98,7 +98,9 @@ ci-bench:
 
 ci-flow: place-rsq_part check-floorplan-rsq_part check-floorplan-bad check-cells check-cells-bad check-four-state check-four-state-bad
 
+# the top's early run reads the partition's views, which CI makes from the placed partition
 ci-early: place-rsq_part synth-rsq
+	$(MAKE) abstract-rsq_part ABSTRACT_STAGE=3_place
 	signoff run signoff/rsq_part.toml --early $(BUILD)/rsq_part/3_place.odb --out $(CI_OUT)/early_rsq_part -j $(THREADS)
 	signoff run signoff/rsq.toml --early $(BUILD)/rsq/1_synth.v --out $(CI_OUT)/early_rsq -j $(THREADS)
 
