@@ -240,7 +240,7 @@ A cell is judged after its eighth beat, in the order of this table, and counted 
      - no queue slot taken
      -
 
-Every good cell of version ``E+1`` on a link at ``E`` moves that link to ``E+1``, whatever its type. The change takes effect in arrival order, after every earlier cell of the link has been queued, so a lost marker is replaced by the link's next good cell. The queue of a link holds 64 data cells. A slot is taken at beat 0 and released when the cell leaves its queue for the output. A dropped data cell releases its slot two cycles after its last beat.
+Every good data, marker or idle cell of version ``E+1`` on a link at ``E`` moves that link to ``E+1``. A reserved cell never moves its link. The change takes effect in arrival order, after every earlier cell of the link has been queued, so a lost marker is replaced by the link's next good cell. The queue of a link holds 64 data cells. A slot is taken at beat 0 and released when the cell leaves its queue for the output. A dropped data cell releases its slot two cycles after its last beat.
 
 Link timeout
 ~~~~~~~~~~~~

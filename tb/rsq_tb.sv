@@ -1071,6 +1071,10 @@ module rsq_tb;
     push_cell(11, make_cell(CELL_DATA, 4'(epoch + 2), pick_group(), 11));
     push_cell(11, make_cell(CELL_IDLE, 4'(epoch - 1), 0, 11));
     push_cell(11, make_cell(CELL_MARKER, 4'(epoch + 8), 0, 11));
+
+    // a good reserved cell of the next version must not move its link
+    push_cell(0, make_cell(CELL_RESERVED, 4'(epoch + 1), 0, 0));
+    push_cell(0, make_cell(CELL_DATA, epoch, pick_group(), 0));
     wait_cycles(200);
     check_registers(0);
 
@@ -1081,7 +1085,10 @@ module rsq_tb;
     push_cell(12, make_cell(CELL_MARKER, epoch, 0, 12));
     push_cell(10, make_cell(CELL_IDLE, epoch, 0, 10));
     push_cell(11, make_cell(CELL_DATA, 4'(epoch + 2), pick_group(), 11));
+    push_cell(0, make_cell(CELL_RESERVED, epoch, 0, 0));
+    push_cell(0, make_cell(CELL_IDLE, epoch, 0, 0));
     wait_cycles(100);
+    check_registers(0);
     release_marker(15, 0);
     wait_epoch(4'(epoch + 1), 1000);
     epoch = model.epoch;
@@ -1165,6 +1172,7 @@ module rsq_tb;
     int timeout;
     int expiry;
     logic [511:0] cell_bits;
+    logic [511:0] stalled_cell;
     timeout = 120;
     start_run(4'd13, timeout, 16);
     table_fill();
@@ -1190,19 +1198,30 @@ module rsq_tb;
     traffic_on[14] = 1;
     wait_cycles(60);
 
+    // links 3 and 9 dead inside a cell
+    traffic_on[3] = 0;
     traffic_on[9] = 0;
-    while (beat_queue[9].size() != 0)
+    while (beat_queue[3].size() != 0 || beat_queue[9].size() != 0)
       @(negedge core_clk);
     cell_bits = make_cell(CELL_DATA, 4'd14, pick_group(), 9);
+    stalled_cell = make_cell(CELL_DATA, 4'd14, pick_group(), 3);
     push_beats(9, cell_bits, 0, 3, 0);
+    push_beats(3, stalled_cell, 0, 3, 0);
     wait_cycles(10);
-    schedule_change(30, 16'h0200, '0);
+    schedule_change(30, 16'h0208, '0);
     wait_epoch(4'd15, 1000);
     wait_cycles(40);
+    register_expect(ADDRESS_LINK_FORCED, 32'h0208, 32'h0208, "LINK_FORCED of links 3 and 9");
     push_beats(9, cell_bits, 4, 7, 0);
     push_gap(9, 3);
+    push_beats(3, stalled_cell, 4, 7, 0);
+    push_gap(3, 3);
+    push_cell(3, make_cell(CELL_DATA, 4'd15, pick_group(), 3));
+    marker_pending[3] = 0;
     marker_pending[9] = 0;
+    send_version[3] = 4'd15;
     send_version[9] = 4'd15;
+    traffic_on[3] = 1;
     traffic_on[9] = 1;
     wait_cycles(60);
     check_registers(0);
