@@ -4,35 +4,36 @@ RSQ queues the cells of the 16 fabric links of an 800 Gb/s fabric interface chip
 
 ![placed top level](runs/rsq_place.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at full size, the partition is going through its first clock tree and route, and no level has been through a whole `signoff` run yet. The figures below come from commit 0f809f0 and the runs named in `runs/runs.rst`, unless the table says otherwise.
+The design is **not signed off**. The partition is routed and streamed to GDS and has been through a whole `signoff` run, which passed 24 checks (DRC, LVS, equivalence, gate-level simulation, coverage, mutants and IR drop among them) and failed three that its ECO addresses. The top is placed and has its clock tree, and is not routed yet. The figures below come from the runs named in `runs/runs.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns), SS | rsq_part -0.3 ps placed, rsq +67.7 ps placed (partition paths not included) | `place-part`, `place-top` |
-| hold at SS and FF | no violation | not met: hold not yet closed after the partition's clock tree | not yet recorded |
+| core clock, setup at SS | 850 MHz (1.176 ns) | rsq_part -44.9 ps routed (output `head_valid[0]`); rsq +19.4 ps after its clock tree, estimated wires | `signoff rsq_part`, `cts-top` |
+| hold at SS and FF | no violation | rsq_part -14.3 ps at FF routed (45 scan hops); rsq -21.6 ps after its clock tree | `signoff rsq_part`, `cts-top` |
+| clock-pin slew at TT | 60 ps | rsq_part 106 ps on 43 gated flops | `signoff rsq_part` |
 | throughput | 1.99 cells a cycle | 2.00 | bench `workload` |
 | dropped cells in the workload | 0 | 0 | bench `workload` |
 | last marker to first newer cell | 16 cycles | 13 | bench `versions` |
-| partition size | about 26,000 cells | 25,340 | `synth-part-skid2` |
+| partition size | about 26,000 cells | 25,340 synthesized, 23,022 logic cells after layout | `synth-part-skid2`, `signoff rsq_part` |
 | top size | about 17,000 cells | 22,274 (31% over) | `synth-top` |
-| cells off the approved list | none | none in either synthesized netlist | `make check-cells` |
-| SLVT share | 28% of cells per level | rsq_part 13.5%, rsq 12.3% (synthesis) | `make check-cells` |
+| cells off the approved list | none | none in either synthesized netlist or the routed partition | `make check-cells` |
+| SLVT share | 28% of cells per level | rsq_part 6.1% routed, rsq 12.3% synthesized | `make check-cells` |
 | partition utilization | 52% | 53.1% placed | `place-part` |
-| outline | about 3:1, long edge north | 570.24 x 184.14 um, 3.10:1 | `place-top` |
+| outline | about 3:1, long edge north | 565.06 x 172.53 um, 3.28:1 | `place-top` |
 | top channels | at most 12 um | 8.64 um | `place-top` |
-| static IR drop | 1.5% a level | partition 0.98% (estimate, vectorless, placed), top not analysed | flow report |
-| RTL coverage | 90% lines and branches | passed at `rsq` | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 at `rsq`; control passed | `signoff --only mutants` |
+| static IR drop | 1.5% a level | rsq_part 0.57% (estimate: typical-only SRAM views); top not analysed | `signoff rsq_part` |
+| DRC, LVS | clean | rsq_part clean; top not streamed | `signoff rsq_part` |
+| RTL coverage | 90% lines and branches | 100% and 100% | `signoff rsq_part` |
+| mutants | 26 of 30, 14 of 20 in control logic | rsq_part 26 and 19, rsq 28 and 19 | `signoff --only mutants` |
 
 ## What is open
 
-- Hold closure after the clock tree, routing, GDS and every layout, timing and deck check of `signoff`, at both levels.
-- Global-route overflow in the top region east of the table columns (39,254 at placement).
+- The partition's last setup, hold, clock-slew and scan-enable slew misses, for its ECO.
+- Routing, GDS and the whole sign-off run of the top, and the project's flat timing and top scan shift checks that follow it.
 - The top is 31% over its planned size (`runs/sizing.rst`).
-- One mutant short of the bar at the top level (`tb/pending`).
-- The project's own flat timing and the top's scan shift check wait for the placed and routed top.
+- RTL freeze is not declared.
 
-Open items stand in `signoff/pending` and `tb/pending`, each with its figure.
+Open items stand in `signoff/pending`, each with its figure.
 
 ## Layout of the repository
 
