@@ -99,14 +99,16 @@ FLAT_STA := timeout 1800 sta -no_init -no_splash -threads 3 -exit
 
 # level, file type
 flat_view = $(if $(FLAT_PLACED),$(FLAT_DIR)/$(1).$(2),$(BUILD)/$(1)/$(STAGE).$(2))
+# ASAP7 has one set of RC rules, so the slow corner's SPEF serves both corners
+flat_spef = $(if $(FLAT_PLACED),$(FLAT_DIR)/$(1).spef,$(BUILD)/$(1)/$(STAGE)_ss.spef)
 
 # mode, log, extra settings
 define flat_timing_run
 	STAGE=$(STAGE) MODE=$(1) REPORT_DIR=$(FLAT_DIR)/$(1) \
 		PARASITICS="$(if $(FLAT_PLACED),parasitics estimated from placement,extracted parasitics)" \
 		CLOCKS=$(if $(FLAT_PLACED),ideal,propagated) \
-		PART_NETLIST=$(call flat_view,rsq_part,v) PART_SPEF=$(call flat_view,rsq_part,spef) \
-		TOP_NETLIST=$(call flat_view,rsq,v) TOP_SPEF=$(call flat_view,rsq,spef) $(3) \
+		PART_NETLIST=$(call flat_view,rsq_part,v) PART_SPEF=$(call flat_spef,rsq_part) \
+		TOP_NETLIST=$(call flat_view,rsq,v) TOP_SPEF=$(call flat_spef,rsq) $(3) \
 		$(FLAT_STA) check/flat_timing.tcl > $(2) 2>&1; echo "exit $$?" >> $(2)
 	@grep "^\(func\|shift\) \|^FLAT-TIMING" $(2) || echo "FLAT-TIMING FAIL $(1) $(STAGE): no verdict in $(2)"
 endef

@@ -4,12 +4,19 @@ OPENROAD_GUI := QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -gui -
 PNR_LIB := flow/lib/platform.tcl flow/lib/stage.tcl $(CELLS)/dont_use.txt
 
 .PHONY: floorplan-rsq_part floorplan-rsq place-rsq_part place-rsq abstract-rsq_part
+.PHONY: cts-rsq_part cts-rsq route-rsq_part route-rsq final-rsq_part final-rsq
 .PHONY: check-floorplan check-floorplan-rsq_part check-floorplan-rsq check-floorplan-bad
 
 floorplan-rsq_part: $(BUILD)/rsq_part/2_floorplan.odb
 floorplan-rsq: $(BUILD)/rsq/2_floorplan.odb
 place-rsq_part: $(BUILD)/rsq_part/3_place.odb
 place-rsq: $(BUILD)/rsq/3_place.odb
+cts-rsq_part: $(BUILD)/rsq_part/4_cts.odb
+cts-rsq: $(BUILD)/rsq/4_cts.odb
+route-rsq_part: $(BUILD)/rsq_part/5_route.odb
+route-rsq: $(BUILD)/rsq/5_route.odb
+final-rsq_part: $(BUILD)/rsq_part/6_final.gds
+final-rsq: $(BUILD)/rsq/6_final.gds
 abstract-rsq_part: $(BUILD)/rsq_part/rsq_part.lef $(BUILD)/rsq_part/rsq_part_ss.lib $(BUILD)/rsq_part/rsq_part_ff.lib
 
 # script, log
@@ -18,21 +25,67 @@ define openroad_stage
 	BLOCK=$* THREADS=$(PNR_THREADS) $(OPENROAD) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 endef
 
+# stage
+define stage_image
+	BLOCK=$* STAGE=$(1) $(OPENROAD_GUI) flow/lib/image.tcl > $(BUILD)/$*/logs/$(1)_image.log 2>&1
+endef
+
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/%/setup.tcl flow/%/floorplan.tcl flow/%/pdn.tcl flow/%/func.sdc $(PNR_LIB)
 	$(call openroad_stage,flow/$*/floorplan.tcl,$(BUILD)/$*/logs/2_floorplan.log)
+	$(call stage_image,2_floorplan)
 	cat $(BUILD)/$*/reports/2_floorplan_summary.rpt
 
-$(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb flow/%/place.tcl flow/scan/replace.tcl flow/scan/stitch.tcl flow/lib/image.tcl
+$(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb flow/%/place.tcl flow/lib/place.tcl flow/scan/replace.tcl flow/scan/stitch.tcl flow/lib/image.tcl
 	$(call openroad_stage,flow/$*/place.tcl,$(BUILD)/$*/logs/3_place.log)
-	BLOCK=$* STAGE=3_place $(OPENROAD_GUI) flow/lib/image.tcl > $(BUILD)/$*/logs/3_place_image.log 2>&1
+	$(call stage_image,3_place)
 	cat $(BUILD)/$*/reports/3_place_summary.rpt
 
-# The top places the partition by its abstract.
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/%/clock.tcl flow/lib/clock.tcl flow/lib/post_cts.tcl flow/lib/report.tcl
+	$(call openroad_stage,flow/$*/clock.tcl,$(BUILD)/$*/logs/4_cts.log)
+	$(call stage_image,4_cts)
+	cat $(BUILD)/$*/reports/4_cts_summary.rpt $(BUILD)/$*/reports/4_cts_corners.rpt
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb flow/%/route.tcl flow/lib/global_route.tcl flow/lib/detail_route.tcl flow/lib/report.tcl
+	$(call openroad_stage,flow/$*/route.tcl,$(BUILD)/$*/logs/5_route.log)
+	$(call stage_image,5_route)
+	cat $(BUILD)/$*/reports/5_global_route_summary.rpt $(BUILD)/$*/reports/5_global_route_corners.rpt
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_route.odb flow/%/final.tcl flow/lib/final.tcl flow/lib/report.tcl
+	$(call openroad_stage,flow/$*/final.tcl,$(BUILD)/$*/logs/6_final.log)
+	$(call stage_image,6_final)
+	cat $(BUILD)/$*/reports/6_final_summary.rpt $(BUILD)/$*/reports/6_final_corners.rpt
+
+$(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final_ss.spef $(BUILD)/%/6_final_ff.spef: $(BUILD)/%/6_final.odb ;
+
+# GDS
+# The LEF paths of the layer map count from the DEF's folder, and the SRAMs have no layout
+# in the kit, so they stay empty cells.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_LEFS_rsq_part := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+STREAM_LEFS_rsq := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(BUILD)/rsq_part/rsq_part.lef
+STREAM_GDS_rsq := $(BUILD)/rsq_part/6_final.gds
+
+$(BUILD)/rsq/6_final.gds: $(BUILD)/rsq_part/6_final.gds
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(BUILD)/$*/klayout.lyt --reference-dir $(BUILD)/$* --lef-files $(STREAM_LEFS) $(STREAM_LEFS_$*)
+	GDS_ALLOW_EMPTY='fakeram_.*' timeout 1200 klayout -zz -rd design_name=$* -rd in_def=$(BUILD)/$*/6_final.def \
+		-rd in_files="$(STREAM_GDS) $(STREAM_GDS_$*)" -rd seal_file="" -rd layer_map="" \
+		-rd tech_file=$(BUILD)/$*/klayout.lyt -rd out_file=$(@:.gds=.partial.gds) -r $(FLOW_HOME)/util/def2stream.py \
+		> $(BUILD)/$*/logs/6_stream.log 2>&1 || { tail -n 20 $(BUILD)/$*/logs/6_stream.log; exit 1; }
+	mv $(@:.gds=.partial.gds) $@
+
+# The top places the partition by its abstract, and times it at both corners from the
+# clock tree on.
 $(BUILD)/rsq/2_floorplan.odb: $(BUILD)/rsq_part/rsq_part.lef $(BUILD)/rsq_part/rsq_part_ss.lib
+$(BUILD)/rsq/4_cts.odb: $(BUILD)/rsq_part/rsq_part_ff.lib
 
 # Each timing view is written in a session with its corner alone, because with both loaded
 # the fast view takes the slow clock-to-output.
-ABSTRACT_STAGE ?= 3_place
+ABSTRACT_STAGE ?= 6_final
 
 $(BUILD)/rsq_part/rsq_part.lef $(BUILD)/rsq_part/rsq_part_ss.lib &: $(BUILD)/rsq_part/$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl
 	BLOCK=rsq_part STAGE=$(ABSTRACT_STAGE) CORNER=ss THREADS=$(PNR_THREADS) \

@@ -10,8 +10,8 @@ source flow/lib/stage.tcl
 set ::timing_view 1
 open_block $build_dir/$stage.odb
 
-if {[file exists $build_dir/$stage.spef]} {
-  read_spef $build_dir/$stage.spef
+if {[file exists $build_dir/${stage}_$::env(CORNER).spef]} {
+  read_spef $build_dir/${stage}_$::env(CORNER).spef
 } else {
   estimate_parasitics -placement
 }

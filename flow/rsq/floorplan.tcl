@@ -52,20 +52,27 @@ set region_x0 [expr {double([[[$block findInst [lindex $partitions 1]] getBBox] 
 set region_x1 [expr {double([[[$block findInst [lindex $partitions 2]] getBBox] xMin]) / $dbu}]
 
 # group tables
-# The two copies stand back to back in the middle of the region, copy 0 with its pins to
-# the west and copy 1 with its pins to the east, each a column of four banks. The partition
-# buses then reach rows straight from the partition edges. The banks are spread over the
-# core height, so that the gaps between them carry the crossbar bits that change side.
-set centre [expr {0.054 * round(($region_x0 + $region_x1) / 2 / 0.054)}]
-set core_y0 [expr {0.048 * ceil($core_margin / 0.048)}]
-set core_y1 [expr {0.048 * floor(($die_height - $core_margin) / 0.048)}]
-set bank_gap [expr {0.048 * floor(($core_y1 - $core_y0 - 4 * $table_height) / 3 / 0.048)}]
-set column_x [list [expr {$centre - $table_width}] $centre]
+# The eight banks stand in four columns of two across the middle of the region, copy 0 in
+# the west pair and copy 1 in the east pair. Each pair faces across a pin channel, as the
+# link SRAMs do in the partition, and the backs of the two pairs abut. Columns over the full
+# height would leave only M6 for the crossbar bits that change side, and banks on the south
+# edge would close the south channel, which carries the report and loop signals of P0 and
+# P3, so bands above and below the banks are kept free of macros.
+set column_pitch [list 0 [expr {$table_width + $sram_channel + 2 * $macro_halo}] $table_width \
+  [expr {$table_width + $sram_channel + 2 * $macro_halo}]]
+set table_row [expr {4 * $table_width + 2 * ($sram_channel + 2 * $macro_halo)}]
+set x [expr {0.054 * round(($region_x0 + $region_x1 - $table_row) / 2 / 0.054)}]
+set column_x {}
+foreach step $column_pitch {
+  set x [expr {0.054 * ceil(($x + $step) / 0.054 - 1e-6)}]
+  lappend column_x $x
+}
+set table_y [expr {0.048 * round(($die_height - 2 * $table_height) / 2 / 0.048)}]
 foreach name $tables index [lsearch -all $tables *] {
-  set copy [expr {$index / 4}]
-  set bank [expr {$index % 4}]
-  set y [expr {$core_y1 - ($bank + 1) * $table_height - $bank * $bank_gap}]
-  place_macro -macro_name $name -location [list [lindex $column_x $copy] $y] -orientation [lindex {R0 MY} $copy] -exact
+  set column [expr {2 * ($index / 4) + ($index % 4) / 2}]
+  set y [expr {$table_y + ($index % 2) * $table_height}]
+  place_macro -macro_name $name -location [list [lindex $column_x $column] $y] \
+    -orientation [lindex {MY R0 MY R0} $column] -exact
 }
 
 set halo [expr {round($macro_halo * $dbu)}]

@@ -12,7 +12,7 @@ set macro_libs [dict create \
 # floorplan
 set core_margin 1.08
 set channel 8.64
-set region_width 120.0
+set region_width 115.0
 set macro_halo 2.0
 set sram_channel 8.0
 set tap_distance 25

@@ -1,0 +1,39 @@
+set ::clock_tree_built 1
+open_block $build_dir/4_cts.odb
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+
+# global route
+# An overflow stops the run here, because detailed routing would not converge on it.
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_route -congestion_iterations 30 -verbose -congestion_report_file $build_dir/reports/5_global_route_congestion.rpt
+
+# repair on routed parasitics
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -max_passes 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_global_route_repair_congestion.rpt
+check_placement -verbose
+
+# antennas
+if {[check_antennas -report_file $build_dir/reports/5_global_route_antennas.rpt] > 0} {
+  repair_antennas
+}
+
+estimate_parasitics -global_routing
+report_stage 5_global_route
+report_corners 5_global_route
+write_db $build_dir/5_global_route.odb
+
+# Detailed routing goes ahead only when timing is nearly met, since it takes most of the run.
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+if {$setup_slack < -$route_slack_floor || $hold_slack < -$route_slack_floor} {
+  utl::error FLW 50 [format "slack after global route (setup %.1f ps, hold %.1f ps) is below -%.0f ps" \
+    $setup_slack $hold_slack $route_slack_floor]
+}
+

@@ -1,0 +1,49 @@
+open_block $build_dir/2_floorplan.odb
+check_constraints
+
+# The placement session leaves scan_en free, because repair skips a constant net and the
+# enable reaches every scan flop. The modes fix it again at sign-off.
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# scan flops
+source flow/scan/replace.tcl
+replace_scan_flops $scan_async_ports $scan_excluded
+global_connect
+
+# tie cells, one per load
+foreach tie {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
+  repair_tie_fanout -separation 1.0 [get_lib_pins */$tie]
+}
+
+# global placement
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# scan chains, stitched by location
+source flow/scan/stitch.tcl
+stitch_scan_chains $scan_chains $build_dir/scan_chains.txt
+
+# Every port gets a buffer at its pin, so that no port drives or loads a long wire. The
+# buffers come after stitching, because the scan ports are tied off until then.
+buffer_ports
+
+# repair
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
+
+# legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+report_stage 3_place
+write_db $build_dir/3_place.odb
+
+# congestion estimate, not kept in the database
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $build_dir/reports/3_place_congestion.rpt

@@ -1,0 +1,27 @@
+# Port budgets count from the mean clock arrival, so the constraints are read again once the
+# tree exists and every budget then refers to a register near that mean.
+set ::clock_tree_built 1
+read_constraints $sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency > $build_dir/reports/4_cts_latency.rpt
+report_clock_skew > $build_dir/reports/4_cts_skew.rpt
+
+# Hold is repaired at both corners with whole-drive buffers, since no delay cell is approved.
+# The margin covers the few picoseconds that flat timing of both levels takes off.
+detailed_placement
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -max_passes 10 -verbose
+
+# legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+report_stage 4_cts
+report_corners 4_cts
+write_db $build_dir/4_cts.odb

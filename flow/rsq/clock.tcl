@@ -1,0 +1,40 @@
+source flow/rsq/setup.tcl
+set corners {ss ff}
+source flow/lib/platform.tcl
+source flow/lib/stage.tcl
+source flow/lib/clock.tcl
+source flow/lib/report.tcl
+
+open_block $build_dir/3_place.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+unset_case_analysis [get_ports scan_en]
+set_wire_rc -clock -layer M5
+
+# core_clk and axi_clk trees
+# The partitions stay on the tree as macro sinks. The tree builder reads each one's
+# insertion delay from its Liberty view and drives its clock pin that much earlier.
+build_clock_tree fakeram_256x64
+
+# axi_clk insertion delay
+# The register file's tree is shallower than the core registers' tree, which is built to
+# meet the partitions, and the crossings between them would need hold buffers on every
+# bit. Buffers go in at the axi_clk root until its mean arrival is within half a buffer
+# of core_clk's.
+set ::clock_tree_built 1
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set count 0
+while {[mean_clock_arrival core_clk ss] - [mean_clock_arrival axi_clk ss] >= 15.0} {
+  if {$count == 40} {
+    utl::error FLW 45 "axi_clk is still early after $count buffers at its root"
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net axi_clk -buffer_name axi_clk_delay_$count -net_name axi_clk_delay
+  estimate_parasitics -placement
+  incr count
+}
+utl::info FLW 44 [format "%d buffers at the axi_clk root, mean arrival at ss: core_clk %.1f ps, axi_clk %.1f ps" \
+  $count [mean_clock_arrival core_clk ss] [mean_clock_arrival axi_clk ss]]
+
+set hold_margin 10.0
+source flow/lib/post_cts.tcl

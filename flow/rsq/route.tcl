@@ -1,0 +1,11 @@
+source flow/rsq/setup.tcl
+set corners {ss ff}
+source flow/lib/platform.tcl
+source flow/lib/stage.tcl
+source flow/lib/report.tcl
+
+set hold_margin 10.0
+set layer_adjustment 0.25
+set route_slack_floor 50.0
+source flow/lib/global_route.tcl
+source flow/lib/detail_route.tcl
