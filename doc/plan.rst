@@ -280,13 +280,13 @@ The width is set by the SRAM row and the east column, and the height by the area
      - value
    * - synthesized standard-cell area
      - ``build/rsq_part/1_synth.v``
-     - 4,234 um2
+     - 3,735 um2
    * - growth to the placed netlist
      - scan swap +11% (SDFHx1 is 0.27 um wider than DFFHQNx1), taps and endcaps +2%, scan enable tree, port buffers and placement repair +11%
      - 1.24
    * - free area at 52%
-     - 4,234 x 1.24 / 0.52
-     - 10,096 um2
+     - 3,735 x 1.24 / 0.52
+     - 8,907 um2
    * - SRAM row
      - 4 x 16.72 + 5 halos of 2 um + 2 channels of 8 um
      - 92.88 um
@@ -297,11 +297,11 @@ The width is set by the SRAM row and the east column, and the height by the area
      - (92.88 - 16) x (84 + 2)
      - 6,612 um2
    * - core height
-     - (10,096 + 6,612) / 101.52, rounded up to a 0.27 um row
-     - 164.70 um
+     - (8,907 + 6,612) / 101.52, rounded up to a 0.27 um row
+     - 153.09 um
    * - die
      -
-     - 103.68 x 166.86 um
+     - 103.68 x 155.25 um
 
 The die sides are multiples of 1.728 um (x) and 0.27 um (y). A copy placed at a multiple of 0.048 um in x and 0.192 um in y, or 0.024 um off that grid in x when mirrored, then has its pin tracks on the tracks of the top. The utilization of the project is the standard-cell area, taps included and fill excluded, over the core less the macros and their halos. After placement it must lie within 3 points of 52%.
 
@@ -345,24 +345,24 @@ Top
      - die edge to P0 and P3, P0 to P1, P2 to P3, and north and south of every copy (45 x 0.192 um)
      - 8.64 um
    * - top region
-     - set by the 1,157 lane and credit pins at about 0.1 um and by the two table columns
-     - 120 um
+     - set by the 1,157 lane and credit pins at 0.096 um and by the table banks
+     - 115 um
    * - die width
-     - 4 x 103.68 + 4 x 8.64 + 120, rounded up to 1.728 um
-     - 570.24 um
+     - 4 x 103.68 + 4 x 8.64 + 115, rounded up to 1.728 um
+     - 565.056 um
    * - die height
-     - 166.86 + 2 x 8.64
-     - 184.14 um
+     - 155.25 + 2 x 8.64
+     - 172.53 um
    * - outline
-     - 570.24 / 184.14, long edge north
-     - 3.10:1, 0.1050 mm2
+     - 565.056 / 172.53, long edge north
+     - 3.28:1, 0.0975 mm2
    * - top region span
-     - P1 east edge to P2 west edge, inside the middle third (190.08 to 380.16 um)
-     - 224.64 to 345.60 um
+     - P1 east edge to P2 west edge, inside the middle third (188.35 to 376.70 um)
+     - 224.64 to 340.42 um
 
 An 8.64 um channel gives 315 horizontal tracks on M4 and M6. The outer partitions send 96 report and loop signals each along the south channel, which is 31% of its tracks, and their cell buses cross the vertical channels straight into the feedthroughs. The north channel also takes the crossings of the link bits of P2 and P3, whose links are wired in reverse order at the top.
 
-The two group-table copies (``fakeram_256x64``, 16.72 x 42 um) stand back to back in the middle of the region, copy 0 (lane 0) with its pins to the west (R0) and copy 1 (lane 1) with its pins to the east (MY). Each copy is a column of four banks spread over the core height, with the spare height shared as three equal gaps between the banks (about 4.6 um). About 40 um of rows remain on each side between a column and its partition. The partition buses enter these rows straight from the partition edges, and the crossbar bits that change side cross the columns on M6 or through the gaps between the banks on M2 to M4. The lane and output registers sit at the north under the output pins, the scheduler and the epoch unit in the middle, and the register file at the south by the AXI pins. The top region is sized by its pins and wiring, so its standard cells (3,245 um2 synthesized) fill only about 21% of the free core after placement.
+The eight table banks (``fakeram_256x64``, 16.72 x 42 um) stand in four columns of two across the middle of the region, copy 0 (lane 0) in the west pair and copy 1 (lane 1) in the east pair. Each pair faces across an 8 um pin channel (MY, then R0), and the backs of the two pairs abut. The bands above and below the banks stay free of macros for the south-channel signals of P0 and P3 and for the crossbar bits that change side. Full-height columns left only M6 for those bits (39,254 overflows in the placement estimate), and banks on the south edge blocked the south channel at P2 (1,135), while this arrangement routes globally with none. The lane and output registers sit at the north under the output pins, the scheduler and the epoch unit in the middle, and the register file at the south by the AXI pins. The top region is sized by its pins and wiring, so its standard cells (3,245 um2 synthesized) fill only about 21% of the free core after placement.
 
 .. list-table::
    :header-rows: 1
@@ -433,6 +433,15 @@ Layers and power grid
      - 21.6 um
 
 The V6 arrays between M6 and M7 use a cut pitch of 0.34 by 0.08 um and the V8 arrays between M8 and M9 a pitch of 0.114 um, because the default arrays break the cut spacing of the kit's deck. The platform gives M8 and M9 no resistance, so the flow sets 8.4 and 8.9 mohm a square for them. The static drop limit of 3% a rail is shared as 1.5% in the partition and 1.5% at the top. At 33 mW (SS, 10% activity on every net, no clock tree, fed from the M6 pins) the partition grid drops 6.2 mV, 0.98% of 0.63 V. This figure is an estimate, and the top grid has not been analysed yet.
+
+Cell list, scan and clock trees
+-------------------------------
+
+``flow/cells/approved.tcl`` writes the approved cell list from the kit's LEF and Liberty files at build time, and every synthesis and resizing step reads the rest of the kit as dont-use. The list leaves out fractional drives (fill and tap cells stay), AOI and OAI cells of six or more inputs, latches outside clock gates, SLVT flops and clock gates, and every flop without a scan twin of the same edge and output (``DFFHQx4``, ``DFFLQx4``, ``DFFASRHQNx1``). Flops come from LVT, and the logic from LVT, RVT and SLVT as synthesis chooses by delay. ``check/cell_compliance.tcl`` reports the cells off the list and the SLVT share of each netlist.
+
+Scan flops (``SDFHx1``, output QN only) replace the flops after the floorplan, and the chains are stitched by placement: eight ``core_clk`` chains in each partition and, at the top, eight ``core_clk`` chains and one ``axi_clk`` chain. The reset synchronizers stay out of the chains. Every chain inverts once a flop.
+
+Before the tree the flow replaces each ``ICGx1`` clock gate with ``ICGx5_ASAP7_75t_L``, because the ``ICGx1`` delay into a gated word of 128 registers ranged from 30 to 77 ps and spread the gated branches apart. The SRAM clock pins are taken off the tree builder's macro tree and hung on the nearest ungated register leaf. At the top, the tree reaches each partition's clock pin early by that partition's insertion delay (218 to 295 ps at SS in its view), and the ``axi_clk`` root is buffered until its mean arrival matches that of the top's ``core_clk`` registers (about 530 ps at SS), as design review R11 requires.
 
 Partition port budgets
 ----------------------
