@@ -17,7 +17,7 @@ route-rsq_part: $(BUILD)/rsq_part/5_route.odb
 route-rsq: $(BUILD)/rsq/5_route.odb
 final-rsq_part: $(BUILD)/rsq_part/6_final.gds
 final-rsq: $(BUILD)/rsq/6_final.gds
-abstract-rsq_part: $(BUILD)/rsq_part/rsq_part.lef $(BUILD)/rsq_part/rsq_part_ss.lib $(BUILD)/rsq_part/rsq_part_ff.lib
+abstract-rsq_part: $(BUILD)/rsq_part/rsq_part.lef $(BUILD)/rsq_part/rsq_part_ss.lib $(BUILD)/rsq_part/rsq_part_tt.lib $(BUILD)/rsq_part/rsq_part_ff.lib
 
 # script, log
 define openroad_stage
@@ -91,6 +91,11 @@ $(BUILD)/rsq_part/rsq_part.lef $(BUILD)/rsq_part/rsq_part_ss.lib &: $(BUILD)/rsq
 	BLOCK=rsq_part STAGE=$(ABSTRACT_STAGE) CORNER=ss THREADS=$(PNR_THREADS) \
 		$(OPENROAD) flow/lib/abstract.tcl > $(BUILD)/rsq_part/logs/abstract_ss.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/rsq_part/logs/abstract_ss.log; exit 1; }
+
+$(BUILD)/rsq_part/rsq_part_tt.lib: $(BUILD)/rsq_part/$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl
+	BLOCK=rsq_part STAGE=$(ABSTRACT_STAGE) CORNER=tt THREADS=$(PNR_THREADS) \
+		$(OPENROAD) flow/lib/abstract.tcl > $(BUILD)/rsq_part/logs/abstract_tt.log 2>&1 \
+		|| { tail -n 30 $(BUILD)/rsq_part/logs/abstract_tt.log; exit 1; }
 
 $(BUILD)/rsq_part/rsq_part_ff.lib: $(BUILD)/rsq_part/$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl
 	BLOCK=rsq_part STAGE=$(ABSTRACT_STAGE) CORNER=ff THREADS=$(PNR_THREADS) \

@@ -65,7 +65,7 @@ load_ff = 6
 name = "rsq_part"
 lef = "build/rsq_part/rsq_part.lef"
 gds = "build/rsq_part/6_final.gds"
-lib = { slow = "build/rsq_part/rsq_part_ss.lib", fast = "build/rsq_part/rsq_part_ff.lib" }
+lib = { slow = "build/rsq_part/rsq_part_ss.lib", typical = "build/rsq_part/rsq_part_tt.lib", fast = "build/rsq_part/rsq_part_ff.lib" }
 report = "build/signoff/rsq_part/report.json"
 
 [files]

@@ -10,8 +10,13 @@ source flow/lib/stage.tcl
 set ::timing_view 1
 open_block $build_dir/$stage.odb
 
-if {[file exists $build_dir/${stage}_$::env(CORNER).spef]} {
-  read_spef $build_dir/${stage}_$::env(CORNER).spef
+# asap7 has one set of rc rules, so the typical view reads the slow corner's extraction
+set spef $build_dir/${stage}_$::env(CORNER).spef
+if {$::env(CORNER) eq "tt"} {
+  set spef $build_dir/${stage}_ss.spef
+}
+if {[file exists $spef]} {
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

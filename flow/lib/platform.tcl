@@ -12,7 +12,7 @@ foreach lef $macro_lefs {
 
 # timing views, one set per corner
 source $platform_dir/liberty_suppressions.tcl
-set corner_tag {ss SS ff FF}
+set corner_tag {ss SS tt TT ff FF}
 define_corners {*}$corners
 foreach corner $corners {
   set tag [dict get $corner_tag $corner]

@@ -7,6 +7,7 @@ set corners {ss}
 set macro_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef]
 set macro_libs [dict create \
   ss [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib] \
+  tt [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib] \
   ff [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib]]
 
 # floorplan
