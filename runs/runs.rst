@@ -94,7 +94,7 @@ Every run below was made from a clean build of the commit named, with the flow's
      -
      - 37,396 instances
      - 570.24 x 184.14 um
-   * - ``place-top``
+   * - ``place-top-c``
      - 0f809f0
      - rsq
      - placement
@@ -105,6 +105,61 @@ Every run below was made from a clean build of the commit named, with the flow's
      -
      - 35,453 instances
      - 570.24 x 184.14 um
+   * - ``cts-part``
+     - afbff69
+     - rsq_part
+     - clock tree
+     - -39.8
+     - -500
+     - -36.6 (FF)
+     -
+     -
+     - 5,367 hold buffers
+     - 61.0%
+   * - ``final-part``
+     - afbff69
+     - rsq_part
+     - routed, GDS
+     - -49.0
+     - -691
+     - -14.3 (FF)
+     - 0
+     - 0
+     - 164,357 instances with fill
+     - 63.1%, 11,032 um2
+   * - ``signoff rsq_part``
+     - afbff69
+     - rsq_part
+     - sign-off
+     - -44.9
+     -
+     - -14.3 (FF)
+     -
+     - 0
+     - 23,022 logic cells
+     - 16,096 um2 die
+   * - ``place-top``
+     - afbff69
+     - rsq
+     - placement
+     - +93.1
+     - 0
+     - not timed
+     - 595
+     -
+     -
+     - 565.06 x 172.53 um
+   * - ``cts-top``
+     - afbff69
+     - rsq
+     - clock tree
+     - +12.4
+     -
+     - -44.6 (FF)
+     - 0 (global route)
+     -
+     - 3,816 hold buffers
+     - 
 
 The synthesis slack of ``rsq`` leaves out every path through the partitions, whose Liberty views did not yet exist. The top's synthesis counts include 1,039 tie cells on the unused feedthrough inputs of ``u_part0`` and ``u_part3``.
 
@@ -113,3 +168,6 @@ Records
 
 - ``sizing.rst``: partition size against ``SKID_BEATS``, and the reset gates of the wide data registers
 - ``placement.rst``: first placement of both levels, and the top floorplan
+- ``route_part.rst``: the partition's clock tree, routing and first sign-off run
+- ``flat_placed.rst``: flat timing and the top's scan shift at placement
+- ``route_top.rst``: the top's clock tree and global route
