@@ -116,3 +116,4 @@ signoff:
 	signoff run signoff/rsq.toml -j $(THREADS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
+-include flow/eco.mk

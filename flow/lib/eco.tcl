@@ -1,0 +1,222 @@
+proc pin_location {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# A new buffer on net drives the given load pins from the middle of them.
+proc drive_pins {net pins master name} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [pin_location $pin] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $pins]
+  insert_buffer -buffer_cell $master -net $net -load_pins $pins -buffer_name $name -net_name ${name}_net \
+    -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Load pins in groups whose members lie within reach of another member.
+proc group_by_distance {pins reach} {
+  set groups {}
+  set left $pins
+  while {[llength $left] > 0} {
+    set group [list [lindex $left 0]]
+    set left [lrange $left 1 end]
+    for {set index 0} {$index < [llength $group]} {incr index} {
+      lassign [pin_location [lindex $group $index]] x y
+      set rest {}
+      foreach pin $left {
+        lassign [pin_location $pin] other_x other_y
+        if {abs($x - $other_x) + abs($y - $other_y) <= $reach} {
+          lappend group $pin
+        } else {
+          lappend rest $pin
+        }
+      }
+      set left $rest
+    }
+    lappend groups $group
+  }
+  return $groups
+}
+
+# Register clock pins whose slew at the slow corner is over the limit get a buffer for each
+# group of loads away from the leaf driver, placed among them.
+proc buffer_far_clock_sinks {limit reach master} {
+  set slow_nets {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $limit} {
+      dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  set added 0
+  foreach name [dict keys $slow_nets] {
+    set net [get_nets $name]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      utl::error FLW 60 "clock net $name has [llength $driver] drivers"
+    }
+    lassign [pin_location $driver] driver_x driver_y
+    set far {}
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      lassign [pin_location $pin] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+        lappend far $pin
+      }
+    }
+    foreach group [group_by_distance $far $reach] {
+      drive_pins $net $group $master eco_clock_buffer_$added
+      incr added
+    }
+  }
+  utl::info FLW 61 "[dict size $slow_nets] clock nets over $limit ps, $added buffers added"
+}
+
+# master of every instance and the pins of every signal net, to find what an ECO changed
+proc layout_state {} {
+  set masters {}
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  }
+  return [list $masters $pins]
+}
+
+# A swap between threshold flavours keeps the footprint and the pins, so it needs neither a
+# new place nor new wires.
+proc same_footprint {start_master master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $start_master {} start_base
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return [expr {$start_base eq $base}]
+}
+
+proc changed_instances {start} {
+  lassign $start masters
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || ![same_footprint [dict get $masters $name] [[$inst getMaster] getName]]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Cells of the start layout keep their place, so that only new and resized cells move.
+proc legalize_changed_cells {start} {
+  set changed {}
+  foreach inst [changed_instances $start] {
+    dict set changed $inst 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $changed $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+proc signal_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Every net whose pins changed, or that reaches a new or resized cell or one abutting it,
+# loses its wires. The router finds access points only on the cells of the nets it is given,
+# and stops (DRT-1231) where it rips up a neighbour's net whose pins it has none for.
+proc destroy_changed_wires {start} {
+  lassign $start masters pins
+  set block [ord::get_db_block]
+  set rows {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] $inst
+  }
+  set changed {}
+  foreach inst [changed_instances $start] {
+    set box [$inst getBBox]
+    foreach net [signal_nets $inst] {
+      dict set changed $net 1
+    }
+    if {![dict exists $rows [$box yMin]]} {
+      continue
+    }
+    foreach other [dict get $rows [$box yMin]] {
+      set other_box [$other getBBox]
+      if {[$other_box xMin] <= [$box xMax] + 100 && [$other_box xMax] >= [$box xMin] - 100} {
+        foreach net [signal_nets $other] {
+          dict set changed $net 1
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+      dict set changed $net 1
+    }
+  }
+  destroy_wires [dict keys $changed]
+  utl::info FLW 62 "[dict size $changed] nets to route again"
+}
+
+proc check_route {drc_report} {
+  set stream [open $drc_report]
+  set violations [regexp -all {violation type} [read $stream]]
+  close $stream
+  if {$violations > 0} {
+    utl::error FLW 64 "$violations routing violations are left, see $drc_report"
+  }
+}
+
+proc report_clock_pin_slew {file} {
+  set stream [open $file w]
+  set worst 0.0
+  set over 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > 60.0} {
+      incr over
+      puts $stream [format "%-70s %6.1f ps" [get_full_name $pin] $slew]
+    }
+  }
+  close $stream
+  utl::info FLW 63 [format "register clock pins: worst slew %.1f ps, %d over 60 ps" $worst $over]
+}
