@@ -1,7 +1,7 @@
 RSQ integration notes
 =====================
 
-RSQ is delivered as one hardened block, ``rsq``, with its four partitions inside it. The views are built by ``make views`` from a clean checkout: GDS, LEF, Liberty for the slow and fast corners, the final netlist, SPEF and the SDC of each mode.
+RSQ is delivered as one hardened block, ``rsq``, with its four partitions inside it. The partition's views are built from a clean checkout by ``make final-rsq_part abstract-rsq_part``: GDS, LEF, Liberty for the slow, typical and fast corners, the final netlist and SPEF, with the SDC of each mode in ``flow/rsq_part``. The top's views follow from ``make final-rsq`` once the top is routed.
 
 Clocks
 ------

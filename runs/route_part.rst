@@ -3,6 +3,9 @@ Partition to GDS
 
 ``make final-rsq_part`` took the partition from placement through the clock tree, global and detailed routing, fill, extraction and the GDS (6 threads, commit 51c827d for the RTL and bench, flow as committed with this record).
 
+.. image:: rsq_part_route.png
+   :width: 180
+
 Clock tree
 ----------
 

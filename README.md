@@ -2,14 +2,14 @@
 
 RSQ queues the cells of the 16 fabric links of an 800 Gb/s fabric interface chip in arrival order and releases up to two cells a cycle to the traffic manager, so that no cell of a newer configuration version leaves while an older one is still queued or in flight on any link. It is built on ASAP7 with an approved cell list at 850 MHz, from four copies of one hardened partition (`rsq_part`, four links and four 256x128 SRAMs each) and a top level (`rsq`, the epoch unit, the release scheduler, the group table in eight 256x64 SRAMs, the crossbar and the AXI4-Lite registers).
 
-![placed top level](runs/rsq_place.png)
+![top level after its clock tree, run cts-top](runs/rsq_place.png)
 
-The design is **not signed off**. The partition is routed and streamed to GDS and has been through a whole `signoff` run, which passed 24 checks (DRC, LVS, equivalence, gate-level simulation, coverage, mutants and IR drop among them) and failed three that its ECO addresses. The top is placed and has its clock tree, and is not routed yet. The figures below come from the runs named in `runs/runs.rst`.
+The design is **not signed off**. The partition is routed and streamed to GDS and has been through a whole `signoff` run, which passed 24 checks (DRC, LVS, equivalence, gate-level simulation, coverage, mutants and IR drop among them) and failed three (slack, clock slew and scan-enable slew). A first scripted ECO round on the routed partition did not converge (`runs/eco_part.rst`). The top is placed, has its clock tree and routes globally with no overflow, but its hold repair after global routing was stopped and it has no detailed route yet. The figures below come from the runs named in `runs/runs.rst`, made at commits afbff69 and earlier as that table gives, and the bench figures from commit 51c827d.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 850 MHz (1.176 ns) | rsq_part -44.9 ps routed (output `head_valid[0]`); rsq +19.4 ps after its clock tree, estimated wires | `signoff rsq_part`, `cts-top` |
-| hold at SS and FF | no violation | rsq_part -14.3 ps at FF routed (45 scan hops); rsq -21.6 ps after its clock tree | `signoff rsq_part`, `cts-top` |
+| core clock, setup at SS | 850 MHz (1.176 ns) | rsq_part -44.9 ps routed (output `head_valid[0]`); rsq +12.4 ps after its clock tree, estimated wires | `signoff rsq_part`, `cts-top` |
+| hold at SS and FF | no violation | rsq_part -14.3 ps at FF routed (45 scan hops); rsq -44.6 ps at FF after its clock tree, -244 ps after global route | `signoff rsq_part`, `cts-top` |
 | clock-pin slew at TT | 60 ps | rsq_part 106 ps on 43 gated flops | `signoff rsq_part` |
 | throughput | 1.99 cells a cycle | 2.00 | bench `workload` |
 | dropped cells in the workload | 0 | 0 | bench `workload` |
@@ -28,8 +28,9 @@ The design is **not signed off**. The partition is routed and streamed to GDS an
 
 ## What is open
 
-- The partition's last setup, hold, clock-slew and scan-enable slew misses, for its ECO.
-- Routing, GDS and the whole sign-off run of the top, and the project's flat timing and top scan shift checks that follow it.
+- The partition's last setup, hold, clock-slew and scan-enable slew misses; the first ECO round did not converge.
+- The top's hold after global route (-244 ps at the input registers of the partition buses), its detailed route, GDS and whole sign-off run, and the project's flat timing on routed netlists.
+- The release loop meets at placement in flat timing (+281 ps at SS, ideal clocks), which is not yet a routed figure.
 - The top is 31% over its planned size (`runs/sizing.rst`).
 - RTL freeze is not declared.
 
