@@ -138,6 +138,17 @@ Every run below was made from a clean build of the commit named, with the flow's
      - 0
      - 23,022 logic cells
      - 16,096 um2 die
+   * - ``eco-part-1``
+     - e167def
+     - rsq_part
+     - ECO, routed
+     - -141.9
+     - -2,574
+     - -98.1 (FF)
+     -
+     - 1,287 router
+     -
+     - not kept
    * - ``place-top``
      - afbff69
      - rsq
@@ -171,3 +182,4 @@ Records
 - ``route_part.rst``: the partition's clock tree, routing and first sign-off run
 - ``flat_placed.rst``: flat timing and the top's scan shift at placement
 - ``route_top.rst``: the top's clock tree and global route
+- ``eco_part.rst``: the partition's first ECO round, which did not converge
