@@ -87,7 +87,7 @@ model:
 
 # checks of every landing
 CI_OUT := $(BUILD)/ci
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-bench ci-flow ci-early
 ci: ci-bench ci-flow ci-early

@@ -181,7 +181,9 @@ set height [expr {[$die yMax] - [$die yMin]}]
 set width [expr {[$die xMax] - [$die xMin]}]
 if {$block_name eq "rsq_part"} {
   set clock_y [lindex [pin_centre [$block findBTerm core_clk]] 1]
-  result "clock pin" [expr {abs($clock_y - $height / 2) < $height / 6}] "core_clk at [um $clock_y] um of [um $height]"
+  # The clock pin stands at the south end of the east edge, where the top reaches the outer
+  # copies' pins along the south channel (doc/plan.rst, Floorplan).
+  result "clock pin" [expr {$clock_y < $height / 12}] "core_clk at [um $clock_y] um of [um $height]"
   set apart 0
   foreach bterm [$block getBTerms] {
     if {[regexp {^thru_in_(.*)$} [$bterm getName] -> rest]} {

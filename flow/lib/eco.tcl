@@ -220,3 +220,75 @@ proc report_clock_pin_slew {file} {
   close $stream
   utl::info FLW 63 [format "register clock pins: worst slew %.1f ps, %d over 60 ps" $worst $over]
 }
+
+# Every signal wire but the clock tree's is taken up and the router starts again from the
+# global routes. Routing only the changed nets stopped twice on pins without an access point
+# (DRT-1231) on cells the change had not touched. With the clock wires taken up as well, the
+# tree came back with other wires, and hold at FF went from -2 to -61 ps.
+proc destroy_all_signal_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  utl::info FLW 65 "$count signal nets to route again"
+}
+
+# The registers that a port reaches through logic, either side, as signoff counts them for
+# port skew.
+proc port_registers {} {
+  set inputs {}
+  set outputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {core_clk scan_en}} {
+      lappend inputs $port
+    }
+  }
+  set registers {}
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                       [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL" && [[$inst getMaster] isSequential]} {
+      dict set registers [$inst getName] $inst
+    }
+  }
+  return [dict values $registers]
+}
+
+# Port registers clocked more than limit after the mean arrival move one buffer up the tree.
+proc early_port_registers {limit corner} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set mean [dict get $means $corner]
+  set moved 0
+  foreach inst [port_registers] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/CLK"]
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} {
+      continue
+    }
+    set late [sta::time_sta_ui [expr {[dict get [dict get $rising $name] $corner] - $mean}]]
+    if {$late <= $limit} {
+      continue
+    }
+    set leaf ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf [$iterm getInst]
+      }
+    }
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect [[$leaf findITerm A] getNet]
+    incr moved
+    utl::info FLW 66 [format "%s clocked one buffer up, it was %.1f ps after the mean" [$inst getName] $late]
+  }
+  utl::info FLW 67 "$moved port registers clocked one buffer up the tree"
+}

@@ -1,9 +1,10 @@
+source flow/lib/hold.tcl
 set ::clock_tree_built 1
 open_block $build_dir/4_cts.odb
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_rc_layer
 
 # global route
 # An overflow stops the run here, because detailed routing would not converge on it.
@@ -12,8 +13,11 @@ global_route -congestion_iterations 30 -verbose -congestion_report_file $build_d
 
 # repair on routed parasitics
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -max_passes 10
+repair_design -slew_margin 20 -cap_margin 10
+if {![info exists repair_timing_at_route] || $repair_timing_at_route} {
+  repair_timing -max_buffer_percent 40 -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -max_passes 10
+  mend_hold $hold_margin global_routing
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_global_route_repair_congestion.rpt

@@ -8,7 +8,7 @@ source flow/lib/report.tcl
 open_block $build_dir/3_place.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_case_analysis [get_ports scan_en]
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_rc_layer
 
 # core_clk and axi_clk trees
 # The partitions stay on the tree as macro sinks. The tree builder reads each one's

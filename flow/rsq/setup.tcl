@@ -23,7 +23,10 @@ set edge_layers {M5 M7}
 
 # routing
 set signal_layers M2-M7
-set clock_layers M4-M7
+# The top's clock wires run on M6 and M7. On M4 and M5 the global router took the trunk
+# round the congestion of the table banks, up to three times the estimated length.
+set clock_layers M6-M7
+set clock_rc_layer M6
 
 # scan
 set scan_async_ports {core_rst_n axi_rst_n}

@@ -10,9 +10,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_case_analysis [get_ports scan_en]
 
 # The platform estimates clock wires at 51 ohm/um, and the tree is routed on M5 with 19.
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_rc_layer
 
-build_clock_tree fakeram_256x128
+build_clock_tree fakeram_256x128 $clock_buffer_reach
+
+# The head report leaves the partition 100 ps after the mean clock arrival (doc/plan.rst,
+# Partition port budgets). Its registers sit on the slowest branch of the ungated tree, about
+# 30 ps late, so they get their own buffer from three levels above their leaves.
+port_clock_buffer {head_valid* head_version*} 3
 
 set hold_margin 10.0
 source flow/lib/post_cts.tcl

@@ -4,12 +4,14 @@ source flow/lib/platform.tcl
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/lib/eco.tcl
+source flow/lib/hold.tcl
+source flow/lib/clock.tcl
 
 set ::clock_tree_built 1
 open_block $build_dir/6_final.odb
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_rc_layer
 
 # routed parasitics
 foreach corner $corners {
@@ -24,57 +26,39 @@ check_placement
 set start [layout_state]
 global_route -start_incremental
 
-# gated clock leaves
-# Some leaf buffers of the gated trees were legalized tens of microns from their registers,
-# and the wire alone gives 100 ps of slew. Signoff holds clock pins to 60 ps at the typical
+# clock leaves
+# A leaf buffer far from some of its registers gives them 100 ps of slew from the wire
+# alone. Signoff holds clock pins to 60 ps at the typical
 # corner, where these wires are nearly as slow as at the slow one, so the far registers are
 # found on the extracted slews at the slow corner with some margin.
 buffer_far_clock_sinks 45.0 12.0 BUFx8_ASAP7_75t_L
 
-# head outputs
-# The head registers sit at the far end of a long branch and launch about 40 ps after the
-# mean clock arrival, which the output budget of the release loop doesn't leave. They get
-# a buffer of their own, fed from three levels higher in the tree.
-set head_registers [get_fanin -to [get_ports {head_valid[*] head_version[*]}] -startpoints_only -only_cells]
-set head_clock_pins {}
-foreach cell $head_registers {
-  lappend head_clock_pins [get_pins [get_full_name $cell]/CLK]
-}
-set tap [get_nets -of_objects [lindex $head_clock_pins 0]]
-foreach level {1 2 3} {
-  set driver [get_pins -of_objects $tap -filter "direction==output"]
-  set tap [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]]
-}
-utl::info FLW 70 "[llength $head_clock_pins] head registers clocked from [get_full_name $tap]"
-foreach pin $head_clock_pins {
-  disconnect_pin [get_nets -of_objects $pin] $pin
-  connect_pin $tap $pin
-}
-drive_pins $tap $head_clock_pins BUFx12_ASAP7_75t_L eco_head_clock_buffer
+# port registers
+# Signoff holds port registers within 5% of the period of the mean clock arrival. The
+# registers more than 45 ps late at SS, on extracted wires, move one buffer up the tree.
+early_port_registers 45.0 ss
 
+# hold
+# Hold is mended on the extracted parasitics, one buffer at a time at each endpoint, with a
+# margin of 12 ps at both corners.
+set hold_margin 12.0
+mend_hold $hold_margin extracted
+report_corners 7_eco_hold
+
+# slew and setup
 # The resizer can't build trees from the stored global routes (RSZ-0074, a route that misses
-# a pin), so the repairs run on placement parasitics. Those read setup 7 ps better than
-# extraction here, which the setup margin allows for. Hold binds at the fast corner, where
-# the two agree.
+# a pin), so these repairs run on placement parasitics, with margins for the difference.
 estimate_parasitics -placement
-set setup_margin 20.0
-set hold_margin 10.0
-
-# slew
-# The flow leaves scan_en free so that shift paths are repaired as well.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 10
-report_checks -to [get_ports {head_valid[*] head_version[*]}] -path_delay max -format end -group_path_count 40
+repair_design -slew_margin 30 -cap_margin 10
+repair_timing -setup -setup_margin 15.0 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 report_clock_pin_slew $build_dir/reports/7_eco_buffered_clock_slew.rpt
-
-# setup and hold
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin $hold_margin -max_passes 20 -verbose
 report_corners 7_eco_placed
 
 legalize_changed_cells $start
 destroy_changed_wires $start
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_eco_congestion.rpt
+destroy_all_signal_wires
 
 # detailed route
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $build_dir/reports/7_eco_drc.rpt

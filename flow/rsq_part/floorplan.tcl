@@ -82,9 +82,12 @@ for {set link 0} {$link < 4} {incr link} {
 place_edge_pins north $names 2.0 [expr {$die_width - 2.0}] $link_layer
 
 # east edge
-# The report and loop pins take the south end, so that those of the outer copies reach the
-# top region along the south channel. Each cell bus bit sits beside its feedthrough output,
-# and the clock, reset and scan pins take the middle of the edge.
+# The clock pin and then the report and loop pins take the south end, so that those of the
+# outer copies reach the top region along the south channel: the top's M7 runs north and
+# south only, so no top wire crosses a partition from east to west, and a clock pin in the
+# middle of the edge was reached round the partition beside it, about 280 um of wire where
+# the tree builder had assumed a straight 114 um. Each cell bus bit sits beside its
+# feedthrough output, and the reset and scan pins take the middle of the edge.
 proc bus_pairs {first last} {
   set names {}
   for {set bit $first} {$bit <= $last} {incr bit} {
@@ -99,10 +102,10 @@ foreach port {head_valid head_version grant_valid grant_link grant_lane epoch fo
   lappend reports {*}[port_bits $port]
 }
 set clock_group {}
-foreach port {core_clk core_rst_n scan_en scan_in scan_out} {
+foreach port {core_rst_n scan_en scan_in scan_out} {
   lappend clock_group {*}[port_bits $port]
 }
-set names [concat $reports \
+set names [concat core_clk $reports \
   {cell_valid thru_out_valid cell_lane thru_out_lane cell_parity thru_out_parity} \
   [bus_pairs 0 255] $clock_group [bus_pairs 256 511]]
 set centres [place_edge_pins east $names 2.0 [expr {$die_height - 2.0}] $edge_layers]

@@ -4,7 +4,7 @@ source flow/lib/platform.tcl
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
 
-set hold_margin 10.0
+set hold_margin 15.0
 set layer_adjustment 0.15
 set route_slack_floor 50.0
 source flow/lib/global_route.tcl

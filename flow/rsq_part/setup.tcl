@@ -26,6 +26,9 @@ set link_layer M5
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6
+set clock_rc_layer M5
+# clock buffers further than this from a pin they drive move toward their pins
+set clock_buffer_reach 25
 
 # scan
 set scan_async_ports {}
