@@ -117,3 +117,10 @@ signoff:
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 -include flow/eco.mk
+
+# The layout pictures in runs/ are the flow's stage images (flow/lib/image.tcl), scaled and
+# quantized with ImageMagick.
+.PHONY: pictures
+pictures:
+	convert $(BUILD)/rsq/reports/6_final.png -resize 1000x -colors 64 runs/rsq_route.png
+	convert $(BUILD)/rsq_part/reports/6_final.png -resize 500x -colors 64 runs/rsq_part_route.png

@@ -322,7 +322,7 @@ Pins are spread at an even pitch 2 um in from the corners. On the east and west 
      - M5
      - 0.378 um
    * - east, south to north
-     - ``head_*``, ``grant_*``, ``epoch``, ``force_*``, ``link_version``, ``link_oldest``, ``event_*``, then ``cell_*`` and ``thru_out_*`` in pairs (valid, lane, parity, data bits 0 to 255), then ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, then the pairs of data bits 256 to 511 (1,145 pins)
+     - ``core_clk``, then ``head_*``, ``grant_*``, ``epoch``, ``force_*``, ``link_version``, ``link_oldest``, ``event_*``, then ``cell_*`` and ``thru_out_*`` in pairs (valid, lane, parity, data bits 0 to 255), then ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, then the pairs of data bits 256 to 511 (1,145 pins)
      - M4, M6
      - 0.142 um
    * - west
@@ -330,7 +330,9 @@ Pins are spread at an even pitch 2 um in from the corners. On the east and west 
      - M4, M6
      - 0.284 um
 
-Because each ``thru_in`` pin is level with its ``cell`` pin, the bus from P0 to P1, and from P3 to P2, crosses its channel straight. The report and loop pins stand at the south end of the edge, so that those of P0 and P3 run to the top region along the south channel, which holds no other partition traffic. The clock pin stands near the middle of the edge.
+Because each ``thru_in`` pin is level with its ``cell`` pin, the bus from P0 to P1, and from P3 to P2, crosses its channel straight. The report and loop pins stand at the south end of the edge, so that those of P0 and P3 run to the top region along the south channel, which holds no other partition traffic. The clock pin stands first at the south end of the edge, and the reset and scan pins near the middle.
+
+The architecture put the clock pin near the middle of the east edge. Over a partition the top has M7 alone, which runs north and south, so no top wire crosses a partition from east to west. A clock pin of P0 or P3 in the middle of its edge could then be reached only round the inner partition, along the south or north channel and up the channel between the two: about 280 um of wire, where the tree builder had assumed a straight 114 um. After global routing of the top, that wire gave P0's clock pin 224 ps of delay and 676 ps of slew at FF, and hold at the partition's link inputs missed by 149 ps (``runs/route_top.rst``). At the south end of the edge the pin is reached along the south channel in a straight line.
 
 Top
 ~~~
@@ -441,7 +443,14 @@ Cell list, scan and clock trees
 
 Scan flops (``SDFHx1``, output QN only) replace the flops after the floorplan, and the chains are stitched by placement: eight ``core_clk`` chains in each partition and, at the top, eight ``core_clk`` chains and one ``axi_clk`` chain. The reset synchronizers stay out of the chains. Every chain inverts once a flop.
 
-Before the tree the flow replaces each ``ICGx1`` clock gate with ``ICGx5_ASAP7_75t_L``, because the ``ICGx1`` delay into a gated word of 128 registers ranged from 30 to 77 ps and spread the gated branches apart. The SRAM clock pins are taken off the tree builder's macro tree and hung on the nearest ungated register leaf. At the top, the tree reaches each partition's clock pin early by that partition's insertion delay (218 to 295 ps at SS in its view), and the ``axi_clk`` root is buffered until its mean arrival matches that of the top's ``core_clk`` registers (about 530 ps at SS), as design review R11 requires.
+Before the tree the flow replaces each ``ICGx1`` clock gate with ``ICGx5_ASAP7_75t_L``, because the ``ICGx1`` delay into a gated word of 128 registers ranged from 30 to 77 ps and spread the gated branches apart. The SRAM clock pins are taken off the tree builder's macro tree and hung on the nearest ungated register leaf, one SRAM a leaf, and a leaf that takes one gets a ``BUFx12``. In the partition, the builder put the buffers of each gated word's tree at the centres of their H-tree cells, and where a centre fell on an SRAM, legalization pushed the buffer to the SRAM's edge, up to 100 um from its registers; 43 registers then had 106 ps of clock slew at TT against 60. After the tree, every buffer further than 25 um from a pin that it drives moves, from the leaves up, to the centre of its pins, or to the pin nearest that centre where the centre lies on an SRAM. The registers of the ``head_valid`` and ``head_version`` outputs, whose budget leaves 100 ps from the clock, are clocked from the net above their leaf, about 40 ps early. The top's clock wires run on M6 and M7: on M4 and M5 the global router took the trunk round the congested table banks, with up to three times the estimated wire, and hold at the top's input registers missed by 244 ps. At the top, the tree reaches each partition's clock pin early by that partition's insertion delay (218 to 295 ps at SS in its view), and the ``axi_clk`` root is buffered until its mean arrival matches that of the top's ``core_clk`` registers (about 530 ps at SS), as design review R11 requires.
+
+Hold repair and the partition's ECO stage
+-----------------------------------------
+
+No delay cell is on the list, so hold is repaired with whole-drive buffers. ``repair_timing`` leaves some endpoints short of its margin (``RSZ-0064``), most of them scan hops between registers on different branches of the tree. After it, ``flow/lib/hold.tcl`` puts one ``BUFx2_ASAP7_75t_R`` at a time in front of each register data or scan input still under the margin, at both corners, as long as that input keeps 60 ps of setup slack, and repeats on new parasitics until none is left. After the partition's tree this took the worst hold from -62 to -8 ps with about 2,500 buffers.
+
+A scripted ECO stage on the partition's routed database (``flow/rsq_part/eco.tcl``, ``make eco-rsq_part``) reads the extracted parasitics and mends what the routed database still misses: clock pins over 45 ps of slew at SS get a buffer among them; port registers clocked more than 45 ps after the mean arrival at SS move one buffer up the tree, since sign-off holds them within 5% of the period; hold is mended as above at a margin of 8 ps on the extracted parasitics; and slew and setup are repaired on placement parasitics. Every signal wire but the clock tree's is then taken up and the whole partition routed again from the global routes, because routing only the changed nets stopped on pins without access points (``DRT-1231``) of cells the change had not touched. The rerouted partition routes clean but has lost hold in the new wires in each round so far (``runs/eco_part.rst``), so the views, the netlist and the GDS of the partition come from ``6_final``.
 
 Partition port budgets
 ----------------------

@@ -36,4 +36,71 @@ The hold repair inserted 3,816 buffers and stopped short (``RSZ-0064``).
 Global route
 ------------
 
-Global routing finished with no overflow in about 18 minutes. The repair on the global-route parasitics then found 3,454 hold endpoints, worst -244 ps, at the top's input registers of the partition cell buses (``u_xbar.input_data``), where the clock tree had left only -44.6 ps. The run was stopped after 33 minutes of repair. The cause is not yet found. The first suspect is the early drive of the partition clock pins, which puts the partitions' cell registers ahead of the top's input registers by more than the short bus delay.
+Global routing finished with no overflow in about 18 minutes. The repair on the global-route parasitics then found 3,454 hold endpoints, worst -244 ps, at the top's input registers of the partition cell buses (``u_xbar.input_data``), where the clock tree had left only -44.6 ps. The run was stopped after 33 minutes of repair.
+
+Diagnosis
+~~~~~~~~~
+
+A scripted global route of ``4_cts.odb`` (6 threads) reported the worst hold path with its clock, once on the placement estimate and once on the global-route parasitics, at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - placement estimate
+     - global route, clock on M4 to M7
+   * - ``u_part1/core_clk`` arrival (ps)
+     - 144.5
+     - 135.9
+   * - ``u_xbar.input_data[1][216]_reg/CLK`` arrival (ps)
+     - 337.0
+     - 520.2
+   * - load of ``delaybuf_22_core_clk`` (fF)
+     - 9.4
+     - 31.6
+   * - stage delay of ``clkbuf_regs_0_core_clk`` (ps)
+     - 21.7
+     - 79.8
+   * - stage delay of ``clkbuf_1_0_0_core_clk_regs`` (ps)
+     - 22.5
+     - 80.5
+   * - hold slack (ps)
+     - +7.2
+     - -184.9
+
+The partitions' clock pins kept their arrival, and the top's registers came 183 ps later. The global router took the trunk of the top's register tree round the table banks and the congestion beside them: ``clknet_0_core_clk_regs``, 39 um between its ends, had 123 guide boxes stepping between M4 and M6, and the wire from ``delaybuf_22`` to ``clkbuf_regs_0``, 48 um apart, three times its estimated load. The tree builder had timed every clock wire as a straight run on M5.
+
+A second trial with the top's clock wires on M6 and M7 (``clock_layers M6-M7``, estimate on M6) brought the worst hold at global route to -61 ps at SS and -149 ps at FF, and moved it to P0's link inputs. P0's clock pin stood in the middle of its east edge, in the channel between P0 and P1. Over a partition the top has M7 alone, which runs north and south, so the wire went round P1 along a die channel and up the channel between the two, about 280 um where the tree builder had assumed a straight 114 um: 52 fF, 224 ps of wire delay and 676 ps of slew at the pin.
+
+Fix
+~~~
+
+Each partition's clock pin now stands first at the south end of its east edge (``flow/rsq_part/floorplan.tcl``), so that the top reaches P0 and P3 along the south channel in a straight line, and the top's clock wires run on M6 and M7 (``flow/rsq/setup.tcl``). The partition's tree starts from the corner as a result, which added about 40 ps to its insertion delay in a tree-only trial (median register arrival 300 ps against 262 ps at SS, estimated wires).
+
+Clock tree on the routed partition's views
+------------------------------------------
+
+A tree-only trial with views written from the partition's clock-tree database met setup and hold after the tree (+18.7 ps and +8.2 ps) and reached global route at -7.7 ps setup and -47.5 ps hold, at the group-table SRAMs' 50 ps hold requirement. The views of the routed partition then gave a different tree. Their clock-tree paths are 280 to 420 ps at SS, against 139 to 236 ps in the clock-tree database's views, whose clock wires were estimated, so the top's ``core_clk`` registers came 683 ps into the tree at SS (``FLW-0044``), against 444 ps in the trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial, views of ``4_cts``
+     - ``cts-top-2``, views of ``6_final``
+   * - mean ``core_clk`` register arrival at SS (ps)
+     - 443.8
+     - 683.4
+   * - hold buffers of the tree stage
+     - 3,270
+     - 10,046
+   * - setup / hold after the tree (ps)
+     - +18.7 / +8.2
+     - -18.0 / +3.5
+   * - setup at SS / hold at FF after global route, before repair (ps)
+     - -7.7 / -47.5
+     - -384.3 / -217.6
+
+Only the root buffers are common to a partition register and a top register, so the 5% derate works on about 640 ps of tree at each end, and hold at FF needed about 50 ps of buffers on most paths between the levels. The 10,046 buffers then crowded the top region, and the global router again took the trunk round it: ``clkbuf_1_0_0_core_clk_regs`` took 93 ps at FF with a 44 fF input wire. The group-table SRAMs hang on register leaves, and with clock wires held to M6 and M7 the wire down to their M4 pins took 140 ps with 318 ps of slew.
+
+The first full pass routes this tree as it stands, with no timing repair after global routing (``flow/rsq/route.tcl``), so that the sign-off run shows every class of violation of the top. The tree needs three changes before the next pass: a buffer of its own beside each SRAM's clock pin, a shorter partition tree (its mean insertion is 350 ps at SS, most of it in the ungated tree from the corner pin), and a top trunk that reaches the partitions' pins in fewer, stronger stages so that more of the path to both levels is common.

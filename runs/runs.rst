@@ -171,6 +171,61 @@ Every run below was made from a clean build of the commit named, with the flow's
      -
      - 3,816 hold buffers
      - 
+   * - ``cts-part-2``
+     - 889f3ff
+     - rsq_part
+     - clock tree (corner clock pin, buffers moved to their pins, hold mended)
+     - -11.6
+     - -41.5
+     - -7.8 (FF)
+     -
+     -
+     - 39,620 instances
+     - 63.0%
+   * - ``final-part-2``
+     - 889f3ff
+     - rsq_part
+     - routed, extracted
+     - -2.0
+     - -2.0
+     - -19.8 (FF)
+     - 0
+     - 0
+     - 160,881 instances with fill
+     - 65.2%
+   * - ``eco-part-2``
+     - 889f3ff
+     - rsq_part
+     - ECO, every wire rerouted
+     - +1.3
+     - 0
+     - -60.7 (FF)
+     - 0
+     - 0
+     - 159,087 instances with fill
+     - 66.1%
+   * - ``cts-top-2``
+     - 889f3ff
+     - rsq
+     - clock tree on the views of ``final-part-2``
+     - -18.0
+     - -35.7
+     - +3.5 (FF)
+     -
+     -
+     - 10,046 hold buffers
+     -
+   * - ``route-top-1``
+     - 889f3ff
+     - rsq
+     - routed, extracted, no repair after global route
+     - -163.3
+     - -431.9
+     - -38.3 (SS), -33.8 (FF)
+     - 0 (global route)
+     - 4 (M4 spacing at the SRAM pairs)
+     - 554,600 instances with fill
+     - 28.3%
 
 The synthesis slack of ``rsq`` leaves out every path through the partitions, whose Liberty views did not yet exist. The top's synthesis counts include 1,039 tie cells on the unused feedthrough inputs of ``u_part0`` and ``u_part3``.
 
@@ -182,4 +237,5 @@ Records
 - ``route_part.rst``: the partition's clock tree, routing and first sign-off run
 - ``flat_placed.rst``: flat timing and the top's scan shift at placement
 - ``route_top.rst``: the top's clock tree and global route
-- ``eco_part.rst``: the partition's first ECO round, which did not converge
+- ``eco_part.rst``: the partition's ECO rounds
+- ``route_top.rst`` also holds the top's first routed pass

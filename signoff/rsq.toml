@@ -72,3 +72,22 @@ report = "build/signoff/rsq_part/report.json"
 synth = "build/rsq/1_synth.v"
 odb = "build/rsq/6_final.odb"
 gds = "build/rsq/6_final.gds"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wstrb[*]"]
+reason = "every register access is a whole 32-bit word and the byte strobes are ignored (doc/interface.rst, Registers)"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage[*]_reg"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released through a two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_reset_sync.stage[*]_reg"]
+modes = ["func"]
+reason = "the AXI reset asserts asynchronously and is released through a two-flop synchronizer on axi_clk"

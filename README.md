@@ -2,37 +2,47 @@
 
 RSQ queues the cells of the 16 fabric links of an 800 Gb/s fabric interface chip in arrival order and releases up to two cells a cycle to the traffic manager, so that no cell of a newer configuration version leaves while an older one is still queued or in flight on any link. It is built on ASAP7 with an approved cell list at 850 MHz, from four copies of one hardened partition (`rsq_part`, four links and four 256x128 SRAMs each) and a top level (`rsq`, the epoch unit, the release scheduler, the group table in eight 256x64 SRAMs, the crossbar and the AXI4-Lite registers).
 
-![top level after its clock tree, run cts-top](runs/rsq_place.png)
+![top level routed, run route-top-1](runs/rsq_route.png)
 
-The design is **not signed off**. The partition is routed and streamed to GDS and has been through a whole `signoff` run, which passed 24 checks (DRC, LVS, equivalence, gate-level simulation, coverage, mutants and IR drop among them) and failed three (slack, clock slew and scan-enable slew). A first scripted ECO round on the routed partition did not converge (`runs/eco_part.rst`). The top is placed, has its clock tree and routes globally with no overflow, but its hold repair after global routing was stopped and it has no detailed route yet. The figures below come from the runs named in `runs/runs.rst`, made at commits afbff69 and earlier as that table gives, and the bench figures from commit 51c827d.
+The design is **not signed off**. Both levels are routed, streamed to GDS and have been through a whole `signoff` run, the partition's on its routed database and the top's on its first routed pass. Neither run ends in SIGNOFF PASS.
+
+- `rsq_part` (run `final-part-2`, commit 889f3ff): `signoff` ends OPEN, 24 checks pass (DRC, LVS, equivalence, gate-level simulation, coverage, mutants, IR drop 0.50% among them), and slack, clocks and electrical fail by small margins: output setup -5.5 ps at SS, hold -19.8 ps at FF on 61 scan hops, clock-pin slew 88 ps at TT on 2 registers, 3 port registers up to 67.9 ps from the mean clock arrival, and 13 data pins over the slew limit. A scripted ECO stage exists (`make eco-rsq_part`) but has not yet converged below these figures, so the partition is handed off from `6_final`.
+- `rsq` (run `route-top-1`, commit 889f3ff): routed with no timing repair after global routing, on purpose, to see every class of violation. `signoff` ends FAIL: setup -163 ps at SS (the reset fan-out to `u_part0`), hold down to -104 ps at TT on 2,333 endpoints, mostly the partition cell buses into `u_xbar.input_data`, 4 M4 spacing violations between the stacked table SRAMs, static drop 1.86% against 1.5%, and 5 pins over the slew limit. Its clock tree puts the top's registers 683 ps into the tree at SS, behind the partitions' 350 ps, which is the cause of most of the hold misses (`runs/route_top.rst`).
+- The project's flat timing of both routed netlists (`make check-flat-timing`, run at 889f3ff) meets the release loop (+270 ps at SS) and fails hold from the partitions' cell registers to the top (-161.5 ps at SS) and setup of the reset fan-out to the partitions (-191 ps at SS).
+
+The figures below come from the runs named in `runs/runs.rst`; the bench figures from the `signoff` runs of both levels at commit 889f3ff.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 850 MHz (1.176 ns) | rsq_part -44.9 ps routed (output `head_valid[0]`); rsq +12.4 ps after its clock tree, estimated wires | `signoff rsq_part`, `cts-top` |
-| hold at SS and FF | no violation | rsq_part -14.3 ps at FF routed (45 scan hops); rsq -44.6 ps at FF after its clock tree, -244 ps after global route | `signoff rsq_part`, `cts-top` |
-| clock-pin slew at TT | 60 ps | rsq_part 106 ps on 43 gated flops | `signoff rsq_part` |
+| core clock, setup at SS | 850 MHz (1.176 ns) | rsq_part -5.5 ps routed (output `head_version[1]`); rsq -163.3 ps routed, no repair | `signoff rsq_part`, `signoff rsq` |
+| hold at SS, TT and FF | no violation | rsq_part -19.8 ps at FF (61 scan hops); rsq -104 ps at TT (2,333 endpoints) | `signoff rsq_part`, `signoff rsq` |
+| clock-pin slew at TT | 60 ps | rsq_part 88 ps on 2 registers; rsq passes | `signoff rsq_part`, `signoff rsq` |
 | throughput | 1.99 cells a cycle | 2.00 | bench `workload` |
 | dropped cells in the workload | 0 | 0 | bench `workload` |
 | last marker to first newer cell | 16 cycles | 13 | bench `versions` |
 | partition size | about 26,000 cells | 25,340 synthesized, 23,022 logic cells after layout | `synth-part-skid2`, `signoff rsq_part` |
-| top size | about 17,000 cells | 22,274 (31% over) | `synth-top` |
-| cells off the approved list | none | none in either synthesized netlist or the routed partition | `make check-cells` |
+| top size | about 17,000 cells | 22,274 synthesized (31% over) | `synth-top` |
+| cells off the approved list | none | none in either synthesized or routed netlist | `make check-cells` |
 | SLVT share | 28% of cells per level | rsq_part 6.1% routed, rsq 12.3% synthesized | `make check-cells` |
-| partition utilization | 52% | 53.1% placed | `place-part` |
+| partition utilization | 52% | 53.1% placed, 65.2% routed with the hold buffers | `place-part`, `final-part-2` |
 | outline | about 3:1, long edge north | 565.06 x 172.53 um, 3.28:1 | `place-top` |
 | top channels | at most 12 um | 8.64 um | `place-top` |
-| static IR drop | 1.5% a level | rsq_part 0.57% (estimate: typical-only SRAM views); top not analysed | `signoff rsq_part` |
-| DRC, LVS | clean | rsq_part clean; top not streamed | `signoff rsq_part` |
-| RTL coverage | 90% lines and branches | 100% and 100% | `signoff rsq_part` |
-| mutants | 26 of 30, 14 of 20 in control logic | rsq_part 26 and 19, rsq 28 and 19 | `signoff --only mutants` |
+| static IR drop | 1.5% a level | rsq_part 0.50%; rsq 1.86% (estimates: typical-only SRAM views) | `signoff rsq_part`, `signoff rsq` |
+| DRC, LVS | clean | rsq_part clean; rsq LVS clean, 4 routing spacing violations | `signoff rsq_part`, `signoff rsq` |
+| RTL coverage | 90% lines and branches | 100% and 100% at both levels | `signoff` |
+| mutants | 26 of 30, 14 of 20 in control logic | rsq_part 26 and 19 | `signoff rsq_part` |
+
+## RTL freeze
+
+The RTL is frozen at commit d86278f (`Set SKID_BEATS to 2`), the last change to `rtl/`. The routed runs of both levels call for no RTL change: their misses lie in the clock trees, the hold repair, the top's floorplan and grid, and one synthesis result. Synthesis merged the four partition reset registers with `out_credit_ready_reg`, which hold the same value, and the merged register misses setup to the far partitions' reset pins; keeping them apart is a synthesis setting. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## What is open
 
-- The partition's last setup, hold, clock-slew and scan-enable slew misses; the first ECO round did not converge.
-- The top's hold after global route (-244 ps at the input registers of the partition buses), its detailed route, GDS and whole sign-off run, and the project's flat timing on routed netlists.
-- The release loop meets at placement in flat timing (+281 ps at SS, ideal clocks), which is not yet a routed figure.
-- The top is 31% over its planned size (`runs/sizing.rst`).
-- RTL freeze is not declared.
+- The top's clock tree: the top's `core_clk` registers sit 683 ps into the tree at SS behind partitions whose own insertion is 350 ps, so hold at the partition boundary needs about 50 ps of buffers on most paths, and the top's first pass is routed without timing repair. The next pass needs a buffer of its own at each table SRAM's clock pin, a shallower partition tree and a stronger trunk to the partitions' pins (`runs/route_top.rst`).
+- The reset fan-out from the top to the partitions misses setup by 163 ps at SS: synthesis merged the four partition reset registers into one (`out_credit_ready_reg`).
+- The top's static drop (1.86%) and its 4 spacing violations where the table SRAMs stand in pairs.
+- The partition's last misses (above); the ECO stage's third round and its record (`runs/eco_part.rst`).
+- The top is 31% over its planned size (`runs/sizing.rst`), and the routed top adds about 10,000 hold buffers.
 
 Open items stand in `signoff/pending`, each with its figure.
 
