@@ -104,3 +104,12 @@ A tree-only trial with views written from the partition's clock-tree database me
 Only the root buffers are common to a partition register and a top register, so the 5% derate works on about 640 ps of tree at each end, and hold at FF needed about 50 ps of buffers on most paths between the levels. The 10,046 buffers then crowded the top region, and the global router again took the trunk round it: ``clkbuf_1_0_0_core_clk_regs`` took 93 ps at FF with a 44 fF input wire. The group-table SRAMs hang on register leaves, and with clock wires held to M6 and M7 the wire down to their M4 pins took 140 ps with 318 ps of slew.
 
 The first full pass routes this tree as it stands, with no timing repair after global routing (``flow/rsq/route.tcl``), so that the sign-off run shows every class of violation of the top. The tree needs three changes before the next pass: a buffer of its own beside each SRAM's clock pin, a shorter partition tree (its mean insertion is 350 ps at SS, most of it in the ungated tree from the corner pin), and a top trunk that reaches the partitions' pins in fewer, stronger stages so that more of the path to both levels is common.
+
+First routed pass and its sign-off run
+--------------------------------------
+
+``route-top-1`` (commit 889f3ff, 6 threads) routed the top from ``cts-top-2`` with no timing repair after global routing. Global routing had no overflow; detailed routing ended with 4 violations, all M4 spacing where ``rdata[0]`` of the upper SRAM of each table pair meets the SRAM below (``5_route_drc.rpt``), at y = 86.28 um. After extraction the flow read -163.3 ps setup at SS, -38.3 ps hold at SS and -33.8 ps at FF.
+
+The whole ``signoff run signoff/rsq.toml`` on it (excerpt in ``signoff_rsq.txt``) passed 22 checks, the DRC deck, LVS, equivalence, gate-level simulation, coverage, mutants and clocks among them, and failed slack (setup -163 ps at SS on the reset fan-out to ``u_part0``, hold -104 ps at TT on 2,333 endpoints), electrical (5 pins up to 235 ps of slew), routing (the 4 spacing violations), IR (1.86% on VDD at the partitions against 1.5%), structure and crossings (two missing configuration entries, since added and passed in a run of those checks alone) and record; levels stays open while the partition's run is OPEN.
+
+The setup miss is a synthesis result: Yosys merged the four partition reset registers, which hold the same value, into ``out_credit_ready_reg``, and that one register drives the reset pins of all four partitions, up to 280 um apart.

@@ -239,3 +239,4 @@ Records
 - ``route_top.rst``: the top's clock tree and global route
 - ``eco_part.rst``: the partition's ECO rounds
 - ``route_top.rst`` also holds the top's first routed pass
+- ``signoff_rsq_part.txt`` and ``signoff_rsq.txt``: excerpts of the whole sign-off runs of both levels at 889f3ff

@@ -7,7 +7,7 @@ RSQ queues the cells of the 16 fabric links of an 800 Gb/s fabric interface chip
 The design is **not signed off**. Both levels are routed, streamed to GDS and have been through a whole `signoff` run, the partition's on its routed database and the top's on its first routed pass. Neither run ends in SIGNOFF PASS.
 
 - `rsq_part` (run `final-part-2`, commit 889f3ff): `signoff` ends OPEN, 24 checks pass (DRC, LVS, equivalence, gate-level simulation, coverage, mutants, IR drop 0.50% among them), and slack, clocks and electrical fail by small margins: output setup -5.5 ps at SS, hold -19.8 ps at FF on 61 scan hops, clock-pin slew 88 ps at TT on 2 registers, 3 port registers up to 67.9 ps from the mean clock arrival, and 13 data pins over the slew limit. A scripted ECO stage exists (`make eco-rsq_part`) but has not yet converged below these figures, so the partition is handed off from `6_final`.
-- `rsq` (run `route-top-1`, commit 889f3ff): routed with no timing repair after global routing, on purpose, to see every class of violation. `signoff` ends FAIL: setup -163 ps at SS (the reset fan-out to `u_part0`), hold down to -104 ps at TT on 2,333 endpoints, mostly the partition cell buses into `u_xbar.input_data`, 4 M4 spacing violations between the stacked table SRAMs, static drop 1.86% against 1.5%, and 5 pins over the slew limit. Its clock tree puts the top's registers 683 ps into the tree at SS, behind the partitions' 350 ps, which is the cause of most of the hold misses (`runs/route_top.rst`).
+- `rsq` (run `route-top-1`, commit 889f3ff): routed with no timing repair after global routing, on purpose, to see every class of violation. `signoff` ends FAIL with 22 checks passing (DRC deck, LVS, equivalence, gate-level simulation, coverage, mutants, clocks among them): setup -163 ps at SS (the reset fan-out to `u_part0`), hold down to -104 ps at TT on 2,333 endpoints, mostly the partition cell buses into `u_xbar.input_data`, 4 M4 spacing violations that the router reports between the stacked table SRAMs (the DRC deck passes), static drop 1.86% against 1.5%, and 5 pins over the slew limit. Its structure and crossings checks failed on two configuration entries, the ignored write strobes and the reset synchronizers, which are now listed; a run of those two checks alone then passed. Its clock tree puts the top's registers 683 ps into the tree at SS, behind the partitions' 350 ps, which is the cause of most of the hold misses (`runs/route_top.rst`).
 - The project's flat timing of both routed netlists (`make check-flat-timing`, run at 889f3ff) meets the release loop (+270 ps at SS) and fails hold from the partitions' cell registers to the top (-161.5 ps at SS) and setup of the reset fan-out to the partitions (-191 ps at SS).
 
 The figures below come from the runs named in `runs/runs.rst`; the bench figures from the `signoff` runs of both levels at commit 889f3ff.
@@ -21,16 +21,16 @@ The figures below come from the runs named in `runs/runs.rst`; the bench figures
 | dropped cells in the workload | 0 | 0 | bench `workload` |
 | last marker to first newer cell | 16 cycles | 13 | bench `versions` |
 | partition size | about 26,000 cells | 25,340 synthesized, 23,022 logic cells after layout | `synth-part-skid2`, `signoff rsq_part` |
-| top size | about 17,000 cells | 22,274 synthesized (31% over) | `synth-top` |
+| top size | about 17,000 cells | 22,274 synthesized (31% over), 19,763 logic cells after layout | `synth-top`, `signoff rsq` |
 | cells off the approved list | none | none in either synthesized or routed netlist | `make check-cells` |
 | SLVT share | 28% of cells per level | rsq_part 6.1% routed, rsq 12.3% synthesized | `make check-cells` |
 | partition utilization | 52% | 53.1% placed, 65.2% routed with the hold buffers | `place-part`, `final-part-2` |
 | outline | about 3:1, long edge north | 565.06 x 172.53 um, 3.28:1 | `place-top` |
 | top channels | at most 12 um | 8.64 um | `place-top` |
 | static IR drop | 1.5% a level | rsq_part 0.50%; rsq 1.86% (estimates: typical-only SRAM views) | `signoff rsq_part`, `signoff rsq` |
-| DRC, LVS | clean | rsq_part clean; rsq LVS clean, 4 routing spacing violations | `signoff rsq_part`, `signoff rsq` |
-| RTL coverage | 90% lines and branches | 100% and 100% at both levels | `signoff` |
-| mutants | 26 of 30, 14 of 20 in control logic | rsq_part 26 and 19 | `signoff rsq_part` |
+| DRC, LVS | clean | rsq_part clean; rsq DRC deck and LVS clean, 4 spacing violations left by the router | `signoff rsq_part`, `signoff rsq` |
+| RTL coverage | 90% lines and branches | rsq_part 100% and 100%; rsq 99.5% and 98.3% | `signoff rsq_part`, `signoff rsq` |
+| mutants | 26 of 30, 14 of 20 in control logic | rsq_part 26 and 19; rsq 28 and 19 | `signoff rsq_part`, `signoff rsq` |
 
 ## RTL freeze
 
