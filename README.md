@@ -6,7 +6,7 @@ RSQ queues the cells of the 16 fabric links of an 800 Gb/s fabric interface chip
 
 The design is **not signed off**. Both levels are routed, streamed to GDS and have been through a whole `signoff` run, the partition's on its routed database and the top's on its first routed pass. Neither run ends in SIGNOFF PASS.
 
-- `rsq_part` (run `final-part-2`, commit 889f3ff): `signoff` ends OPEN, 24 checks pass (DRC, LVS, equivalence, gate-level simulation, coverage, mutants, IR drop 0.50% among them), and slack, clocks and electrical fail by small margins: output setup -5.5 ps at SS, hold -19.8 ps at FF on 61 scan hops, clock-pin slew 88 ps at TT on 2 registers, 3 port registers up to 67.9 ps from the mean clock arrival, and 13 data pins over the slew limit. A scripted ECO stage exists (`make eco-rsq_part`) but has not yet converged below these figures, so the partition is handed off from `6_final`.
+- `rsq_part` (run `final-part-2`, commit 889f3ff): `signoff` ends OPEN, 24 checks pass (DRC, LVS, equivalence, gate-level simulation, coverage, mutants, IR drop 0.50% among them), and slack, clocks and electrical fail by small margins: output setup -5.5 ps at SS, hold -19.8 ps at FF on 61 scan hops, clock-pin slew 88 ps at TT on 2 registers, 3 port registers up to 67.9 ps from the mean clock arrival, and 13 data pins over the slew limit. Three rounds of the scripted ECO stage (`make eco-rsq_part`) routed clean but none beat these figures (`runs/eco_part.rst`), so the partition is handed off from `6_final`.
 - `rsq` (run `route-top-1`, commit 889f3ff): routed with no timing repair after global routing, on purpose, to see every class of violation. `signoff` ends FAIL with 22 checks passing (DRC deck, LVS, equivalence, gate-level simulation, coverage, mutants, clocks among them): setup -163 ps at SS (the reset fan-out to `u_part0`), hold down to -104 ps at TT on 2,333 endpoints, mostly the partition cell buses into `u_xbar.input_data`, 4 M4 spacing violations that the router reports between the stacked table SRAMs (the DRC deck passes), static drop 1.86% against 1.5%, and 5 pins over the slew limit. Its structure and crossings checks failed on two configuration entries, the ignored write strobes and the reset synchronizers, which are now listed; a run of those two checks alone then passed. Its clock tree puts the top's registers 683 ps into the tree at SS, behind the partitions' 350 ps, which is the cause of most of the hold misses (`runs/route_top.rst`).
 - The project's flat timing of both routed netlists (`make check-flat-timing`, run at 889f3ff) meets the release loop (+270 ps at SS) and fails hold from the partitions' cell registers to the top (-161.5 ps at SS) and setup of the reset fan-out to the partitions (-191 ps at SS).
 
@@ -23,7 +23,7 @@ The figures below come from the runs named in `runs/runs.rst`; the bench figures
 | partition size | about 26,000 cells | 25,340 synthesized, 23,022 logic cells after layout | `synth-part-skid2`, `signoff rsq_part` |
 | top size | about 17,000 cells | 22,274 synthesized (31% over), 19,763 logic cells after layout | `synth-top`, `signoff rsq` |
 | cells off the approved list | none | none in either synthesized or routed netlist | `make check-cells` |
-| SLVT share | 28% of cells per level | rsq_part 6.1% routed, rsq 12.3% synthesized | `make check-cells` |
+| SLVT share | 28% of cells per level | rsq_part 5.4% and rsq 5.7% of logic cells, routed | `make check-cells` at 889f3ff |
 | partition utilization | 52% | 53.1% placed, 65.2% routed with the hold buffers | `place-part`, `final-part-2` |
 | outline | about 3:1, long edge north | 565.06 x 172.53 um, 3.28:1 | `place-top` |
 | top channels | at most 12 um | 8.64 um | `place-top` |
@@ -41,7 +41,7 @@ The RTL is frozen at commit d86278f (`Set SKID_BEATS to 2`), the last change to 
 - The top's clock tree: the top's `core_clk` registers sit 683 ps into the tree at SS behind partitions whose own insertion is 350 ps, so hold at the partition boundary needs about 50 ps of buffers on most paths, and the top's first pass is routed without timing repair. The next pass needs a buffer of its own at each table SRAM's clock pin, a shallower partition tree and a stronger trunk to the partitions' pins (`runs/route_top.rst`).
 - The reset fan-out from the top to the partitions misses setup by 163 ps at SS: synthesis merged the four partition reset registers into one (`out_credit_ready_reg`).
 - The top's static drop (1.86%) and its 4 spacing violations where the table SRAMs stand in pairs.
-- The partition's last misses (above); the ECO stage's third round and its record (`runs/eco_part.rst`).
+- The partition's last misses (above), which three ECO rounds have not beaten (`runs/eco_part.rst`).
 - The top is 31% over its planned size (`runs/sizing.rst`), and the routed top adds about 10,000 hold buffers.
 
 Open items stand in `signoff/pending`, each with its figure.
