@@ -113,3 +113,29 @@ First routed pass and its sign-off run
 The whole ``signoff run signoff/rsq.toml`` on it (excerpt in ``signoff_rsq.txt``) passed 22 checks, the DRC deck, LVS, equivalence, gate-level simulation, coverage, mutants and clocks among them, and failed slack (setup -163 ps at SS on the reset fan-out to ``u_part0``, hold -104 ps at TT on 2,333 endpoints), electrical (5 pins up to 235 ps of slew), routing (the 4 spacing violations), IR (1.86% on VDD at the partitions against 1.5%), structure and crossings (two missing configuration entries, since added and passed in a run of those checks alone) and record; levels stays open while the partition's run is OPEN.
 
 The setup miss is a synthesis result: Yosys merged the four partition reset registers, which hold the same value, into ``out_credit_ready_reg``, and that one register drives the reset pins of all four partitions, up to 280 um apart.
+
+SRAM clock buffers, judged at global route
+------------------------------------------
+
+A trial from the same placement and the same partition views (6 threads, the flow of this commit) gave each table SRAM's clock pin a ``BUFx8`` of its own beside the pin, fed from the net above its leaf (``buffer_sram_clocks`` in ``flow/lib/clock.tcl``, ``FLW-0068``), and turned the timing repair after global routing back on. It was stopped after global routing and its repair, about 50 minutes, and not routed in detail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route
+     - ``route-top-1``
+     - trial
+   * - hold before repair, FF (ps)
+     - -217.6 (diagnostic run)
+     - -51.0 at ``u_xbar.input_data[1][216]_reg/D``
+   * - setup after repair, SS (ps)
+     - not repaired (-206.4)
+     - -18.4, ``epoch[2]_reg`` to ``u_part3``
+   * - hold after repair, SS / FF (ps)
+     - not repaired (-28.0 / -33.5)
+     - +8.2 / +1.4
+   * - hold buffers added at global route
+     -
+     - 3,546 and 89 mended
+
+The SRAM buffers took the worst hold at global route from -218 to -51 ps, and the repair then met hold at both corners. The flow now builds the top's tree this way and repairs after global routing; the top's routed figures in this landing are still those of ``route-top-1``.

@@ -226,6 +226,17 @@ Every run below was made from a clean build of the commit named, with the flow's
      - 4 (M4 spacing at the SRAM pairs)
      - 554,600 instances with fill
      - 28.3%
+   * - ``gr-top-2``
+     - the commit adding ``buffer_sram_clocks``
+     - rsq
+     - global route and repair, trial, not routed in detail
+     - -18.4
+     - -28.4
+     - +8.2 (SS), +1.4 (FF)
+     - 0
+     -
+     - 4,765 + 3,635 hold buffers
+     -
 
 The synthesis slack of ``rsq`` leaves out every path through the partitions, whose Liberty views did not yet exist. The top's synthesis counts include 1,039 tie cells on the unused feedthrough inputs of ``u_part0`` and ``u_part3``.
 

@@ -299,3 +299,47 @@ proc port_clock_buffer {patterns levels} {
   }
   utl::info FLW 49 "[llength $registers] port registers on their own buffer from [$net getName]"
 }
+
+# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the net above its
+# leaf, so that the wire down to the SRAM's M4 pin is short and the SRAM is clocked about
+# when the leaf's registers are.
+proc buffer_sram_clocks {masters} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    set clock_pin [$inst findITerm clk]
+    set leaf_net [$clock_pin getNet]
+    set leaf ""
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf [$iterm getInst]
+      }
+    }
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    lassign [$clock_pin getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $master clkbuf_sram_$count]
+    set net [odb::dbNet_create $block clknet_sram_$count]
+    $net setSigType CLOCK
+    # beside the pin, outside the SRAM and its halo
+    set box [$inst getBBox]
+    if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+      set bx [expr {[$box xMin] - 3000}]
+    } else {
+      set bx [expr {[$box xMax] + 3000}]
+    }
+    $buffer setLocation $bx $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    incr count
+  }
+  utl::info FLW 68 "$count SRAM clock pins on buffers of their own"
+}

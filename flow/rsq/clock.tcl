@@ -14,6 +14,7 @@ set_wire_rc -clock -layer $clock_rc_layer
 # The partitions stay on the tree as macro sinks. The tree builder reads each one's
 # insertion delay from its Liberty view and drives its clock pin that much earlier.
 build_clock_tree fakeram_256x64
+buffer_sram_clocks fakeram_256x64
 
 # axi_clk insertion delay
 # The register file's tree is shallower than the core registers' tree, which is built to

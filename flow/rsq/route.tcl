@@ -6,12 +6,12 @@ source flow/lib/report.tcl
 
 set hold_margin 10.0
 set layer_adjustment 0.25
-# First full pass: the top is routed whatever its slack after global routing, so that every
-# class of violation shows in one sign-off run. Its clock tree puts the top's registers about
-# 680 ps into the tree at SS, behind the partitions' 350 ps, and neither timing repair
-# converges on that tree (runs/route_top.rst), so it is left out here until the tree is
-# rebuilt.
+# The first routed pass (route-top-1) was routed with no timing repair after global routing,
+# on a tree whose SRAM clock pins hung on distant register leaves. With each SRAM on a buffer
+# of its own, the repair at global routing converges (runs/route_top.rst), so it is back on.
+# The route still goes ahead whatever the slack after global routing, so that the sign-off
+# run shows every class of violation while the top's tree is reworked.
 set route_slack_floor 1e9
-set repair_timing_at_route 0
+set repair_timing_at_route 1
 source flow/lib/global_route.tcl
 source flow/lib/detail_route.tcl

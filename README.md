@@ -38,7 +38,7 @@ The RTL is frozen at commit d86278f (`Set SKID_BEATS to 2`), the last change to 
 
 ## What is open
 
-- The top's clock tree: the top's `core_clk` registers sit 683 ps into the tree at SS behind partitions whose own insertion is 350 ps, so hold at the partition boundary needs about 50 ps of buffers on most paths, and the top's first pass is routed without timing repair. The next pass needs a buffer of its own at each table SRAM's clock pin, a shallower partition tree and a stronger trunk to the partitions' pins (`runs/route_top.rst`).
+- The top's clock tree: the top's `core_clk` registers sit 683 ps into the tree at SS behind partitions whose own insertion is 350 ps, so hold at the partition boundary needs about 50 ps of buffers on most paths, and the top's first pass is routed without timing repair. The flow now gives each table SRAM's clock pin a buffer of its own and repairs timing after global routing; a trial of that stopped at global route met hold at both corners (+1.4 ps at FF) with -18.4 ps of setup at SS (run `gr-top-2`, not routed in detail). A shallower partition tree and a stronger trunk to the partitions' pins remain to be done (`runs/route_top.rst`).
 - The reset fan-out from the top to the partitions misses setup by 163 ps at SS: synthesis merged the four partition reset registers into one (`out_credit_ready_reg`).
 - The top's static drop (1.86%) and its 4 spacing violations where the table SRAMs stand in pairs.
 - The partition's last misses (above), which three ECO rounds have not beaten (`runs/eco_part.rst`).
