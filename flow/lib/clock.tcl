@@ -1,3 +1,13 @@
+# the instance that drives a net, or "" where a port or nothing does
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well before
 # the registers around them. Their clock pins are taken off the net for the build and hung
 # on the register tree afterwards.
@@ -21,12 +31,7 @@ proc ungated_root {net} {
     if {[llength [$net getBTerms]] > 0} {
       return $net
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
       return ""
     }
@@ -119,12 +124,7 @@ proc build_clock_tree {sram_masters {reach 0}} {
 proc port_register {bterm} {
   set net [$bterm getNet]
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       return ""
     }
@@ -267,12 +267,7 @@ proc port_clock_buffer {patterns levels} {
   # the net some levels above the first register's leaf
   set net [[[lindex $registers 0] findITerm CLK] getNet]
   for {set level 0} {$level < $levels} {incr level} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
       break
     }
@@ -313,12 +308,7 @@ proc buffer_sram_clocks {masters} {
     }
     set clock_pin [$inst findITerm clk]
     set leaf_net [$clock_pin getNet]
-    set leaf ""
-    foreach iterm [$leaf_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set leaf [$iterm getInst]
-      }
-    }
+    set leaf [net_driver $leaf_net]
     if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
       continue
     }

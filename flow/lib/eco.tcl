@@ -276,12 +276,7 @@ proc early_port_registers {limit corner} {
     if {$late <= $limit} {
       continue
     }
-    set leaf ""
-    foreach iterm [[$clock_pin getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set leaf [$iterm getInst]
-      }
-    }
+    set leaf [net_driver [$clock_pin getNet]]
     if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
       continue
     }
