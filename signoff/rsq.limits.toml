@@ -60,3 +60,8 @@ min = 1.99
 [[goal]]
 figure = "bench_max_marker_latency_cycles"
 max = 16
+
+# outline at RTL freeze: 565.056 x 172.53 um, about 3:1, channels at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 97500

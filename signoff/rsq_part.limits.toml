@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 4.0
+
+# outline at RTL freeze: 103.68 x 155.25 um, partitions at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16100
