@@ -24,7 +24,7 @@ Levels and units
    * - top
      - ``rsq``
      - 1
-     - 17,000
+     - 22,300
      - 8 x 256x64
 
 .. list-table::
@@ -69,6 +69,8 @@ Levels and units
    * - ``rsq_reset_sync``
      - wrapper
      - two-flop reset synchronizer
+
+Planned cells are estimates. The top was first estimated at 17,000 cells. Its cell pipeline alone holds 5,120 flops (four 512-bit input registers and two each of the 512-bit lane, stage and output registers), which the first estimate had counted as about a third of that. With the other 1,325 flops, their scan muxes and the crossbar's selects, the top synthesizes to 22,274 cells (run ``synth-top``, commit d0f5952), and the estimate is corrected to 22,300. The locked cell figures of both levels are ceilings, twice each level's planned size, because synthesis settings alone can move a count by half.
 
 The top instantiates the partition without parameter overrides. The link skid buffer depth ``SKID_BEATS`` (2 to 8) is a parameter of ``rsq_part`` with its default set from the first synthesis.
 
@@ -441,14 +443,47 @@ Cell list, scan and clock trees
 
 ``flow/cells/approved.tcl`` writes the approved cell list from the kit's LEF and Liberty files at build time, and every synthesis and resizing step reads the rest of the kit as dont-use. The list leaves out fractional drives (fill and tap cells stay), AOI and OAI cells of six or more inputs, latches outside clock gates, SLVT flops and clock gates, and every flop without a scan twin of the same edge and output (``DFFHQx4``, ``DFFLQx4``, ``DFFASRHQNx1``). Flops come from LVT, and the logic from LVT, RVT and SLVT as synthesis chooses by delay. ``check/cell_compliance.tcl`` reports the cells off the list and the SLVT share of each netlist.
 
-Scan flops (``SDFHx1``, output QN only) replace the flops after the floorplan, and the chains are stitched by placement: eight ``core_clk`` chains in each partition and, at the top, eight ``core_clk`` chains and one ``axi_clk`` chain. The reset synchronizers stay out of the chains. Every chain inverts once a flop.
+Scan flops (``SDFHx1``, output QN only) replace the flops after the floorplan. The chains are stitched by placement and stitched again in clock tree order once the tree is built (see Clock distribution): eight ``core_clk`` chains in each partition and, at the top, eight ``core_clk`` chains and one ``axi_clk`` chain. The reset synchronizers stay out of the chains. Every chain inverts once a flop.
 
-Before the tree the flow replaces each ``ICGx1`` clock gate with ``ICGx5_ASAP7_75t_L``, because the ``ICGx1`` delay into a gated word of 128 registers ranged from 30 to 77 ps and spread the gated branches apart. The SRAM clock pins are taken off the tree builder's macro tree and hung on the nearest ungated register leaf, one SRAM a leaf, and a leaf that takes one gets a ``BUFx12``. In the partition, the builder put the buffers of each gated word's tree at the centres of their H-tree cells, and where a centre fell on an SRAM, legalization pushed the buffer to the SRAM's edge, up to 100 um from its registers; 43 registers then had 106 ps of clock slew at TT against 60. After the tree, every buffer further than 25 um from a pin that it drives moves, from the leaves up, to the centre of its pins, or to the pin nearest that centre where the centre lies on an SRAM. The registers of the ``head_valid`` and ``head_version`` outputs, whose budget leaves 100 ps from the clock, are clocked from the net above their leaf, about 40 ps early. The top's clock wires run on M6 and M7: on M4 and M5 the global router took the trunk round the congested table banks, with up to three times the estimated wire, and hold at the top's input registers missed by 244 ps. At the top, the tree reaches each partition's clock pin early by that partition's insertion delay (218 to 295 ps at SS in its view), and the ``axi_clk`` root is buffered until its mean arrival matches that of the top's ``core_clk`` registers (about 530 ps at SS), as design review R11 requires.
+Before the tree the flow replaces each ``ICGx1`` clock gate with ``ICGx5_ASAP7_75t_L``, because the ``ICGx1`` delay into a gated word of 128 registers ranged from 30 to 77 ps and spread the gated branches apart. The SRAM clock pins are taken off the tree builder's macro tree and hung on the nearest ungated register leaf, one SRAM a leaf, and a leaf that takes one gets a ``BUFx12``. In the partition, the builder put the buffers of each gated word's tree at the centres of their H-tree cells, and where a centre fell on an SRAM, legalization pushed the buffer to the SRAM's edge, up to 100 um from its registers; 43 registers then had 106 ps of clock slew at TT against 60. After the tree, every buffer further than 25 um from a pin that it drives moves, from the leaves up, to the centre of its pins, or to the pin nearest that centre where the centre lies on an SRAM. The registers of the ``head_valid`` and ``head_version`` outputs, whose budget leaves 150 ps from the clock, are clocked from the net three levels above their leaf, about 40 ps early. The top's clock wires run on M6 and M7: on M4 and M5 the global router took the trunk round the congested table banks, with up to three times the estimated wire, and hold at the top's input registers missed by 244 ps. The targets of the tree at both levels, and how the top is balanced against the partitions, are given under Clock distribution.
+
+Clock distribution
+------------------
+
+``core_clk`` enters the top at the middle of the south edge and reaches four partition clock pins, the top's own registers and the eight table SRAMs. Each partition's pin stands at the south end of its east edge (west edge for the mirrored P2 and P3), and the partition's own tree fans out from that corner to about 6,100 registers and four SRAMs. The distribution is built in three parts, and each part has a target that the flow reports after the tree (``reports/4_cts_clock_arrivals.rpt``) and after routing (``reports/6_final_clock_arrivals.rpt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - target
+     - derivation
+   * - partition tree, pin to registers
+     - mean late arrival at SS at most 360 ps, every port register within 58.8 ps of the mean
+     - 5% of the period is the port skew that the partition is signed off with. The partition's first routed tree reached 334 ps from its pin at SS with the registers between 303 and 455 ps, and 360 ps leaves room for the hold buffers that the next pass puts at the SRAMs.
+   * - top trunk, south pin to each partition pin
+     - each partition pin driven early by that partition's insertion
+     - The tree builder reads the insertion from the partition's Liberty view, which is written from the routed and extracted partition.
+   * - top register tree
+     - mean late arrival at SS within 12 ps of the mean arrival at the partitions' registers
+     - 12 ps is half the delay of one ``BUFx4`` stage, the step in which the root can be moved. The partitions' mean is the arrival at each partition pin plus the mean insertion that the routed partition gives from its pin (``rsq_part_ss.insertion``, written with the partition's SS view).
+
+The common part of the tree is the south pin and the first trunk buffers, about 90 ps at SS, so a boundary path between a partition register and a top register sees 5% of derate on about 450 ps at each end at SS, and on about half that at FF. Hold repair covers this at the boundary with a few buffers a path. A longer common part would need a partition tree of about 150 ps from its pin, which the present tree of eight buffer stages does not reach; it remains a possible improvement, not a target of this pass.
+
+After the tree, ``balance_register_tree`` (``flow/lib/clock.tcl``) measures the mean arrival at the top's ``core_clk`` registers and at the partitions' registers on placement parasitics, and moves the input of the register tree's root along the builder's chain of delay buffers, or lengthens the chain with ``BUFx4`` stages, until the two means lie within 12 ps. The views used for this are those of the routed partition: views of a clock-tree database gave 139 to 236 ps of insertion against 280 to 420 ps routed, and the top's first pass, balanced on them, put its registers 683 ps into the tree, about 100 ps behind the partitions' registers.
+
+``axi_clk`` feeds only the register file. Its tree is shallower than the ``core_clk`` register tree, and buffers at its root bring its mean arrival within 15 ps of that of ``core_clk`` at SS, so that the register file's crossings need no hold buffers on every bit.
+
+Scan chains follow the tree. After the tree, ``flow/scan/restitch.tcl`` walks each clock's tree depth first from its port, taking at each net the branch nearest the last flop and the flops of a leaf nearest first, and cuts the walk into the clock's chains. In the partition, 5,363 of 6,091 hops then join two flops on one leaf buffer, whose skew routing does not change. Hops between two leaves are given a hold margin of 30 ps after the tree and 25 ps after global routing, which covers the up to 40 ps that routing moved such hops at FF in the first pass.
+
+The four partition resets leave the top from four registers, one by each partition's pin. Synthesis would merge them, together with ``out_credit_ready``, into one register because they hold the same value, and that register then drove reset pins up to 280 um apart and missed setup by 163 ps at SS. ``flow/synth/synth.tcl`` therefore maps each of the five to a flop of its own and keeps it.
 
 Hold repair and the partition's ECO stage
 -----------------------------------------
 
-No delay cell is on the list, so hold is repaired with whole-drive buffers. ``repair_timing`` leaves some endpoints short of its margin (``RSZ-0064``), most of them scan hops between registers on different branches of the tree. After it, ``flow/lib/hold.tcl`` puts one ``BUFx2_ASAP7_75t_R`` at a time in front of each register data or scan input still under the margin, at both corners, as long as that input keeps 60 ps of setup slack, and repeats on new parasitics until none is left. After the partition's tree this took the worst hold from -62 to -8 ps with about 2,500 buffers.
+No delay cell is on the list, so hold is repaired with whole-drive buffers. ``repair_timing`` leaves some endpoints short of its margin (``RSZ-0064``), most of them scan hops between registers on different branches of the tree. After it, ``flow/lib/hold.tcl`` puts one ``BUFx2_ASAP7_75t_R`` at a time in front of each register data, scan or SRAM input still under the margin, at both corners, as long as that input keeps 60 ps of setup slack, and repeats on new parasitics until none is left. SRAM inputs need about 50 ps of hold at every corner and were left at -7 ps at FF when the mender took only register inputs. Scan hops between two clock leaves then get their own, larger margin (see Clock distribution). The flow reports the hold buffers of each stage by the kind of endpoint that they serve (``reports/*_hold_buffers.rpt``).
+
+With chains stitched by placement, 7,346 of the 10,147 hold buffers of the partition's first routed pass served scan hops. Stitched in tree order, the partition's tree stage (run ``cts-part-3``) needed 3,501 hold buffers in all, 925 of them on scan hops, 544 at SRAM inputs, 1,054 at register data inputs and 976 in other logic, and the partition's utilization after the tree fell from 63.0% to 59.3%.
 
 A scripted ECO stage on the partition's routed database (``flow/rsq_part/eco.tcl``, ``make eco-rsq_part``) reads the extracted parasitics and mends what the routed database still misses: clock pins over 45 ps of slew at SS get a buffer among them; port registers clocked more than 45 ps after the mean arrival at SS move one buffer up the tree, since sign-off holds them within 5% of the period; hold is mended as above at a margin of 8 ps on the extracted parasitics; and slew and setup are repaired on placement parasitics. Every signal wire but the clock tree's is then taken up and the whole partition routed again from the global routes, because routing only the changed nets stopped on pins without access points (``DRT-1231``) of cells the change had not touched. The rerouted partition routes clean but has lost hold in the new wires in each round so far (``runs/eco_part.rst``), so the views, the netlist and the GDS of the partition come from ``6_final``.
 
@@ -457,13 +492,15 @@ Partition port budgets
 
 The partition is timed alone against budgets at its ports. Every budget counts from the mean clock arrival at the registers, which is the same in the partition and at the top because the top's tree drives each partition's clock pin early by that partition's insertion delay. The timer applies the 35 ps of setup uncertainty and the 5% derate to the partition's own part of each path, so a budget leaves them out of the part outside. Minimum delays are 0 ps at every port.
 
-The release loop sets the budgets of the head report and the grant. Of the 1,176 ps cycle it gives 100 ps from the partition's clock to its pin, 150 ps of wire and repeaters each way, 400 ps of top logic and 150 ps for setup, uncertainty and derate at the grant register. These add up to 950 ps, and the other 226 ps are kept at the top for its logic and repeaters. The head report therefore has an output delay of 1,176 − 35 − 100 = 1,041 ps, and the grant arrives 100 + 150 + 400 + 150 = 800 ps after the clock.
+The release loop sets the budgets of the head report and the grant. Of the 1,176 ps cycle it gives 150 ps from the partition's clock to its pin, 150 ps of wire and repeaters each way, 350 ps of top logic and 150 ps for setup, uncertainty and derate at the grant register. These add up to 950 ps, and the other 226 ps are kept at the top for its logic and repeaters. The head report therefore has an output delay of 1,176 − 35 − 150 = 991 ps, and the grant arrives 150 + 150 + 350 + 150 = 800 ps after the clock.
+
+The first split gave the partition 100 ps from clock to pin and the top 400 ps of logic. Flat timing of both routed levels (``make check-flat-timing`` at commit 889f3ff) met the whole loop with 270 ps to spare at SS, and took 551 ps from the head pin of P0 to the grant pin of P3, wires included, against the 700 ps given to that part. The partition alone missed its head output by 5.5 ps, since a register, its inverter and the output buffer take about 105 ps at SS. The loop is therefore split again with 50 ps moved from the top's logic to the partition's clock-to-pin share, which still leaves the top about 100 ps over its measured part. Flat timing stays the check of the whole loop.
 
 A top register that feeds the partition (epoch, force strobes, the registered reset) is given the loop's 100 ps from clock to pin and its 150 ps of wire, 250 ps in all. A partition output that goes to a top register (link reports and events) is given 150 ps of wire and the 115 ps of setup and derate that remain of the loop's 150 ps once the uncertainty is taken out, 265 ps in all.
 
 The links come from the die pins, where the PCS leaves 470 ps. A further 30 ps covers the north channel, where the mirrored partitions' link bits cross, so the partition sees 500 ps.
 
-The cell bus of an outer partition runs about 250 um in one cycle, through the 12 um channel and the inner partition's feedthrough, to the top's input register. The cell register is given 150 ps from clock to pin, so its output delay is 1,176 − 35 − 150 = 991 ps. The feedthrough input arrives 170 ps after the clock (150 ps in the outer partition and 20 ps of channel). The feedthrough is given 300 ps across the partition, so its output delay is 1,176 − 35 − 170 − 300 = 671 ps, which the top spends on the wire from the inner partition's east edge to its input register.
+The cell bus of an outer partition runs about 250 um in one cycle, through the 12 um channel and the inner partition's feedthrough, to the top's input register. The cell register is given 200 ps from clock to pin, so its output delay is 1,176 − 35 − 200 = 941 ps. The feedthrough input arrives 220 ps after the clock (200 ps in the outer partition and 20 ps of channel). The feedthrough is given 300 ps across the partition, so its output delay is 1,176 − 35 − 220 − 300 = 621 ps, which the top spends on the wire from the inner partition's east edge to its input register. The first split gave the cell register 150 ps, which the partition's tree met with 6 ps to spare at best, while flat timing (889f3ff) found 979 ps of slack on the whole path at SS. The 50 ps moved to the partition come out of the top's wire after the feedthrough, which flat timing found far from binding.
 
 In shift mode the scan ports of the top carry 1,500 ps at the die pins, and the top's wire to a partition's scan pins is given 500 ps, so the partition sees 2,000 ps at its scan ports. In functional mode scan_in is held and scan_out is not read, and both carry a nominal 500 ps. The functional budgets are kept in shift mode.
 
@@ -481,26 +518,26 @@ In shift mode the scan ports of the top carry 1,500 ps at the die pins, and the 
    * - ``grant_valid``, ``grant_link``, ``grant_lane``
      - in
      - 800
-     - partition clock to pin 100, wire 150, top logic 400, wire 150
+     - partition clock to pin 150, wire 150, top logic 350, wire 150
    * - ``epoch``, ``force_valid``, ``force_version``, ``core_rst_n``
      - in
      - 250
      - top clock to pin 100, wire 150
    * - ``thru_in_*``
      - in
-     - 170
-     - outer partition clock to pin 150, channel 20
+     - 220
+     - outer partition clock to pin 200, channel 20
    * - ``head_valid``, ``head_version``
      - out
-     - 1,041
-     - all of the loop but the partition's 100
+     - 991
+     - all of the loop but the partition's 150
    * - ``cell_data``, ``cell_valid``, ``cell_lane``, ``cell_parity``
      - out
-     - 991
-     - all of the cycle but the partition's 150
+     - 941
+     - all of the cycle but the partition's 200
    * - ``thru_out_*``
      - out
-     - 671
+     - 621
      - top wire and input register
    * - ``link_version``, ``link_oldest``, ``event_*``
      - out

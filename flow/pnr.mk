@@ -40,7 +40,7 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb flow/%/place.tcl flow/lib/pla
 	$(call stage_image,3_place)
 	cat $(BUILD)/$*/reports/3_place_summary.rpt
 
-$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/%/clock.tcl flow/lib/clock.tcl flow/lib/post_cts.tcl flow/lib/hold.tcl flow/lib/report.tcl
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/%/clock.tcl flow/lib/clock.tcl flow/lib/post_cts.tcl flow/lib/hold.tcl flow/lib/report.tcl flow/scan/stitch.tcl flow/scan/restitch.tcl
 	$(call openroad_stage,flow/$*/clock.tcl,$(BUILD)/$*/logs/4_cts.log)
 	$(call stage_image,4_cts)
 	cat $(BUILD)/$*/reports/4_cts_summary.rpt $(BUILD)/$*/reports/4_cts_corners.rpt
@@ -81,13 +81,13 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb
 # The top places the partition by its abstract, and times it at both corners from the
 # clock tree on.
 $(BUILD)/rsq/2_floorplan.odb: $(BUILD)/rsq_part/rsq_part.lef $(BUILD)/rsq_part/rsq_part_ss.lib
-$(BUILD)/rsq/4_cts.odb: $(BUILD)/rsq_part/rsq_part_ff.lib
+$(BUILD)/rsq/4_cts.odb: $(BUILD)/rsq_part/rsq_part_ff.lib $(BUILD)/rsq_part/rsq_part_ss.insertion
 
 # Each timing view is written in a session with its corner alone, because with both loaded
 # the fast view takes the slow clock-to-output.
 ABSTRACT_STAGE ?= 6_final
 
-$(BUILD)/rsq_part/rsq_part.lef $(BUILD)/rsq_part/rsq_part_ss.lib &: $(BUILD)/rsq_part/$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl
+$(BUILD)/rsq_part/rsq_part.lef $(BUILD)/rsq_part/rsq_part_ss.lib $(BUILD)/rsq_part/rsq_part_ss.insertion &: $(BUILD)/rsq_part/$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl flow/lib/clock.tcl
 	BLOCK=rsq_part STAGE=$(ABSTRACT_STAGE) CORNER=ss THREADS=$(PNR_THREADS) \
 		$(OPENROAD) flow/lib/abstract.tcl > $(BUILD)/rsq_part/logs/abstract_ss.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/rsq_part/logs/abstract_ss.log; exit 1; }

@@ -24,6 +24,14 @@ if {[regexp {^[4-6]_} $stage]} {
   set_propagated_clock [all_clocks]
 }
 
+# The mean insertion from the clock pin to the registers is what the top's register tree is
+# balanced against (flow/rsq/clock.tcl). Before the tree it is 0.
+source flow/scan/stitch.tcl
+source flow/lib/clock.tcl
+set stream [open $build_dir/${block_name}_$::env(CORNER).insertion w]
+puts $stream [format "%.1f" [register_arrival_mean core_clk]]
+close $stream
+
 # write_timing_model counts the clock source latency into the arcs
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${block_name}_$::env(CORNER) $build_dir/${block_name}_$::env(CORNER).lib

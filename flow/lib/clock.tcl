@@ -1,13 +1,3 @@
-# the instance that drives a net, or "" where a port or nothing does
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well before
 # the registers around them. Their clock pins are taken off the net for the build and hung
 # on the register tree afterwards.
@@ -122,21 +112,7 @@ proc build_clock_tree {sram_masters {reach 0}} {
 
 # the register behind an output port, through buffers and inverters only
 proc port_register {bterm} {
-  set net [$bterm getNet]
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[[$driver getMaster] isSequential]} {
-      return $driver
-    }
-    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
+  return [driving_register [$bterm getNet]]
 }
 
 # The tree builder places a branch's buffer at the centre of its H-tree cell. Where that
@@ -332,4 +308,217 @@ proc buffer_sram_clocks {masters} {
     incr count
   }
   utl::info FLW 68 "$count SRAM clock pins on buffers of their own"
+}
+
+# the clock pins of the registers of a clock port, clock gates and macros left out
+proc clock_register_pins {clock_port} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![string match ICG* [$master getName]] && [scan_clock_root $iterm] eq $clock_port} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# mean late arrival of the rising clock at the registers of a clock port, in ps; the slow
+# corner gives the late arrival when several are loaded
+proc register_arrival_mean {clock_port} {
+  set sum 0.0
+  set count 0
+  foreach pin [clock_register_pins $clock_port] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 70 "no register of $clock_port has a clock arrival"
+  }
+  return [expr {$sum / $count}]
+}
+
+# mean late arrival at the registers of the hardened partitions: the arrival at each clock
+# pin plus the insertion that the partition's view reports from that pin
+proc partition_arrival_mean {master_name clock_pin_name insertion} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/$clock_pin_name] arrival_max_rise]
+    set sum [expr {$sum + $arrival + $insertion}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# The tree root of a register's group: the clock gate that its clock passes, or the register
+# tree's root buffer, found back through buffers from the register's clock pin.
+proc clock_group_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master] || [string match clkbuf_regs_0_* [$driver getName]]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# mean late arrival of each register group of a clock port, as {root {sum count}}
+proc group_arrivals {clock_port} {
+  set groups [dict create]
+  foreach pin [clock_register_pins $clock_port] {
+    set root [clock_group_root [sta::sta_to_db_pin $pin]]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$root eq "" || ![string is double -strict $arrival]} {
+      continue
+    }
+    set name [$root getName]
+    if {[dict exists $groups $name]} {
+      lassign [dict get $groups $name] sum count
+    } else {
+      set sum 0.0
+      set count 0
+    }
+    dict set groups $name [list [expr {$sum + $arrival}] [expr {$count + 1}]]
+  }
+  set means [dict create]
+  dict for {name pair} $groups {
+    lassign $pair sum count
+    dict set means $name [expr {$sum / $count}]
+  }
+  return $means
+}
+
+# the input pin of a group root: a clock gate's CLK, a buffer's A
+proc group_root_input {root} {
+  if {[string match ICG* [[$root getMaster] getName]]} {
+    return [$root findITerm CLK]
+  }
+  return [$root findITerm A]
+}
+
+# the group roots and other clock sinks below a buffer's output
+proc clock_sinks_below {inst} {
+  set found {}
+  set frontier [list [[$inst findITerm Y] getNet]]
+  for {set depth 0} {$depth < 64 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]] || [string match clkbuf_regs_0_* [$load getName]]} {
+          lappend found $load
+        } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+          lappend next [[$load findITerm Y] getNet]
+        } else {
+          lappend found $load
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# The tree builder puts a chain of delay buffers ahead of each register group (the register
+# tree and every gated tree) to meet the partitions, whose insertion it reads from their
+# views, and at the top it misjudged both kinds: the register tree came out about 90 ps early
+# and the gated cell pipeline about 110 ps late. Each group is brought within a tolerance of
+# the target on its own: a late group loses the delay buffer nearest above it, as long as
+# every sink below that buffer belongs to a late group, and an early group gets BUFx4
+# stages at its root.
+proc balance_clock_groups {clock_port target {tolerance 12.0}} {
+  set block [ord::get_db_block]
+  set removed 0
+  set added 0
+  for {set round 0} {$round < 64} {incr round} {
+    set means [group_arrivals $clock_port]
+    set changed 0
+    dict for {name mean} $means {
+      if {$mean - $target <= $tolerance} {
+        continue
+      }
+      set root [$block findInst $name]
+      set net [[group_root_input $root] getNet]
+      set candidate ""
+      for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+          break
+        }
+        if {[string match delaybuf_* [$driver getName]]} {
+          set candidate $driver
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+      if {$candidate eq ""} {
+        continue
+      }
+      set shared_ok 1
+      foreach sink [clock_sinks_below $candidate] {
+        set sink_name [$sink getName]
+        if {![dict exists $means $sink_name] || [dict get $means $sink_name] - $target <= $tolerance} {
+          set shared_ok 0
+          break
+        }
+      }
+      if {!$shared_ok} {
+        continue
+      }
+      set candidate_name [$candidate getName]
+      remove_buffers $candidate_name
+      if {[$block findInst $candidate_name] ne "NULL"} {
+        utl::error FLW 75 "the resizer kept the delay buffer $candidate_name"
+      }
+      incr removed
+      set changed 1
+      break
+    }
+    if {!$changed} {
+      dict for {name mean} $means {
+        if {$target - $mean <= $tolerance} {
+          continue
+        }
+        set root [$block findInst $name]
+        set pin [group_root_input $root]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$root getName]/[[$pin getMTerm] getName]] \
+          -buffer_name ${clock_port}_balance_$added -net_name ${clock_port}_balance
+        incr added
+        set changed 1
+      }
+    }
+    if {!$changed} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  set means [group_arrivals $clock_port]
+  dict for {name mean} $means {
+    utl::info FLW 76 [format "%s group %s at %.1f ps against %.1f ps" $clock_port $name $mean $target]
+  }
+  utl::info FLW 74 [format "%s groups balanced in %d rounds: %d delay buffers removed, %d added" \
+    $clock_port $round $removed $added]
 }

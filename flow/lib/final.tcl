@@ -19,6 +19,8 @@ foreach corner $corners {
 
 report_stage 6_final
 report_corners 6_final
+report_clock_arrivals 6_final
+report_hold_buffers 6_final
 report_clock_latency -include_internal_latency > $build_dir/reports/6_final_latency.rpt
 report_clock_skew > $build_dir/reports/6_final_skew.rpt
 report_design_area

@@ -17,6 +17,10 @@ repair_design -slew_margin 20 -cap_margin 10
 if {![info exists repair_timing_at_route] || $repair_timing_at_route} {
   repair_timing -max_buffer_percent 40 -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -max_passes 10
   mend_hold $hold_margin global_routing
+  if {[info exists scan_hop_margin]} {
+    mend_hold $scan_hop_margin global_routing 8 scan_hop_between_leaves
+  }
+  repair_design -slew_margin 20 -cap_margin 10
 }
 global_route -start_incremental
 detailed_placement
@@ -31,6 +35,7 @@ if {[check_antennas -report_file $build_dir/reports/5_global_route_antennas.rpt]
 estimate_parasitics -global_routing
 report_stage 5_global_route
 report_corners 5_global_route
+report_hold_buffers 5_global_route
 write_db $build_dir/5_global_route.odb
 
 # Detailed routing goes ahead only when timing is nearly met, since it takes most of the run.

@@ -3,20 +3,39 @@
 # the approved list.
 set ::hold_mend_count 0
 
-proc mend_hold {margin parasitics {rounds 8}} {
+# register data and scan inputs, and SRAM inputs, which need about 50 ps of hold at every corner
+proc hold_endpoint {pin_name} {
+  if {[regexp {/(D|SI)$} $pin_name]} {
+    return 1
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  return [expr {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]}]
+}
+
+# Scan hops between two clock leaves move with the routing of both leaves (up to 40 ps at FF
+# in the first pass), while a hop within one leaf keeps its skew, so only the first kind
+# takes the scan hop margin.
+proc scan_hop_between_leaves {pin_name} {
+  if {![regexp {/SI$} $pin_name]} {
+    return 0
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  set source [driving_register [$iterm getNet]]
+  return [expr {$source ne "" && [[$source findITerm CLK] getNet] ne [[[$iterm getInst] findITerm CLK] getNet]}]
+}
+
+proc mend_hold {margin parasitics {rounds 8} {accepts hold_endpoint}} {
   set total 0
   for {set round 0} {$round < $rounds} {incr round} {
     set inserted 0
-    set pins {}
-    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
-      set pin [get_property $path endpoint]
-      set name [get_full_name $pin]
-      if {[lsearch -exact $pins $name] >= 0 || ![regexp {/(D|SI)$} $name]} {
-        continue
+    set pins [dict create]
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 20000 -endpoint_path_count 1] {
+      set name [get_full_name [get_property $path endpoint]]
+      if {![dict exists $pins $name] && [$accepts $name]} {
+        dict set pins $name 1
       }
-      lappend pins $name
     }
-    foreach name $pins {
+    foreach name [dict keys $pins] {
       set pin [get_pins $name]
       if {[get_property $pin slack_max] < 60.0} {
         continue
@@ -36,6 +55,6 @@ proc mend_hold {margin parasitics {rounds 8}} {
       estimate_parasitics -$parasitics
     }
   }
-  utl::info FLW 60 [format "%d hold buffers at %d endpoints in %d rounds, worst hold now %.1f ps" \
-    $total [llength $pins] $round [sta::worst_slack -min]]
+  utl::info FLW 60 [format "%s: %d hold buffers in %d rounds at a margin of %.0f ps, %d endpoints left under it, worst hold now %.1f ps" \
+    $accepts $total $round $margin [dict size $pins] [sta::worst_slack -min]]
 }

@@ -19,6 +19,11 @@ repair_design -slew_margin 20 -cap_margin 10
 # Hold repair at both corners needs about a quarter of the cells again as buffers.
 repair_timing -max_buffer_percent 40 -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -max_passes 10 -verbose
 mend_hold $hold_margin placement
+if {[info exists scan_hop_margin]} {
+  mend_hold $scan_hop_margin placement 8 scan_hop_between_leaves
+}
+# the hold buffers drive new wires, whose slew is repaired before legalization
+repair_design -slew_margin 20 -cap_margin 10
 
 # legalization
 detailed_placement
@@ -31,4 +36,6 @@ check_supplies
 estimate_parasitics -placement
 report_stage 4_cts
 report_corners 4_cts
+report_clock_arrivals 4_cts
+report_hold_buffers 4_cts
 write_db $build_dir/4_cts.odb

@@ -210,3 +210,31 @@ proc port_bits {port} {
   }
   return [lsort -dictionary $names]
 }
+
+# the instance that drives a net, or "" where a port or nothing does
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# the register that drives a net, back through buffers and inverters
+proc driving_register {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[[$driver getMaster] isSequential]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}

@@ -16,12 +16,31 @@ set_wire_rc -clock -layer $clock_rc_layer
 build_clock_tree fakeram_256x64
 buffer_sram_clocks fakeram_256x64
 
+# scan chains in clock tree order
+# They are stitched before any parasitics are estimated, because the resizer then removes
+# the buffers of the old links.
+source flow/scan/stitch.tcl
+source flow/scan/restitch.tcl
+restitch_scan_chains $scan_chains $build_dir/scan_chains.txt
+
+# core_clk register tree
+# The top's registers are balanced against the mean arrival at the partitions' registers,
+# which is the arrival at each partition's clock pin plus the insertion that the routed
+# partition's own view gives from that pin.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set stream [open build/rsq_part/rsq_part_ss.insertion]
+set partition_insertion [string trim [read $stream]]
+close $stream
+set target [partition_arrival_mean rsq_part core_clk $partition_insertion]
+balance_clock_groups core_clk $target
+
 # axi_clk insertion delay
 # The register file's tree is shallower than the core registers' tree, which is built to
 # meet the partitions, and the crossings between them would need hold buffers on every
 # bit. Buffers go in at the axi_clk root until its mean arrival is within half a buffer
 # of core_clk's.
-set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -38,4 +57,5 @@ utl::info FLW 44 [format "%d buffers at the axi_clk root, mean arrival at ss: co
   $count [mean_clock_arrival core_clk ss] [mean_clock_arrival axi_clk ss]]
 
 set hold_margin 10.0
+set scan_hop_margin 30.0
 source flow/lib/post_cts.tcl

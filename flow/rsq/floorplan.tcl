@@ -67,10 +67,14 @@ foreach step $column_pitch {
   set x [expr {0.054 * ceil(($x + $step) / 0.054 - 1e-6)}]
   lappend column_x $x
 }
-set table_y [expr {0.048 * round(($die_height - 2 * $table_height) / 2 / 0.048)}]
+# The banks of a column stand one halo pair apart: abutted, the router left M4 spacing
+# violations between the lowest pin of the upper bank (rd_out[0], 0.048 um above its edge)
+# and the bank below.
+set table_gap [expr {0.048 * ceil(2 * $macro_halo / 0.048)}]
+set table_y [expr {0.048 * round(($die_height - 2 * $table_height - $table_gap) / 2 / 0.048)}]
 foreach name $tables index [lsearch -all $tables *] {
   set column [expr {2 * ($index / 4) + ($index % 4) / 2}]
-  set y [expr {$table_y + ($index % 2) * $table_height}]
+  set y [expr {$table_y + ($index % 2) * ($table_height + $table_gap)}]
   place_macro -macro_name $name -location [list [lindex $column_x $column] $y] \
     -orientation [lindex {MY R0 MY R0} $column] -exact
 }

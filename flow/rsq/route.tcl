@@ -5,6 +5,7 @@ source flow/lib/stage.tcl
 source flow/lib/report.tcl
 
 set hold_margin 10.0
+set scan_hop_margin 25.0
 set layer_adjustment 0.25
 # The first routed pass (route-top-1) was routed with no timing repair after global routing,
 # on a tree whose SRAM clock pins hung on distant register leaves. With each SRAM on a buffer

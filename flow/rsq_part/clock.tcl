@@ -19,5 +19,12 @@ build_clock_tree fakeram_256x128 $clock_buffer_reach
 # 30 ps late, so they get their own buffer from three levels above their leaves.
 port_clock_buffer {head_valid* head_version*} 3
 
+# The scan chains are stitched again in the order of the tree, so that most hops stay on one
+# leaf buffer; hops between leaves get a hold margin that covers what routing moves them.
+source flow/scan/stitch.tcl
+source flow/scan/restitch.tcl
+restitch_scan_chains $scan_chains $build_dir/scan_chains.txt
+
 set hold_margin 10.0
+set scan_hop_margin 30.0
 source flow/lib/post_cts.tcl

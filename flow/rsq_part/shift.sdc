@@ -42,7 +42,7 @@ set_output_delay {*}$core_arrival -min 0 [get_ports {scan_out[*]}]
 set link_inputs [get_ports {link_data[*] link_valid[*] link_sop[*]}]
 set_input_delay {*}$core_arrival -max 500 $link_inputs
 set_input_delay {*}$core_arrival -min 0 $link_inputs
-set_output_delay {*}$core_arrival -max 1041 [get_ports {head_valid[*] head_version[*]}]
+set_output_delay {*}$core_arrival -max 991 [get_ports {head_valid[*] head_version[*]}]
 set_output_delay {*}$core_arrival -min 0 [get_ports {head_valid[*] head_version[*]}]
 set grant_inputs [get_ports {grant_valid grant_link[*] grant_lane}]
 set_input_delay {*}$core_arrival -max 800 $grant_inputs
@@ -54,9 +54,9 @@ set reports [get_ports {link_version[*] link_oldest[*] event_*}]
 set_output_delay {*}$core_arrival -max 265 $reports
 set_output_delay {*}$core_arrival -min 0 $reports
 set cell_outputs [get_ports {cell_data[*] cell_valid cell_lane cell_parity}]
-set_output_delay {*}$core_arrival -max 991 $cell_outputs
+set_output_delay {*}$core_arrival -max 941 $cell_outputs
 set_output_delay {*}$core_arrival -min 0 $cell_outputs
-set_input_delay {*}$core_arrival -max 170 [get_ports thru_in_*]
+set_input_delay {*}$core_arrival -max 220 [get_ports thru_in_*]
 set_input_delay {*}$core_arrival -min 0 [get_ports thru_in_*]
-set_output_delay {*}$core_arrival -max 671 [get_ports thru_out_*]
+set_output_delay {*}$core_arrival -max 621 [get_ports thru_out_*]
 set_output_delay {*}$core_arrival -min 0 [get_ports thru_out_*]

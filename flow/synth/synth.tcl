@@ -46,6 +46,19 @@ if {$block eq "rsq"} {
     }
 }
 
+# The four partition reset registers and the credit-ready register all load the synchronized
+# core reset, and merged into one flop they would drive reset pins up to 280 um apart. Each
+# bit is mapped to a flop of its own and kept, so that each can be placed by its partition.
+if {$block eq "rsq"} {
+    set reset_registers {rsq/w:partition_reset_n rsq_scheduler*/w:out_credit_ready}
+    foreach wire $reset_registers {
+        techmap $wire %ci1 t:\$dff t:\$sdff %u %i
+        setattr -set keep 1 $wire %ci1 t:\$_DFF_P_ t:\$_SDFF_P*_ %u %i
+    }
+    select -assert-count 4 rsq/w:partition_reset_n %ci1 t:\$_DFF_P_ %i
+    select -assert-count 1 rsq_scheduler*/w:out_credit_ready %ci1 t:\$_DFF_P_ t:\$_SDFF_P*_ %u %i
+}
+
 # generic synthesis
 synth -top $block -flatten -noabc -extra-map $env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
