@@ -25,7 +25,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_max_transition 200 [current_design]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# timing views are written with ::timing_view set, because a driving cell on core_clk would be counted into every arc of the view
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set lane_outputs [get_ports {out_cell[*] out_bitmap[*] out_valid[*] out_credit_ready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
 set_load 4 $lane_outputs

@@ -7,6 +7,7 @@ set corners {ss}
 set macro_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef build/rsq_part/rsq_part.lef]
 set macro_libs [dict create \
   ss [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib build/rsq_part/rsq_part_ss.lib] \
+  tt [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib build/rsq_part/rsq_part_tt.lib] \
   ff [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib build/rsq_part/rsq_part_ff.lib]]
 
 # floorplan
