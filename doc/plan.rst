@@ -436,10 +436,37 @@ Layers and power grid
 
 The V6 arrays between M6 and M7 use a cut pitch of 0.34 by 0.08 um and the V8 arrays between M8 and M9 a pitch of 0.114 um, because the default arrays break the cut spacing of the kit's deck. The platform gives M8 and M9 no resistance, so the flow sets 8.4 and 8.9 mohm a square for them. The static drop limit of 3% a rail is shared as 1.5% in the partition and 1.5% at the top. At 33 mW (SS, 10% activity on every net, no clock tree, fed from the M6 pins) the partition grid drops 6.2 mV, 0.98% of 0.63 V. This figure is an estimate, and the top grid has not been analysed yet.
 
-Cell list, scan and clock trees
--------------------------------
+Approved cell list
+------------------
 
-``flow/cells/approved.tcl`` writes the approved cell list from the kit's LEF and Liberty files at build time, and every synthesis and resizing step reads the rest of the kit as dont-use. The list leaves out fractional drives (fill and tap cells stay), AOI and OAI cells of six or more inputs, latches outside clock gates, SLVT flops and clock gates, and every flop without a scan twin of the same edge and output (``DFFHQx4``, ``DFFLQx4``, ``DFFASRHQNx1``). Flops come from LVT, and the logic from LVT, RVT and SLVT as synthesis chooses by delay. ``check/cell_compliance.tcl`` reports the cells off the list and the SLVT share of each netlist.
+The approved list is written at build time from the kit as installed, by ``flow/cells/approved.tcl`` (``make cells``, ``tclsh`` with ``FLOW_HOME`` set). The script reads the cell names, LEF classes and input pins of the three standard-cell LEFs (``asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef``) and the storage groups, clock edges, set and clear pins and scan inputs of the SS Liberty files of the same flavours. A cell is removed by any of these rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - cells removed
+   * - fractional drive (``xp33``, ``xp5``, ``x1p5``, ``x6p67`` and the like), except fill and tap cells (LEF class ``CORE SPACER`` or ``CORE WELLTAP``)
+     - 207
+   * - AOI or OAI cell of six or more inputs
+     - 42
+   * - latch (a Liberty ``latch`` group outside a ``clock_gating_integrated_cell``)
+     - 18
+   * - SLVT flop, latch or clock gate
+     - 17, 6, 10
+   * - flop with no scan flop of the same clock edge and outputs and without set or clear (``DFFHQx4``, ``DFFLQx4``, ``DFFASRHQNx1``)
+     - 9
+
+The counts are those of the installed kit: 636 cells, 381 approved and 255 removed, some by more than one rule. The last rule is the project's own and keeps every flop swappable for a scan flop after the floorplan. SLVT combinational cells stay on the list, and their share is held by the compliance check.
+
+The script writes four files to ``build/cells``. ``approved.txt`` and ``dont_use.txt`` hold one cell a line, ``removed.txt`` gives each removed cell with its rules, and ``summary.txt`` the counts by rule and by family. Synthesis and every placement, clock-tree and repair step read ``dont_use.txt`` as dont-use, and a stage stops (``FLW-0001``) if it is missing. The list is rebuilt whenever the script or any kit view it reads changes. The script exits with 1 when it reads no cell from the LEF or finds no Liberty file for a flavour, and with 2 when it has no output folder.
+
+``check/cell_compliance.tcl`` (``make check-cells``) holds a flat netlist to the list. It counts the instances of every master, sets apart the macros named on its command line (``fakeram_256x128`` in the partition, ``fakeram_256x64`` and ``rsq_part`` at the top), and reports the standard cells, the logic cells, the flops, the macros and the share of each threshold voltage. The share is taken over logic cells, which leaves out fill, decap and tap cells, so it is the stricter reading of the 28% cap. The check runs on the synthesized and the routed netlist of each level and writes ``build/<level>/reports/cells_1_synth.txt`` and ``cells_6_final.txt``, ending in ``PASS <level>`` or ``FAIL <level>``. It fails with exit code 1 when any master other than the named macros is off the list, which it prints with its count, or when the SLVT share is over 28%. It exits with 2 when a file can't be read, the list is empty, the netlist holds more than one module or no instance. ``make check-cells-bad`` runs it on two netlists in ``tests/cases``, one with a latch (``DHLx1``) and a fractional drive (``NAND2xp5``), the other with half its cells SLVT, and passes only if both fail for those reasons. Excerpts of the reports are kept in ``runs/cells.rst``.
+
+Scan and clock trees
+--------------------
+
+Flops come from LVT, and the logic from LVT, RVT and SLVT as synthesis chooses by delay.
 
 Scan flops (``SDFHx1``, output QN only) replace the flops after the floorplan, and the chains are stitched by placement: eight ``core_clk`` chains in each partition and, at the top, eight ``core_clk`` chains and one ``axi_clk`` chain. The reset synchronizers stay out of the chains. Every chain inverts once a flop.
 
