@@ -1,31 +1,356 @@
 RSQ integration notes
 =====================
 
-RSQ is delivered as one hardened block, ``rsq``, with its four partitions inside it. The partition's views are built from a clean checkout by ``make final-rsq_part abstract-rsq_part``: GDS, LEF, Liberty for the slow, typical and fast corners, the final netlist and SPEF, with the SDC of each mode in ``flow/rsq_part``. The top's views follow from ``make final-rsq`` once the top is routed.
+RSQ is delivered as one hard block, ``rsq``, of 565.056 x 172.53 um. It contains four copies of the hardened partition ``rsq_part`` and eight group-table SRAMs, and is routed on M1 to M7 with its power grid on M8 and M9. The ports and registers are specified in ``interface.rst`` and the structure in ``plan.rst``. These notes give what the chip must provide at the block's pins and what the hand-off views contain.
+
+RSQ is not signed off. The open items are listed at the end of these notes. The views come from the routed runs ``final-part-2`` (partition) and ``route-top-1`` (top), both of commit 889f3ff. Every figure below that names one of these two runs will change with the next routed run of its level, and must then be taken again from that run. Figures that rest on a partition abstract or on the typical-only SRAM views are marked as estimates.
+
+Views
+-----
+
+``make views`` writes the views of both levels into ``build/views/rsq`` and ``build/views/rsq_part``, from the routed and extracted database ``6_final`` of each level, and ``make check-views`` reads them back as integration does (``runs/views.rst``). Each folder also holds ``SHA256SUMS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - corners
+   * - ``<level>.gds``
+     - layout, with the kit's standard-cell layouts merged and, at the top, the partition's own GDS
+     -
+   * - ``<level>.lef``
+     - abstract: size, pins, supply pins, and obstructions on each layer the block uses
+     -
+   * - ``<level>_ss.lib``, ``<level>_tt.lib``, ``<level>_ff.lib``
+     - timing model of the block from its extracted parasitics, with the clock insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+   * - ``<level>.v``
+     - routed netlist, with fill, tap and decap cells
+     -
+   * - ``<level>_ss.spef``, ``<level>_ff.spef``
+     - extracted parasitics
+     - slow and fast extraction
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - constraints of the functional and scan shift modes
+     -
+
+Each Liberty file is written in an OpenROAD session with its corner alone, because with several corners loaded the fast view took the slow clock-to-output. The timing views are written without the SDC's driving cells, so that the driver of the clock port is not counted into every arc. The partition's views in ``build/views/rsq_part`` are byte for byte the abstracts that the top was placed, routed and timed with.
+
+The ASAP7 platform has one set of extraction rules, so the slow and fast SPEF files hold the same parasitics, and the typical Liberty view is timed on the slow extraction. There is no separate typical SPEF.
+
+Integration tools must note three properties of the views:
+
+- The Liberty files give ``VDD`` and ``VSS`` as plain input pins, not as ``pg_pin`` groups, because OpenROAD's ``write_timing_model`` writes no supply groups. They must be tied to the supply nets, not treated as signals.
+- The SRAMs (``fakeram_256x128`` in each partition, ``fakeram_256x64`` at the top) have no layout in the kit, so they are empty cells in both GDS files. The chip's SRAM layouts must be merged in their place before DRC and LVS of the chip.
+- The SDC files source the sign-off tool's procedures (``/opt/signoff/sdc.tcl``), which set every port budget from the mean clock arrival at the block's registers (``-reference_pin``). A tool without that file must set the budgets itself, from the mean arrivals given under Clocks.
+
+Pins
+----
+
+Every signal pin is on the north or the south edge, 0.24 um deep from the die edge and as wide as its layer's wire. Pins on two layers alternate between them, starting with M5, so each layer carries every second pin at twice the step given. Positions are the pin centres from the west edge of the die, in the placed and routed database of ``route-top-1``. They are set by ``flow/rsq/floorplan.tcl`` from the partition outlines, which the flow sizes from the synthesized netlist, so they move only if the partition's size changes.
+
+.. list-table:: North edge, west to east
+   :header-rows: 1
+
+   * - pins, in order
+     - from (um)
+     - to (um)
+     - layer
+     - step (um)
+   * - links 0 to 3, each as ``link_sop[k]``, ``link_valid[k]``, ``link_data[64k]`` to ``link_data[64k+63]`` (over P0)
+     - 10.812
+     - 110.124
+     - M5
+     - 0.378
+   * - links 4 to 7, in the same order (over P1)
+     - 123.132
+     - 222.444
+     - M5
+     - 0.378
+   * - lane 0: ``out_valid[0]``, ``out_cell[0]`` to ``out_cell[511]``, ``out_bitmap[0]`` to ``out_bitmap[63]``
+     - 226.668
+     - 282.348
+     - M5, M7
+     - 0.097
+   * - lane 1: ``out_valid[1]``, ``out_cell[512]`` to ``out_cell[1023]``, ``out_bitmap[64]`` to ``out_bitmap[127]``
+     - 282.448
+     - 338.128
+     - M7, M5
+     - 0.097
+   * - ``out_credit[0]``, ``out_credit[1]``, ``out_credit_ready``
+     - 338.220
+     - 338.412
+     - M5, M7, M5
+     - 0.097
+   * - links 8 to 11, in the same order (over P2)
+     - 342.636
+     - 441.948
+     - M5
+     - 0.378
+   * - links 12 to 15, in the same order (over P3)
+     - 454.956
+     - 554.268
+     - M5
+     - 0.378
+
+.. list-table:: South edge, west to east
+   :header-rows: 1
+
+   * - pins, in order
+     - from (um)
+     - to (um)
+     - layer
+     - step (um)
+   * - ``scan_in[0]`` to ``scan_in[40]``, ``scan_out[0]`` to ``scan_out[40]``, ``scan_en``
+     - 226.908
+     - 272.508
+     - M5, M7
+     - 0.556
+   * - ``core_clk`` (M7), ``axi_clk`` (M5), ``core_rst_n`` (M7), ``axi_rst_n`` (M5)
+     - 273.104
+     - 274.764
+     - M7, M5
+     - 0.556
+   * - ``s_axi_*`` in alphabetical order: ``araddr``, ``arready``, ``arvalid``, ``awaddr``, ``awready``, ``awvalid``, ``bready``, ``bresp``, ``bvalid``, ``rdata``, ``rready``, ``rresp``, ``rvalid``, ``wdata``, ``wready``, ``wstrb``, ``wvalid``, bits from 0
+     - 275.280
+     - 338.172
+     - M5, M7
+     - 0.556
+
+The steps are those of the routing tracks nearest an even spread, so single steps differ from the mean by up to one track. The link pins over P2 and P3 keep the link order of the PCS, and the bits cross to the mirrored partitions inside the block. The east and west edges have no pins.
+
+Supply pins
+~~~~~~~~~~~
+
+``VDD`` and ``VSS`` each have 26 pins on M9, 1.6 um wide and 170.388 um long, running north and south over the whole die at a step of 21.6 um. The first ``VSS`` pin is centred at x = 5.08 um and the first ``VDD`` pin at x = 7.48 um, each pair 2.4 um apart. The chip's grid must connect to every M9 pin from above, because the block's static drop was analysed with all 52 pins fed.
 
 Clocks
 ------
 
-``core_clk`` runs at 850 MHz and ``axi_clk`` at half that rate. ``axi_clk`` must be generated from ``core_clk`` by a divider outside RSQ, with its rising edges on every second rising edge of ``core_clk``. The two clocks are timed together as synchronous clocks, and every crossing between them is an ordinary single-cycle path with no synchronizer, so the phase relation is part of the timing contract. At the pins the rising edges must coincide within the skew that the chip's clock plan gives for synchronous clocks of one source, and the SDC of RSQ models ``axi_clk`` as a clock of 2.352 ns whose rising edge is at 0, like that of ``core_clk``.
+``core_clk`` runs at 850 MHz (1.176 ns). ``axi_clk`` runs at 425 MHz and must be made from ``core_clk`` by a divide-by-two outside RSQ, with its rising edges on every second rising edge of ``core_clk``. Both SDC files declare the two clocks on their own ports with their rising edges at time 0, and every crossing between them is timed as an ordinary single-cycle path with no synchronizer. The phase of ``axi_clk`` is therefore part of the timing contract: the rising edges of the two clocks must reach RSQ's pins at the same time, and any skew between the two pins is taken directly from the 8 ps of hold uncertainty between the domains. Inside RSQ the ``axi_clk`` root is buffered so that its mean arrival matches that of the ``core_clk`` registers.
 
-In the scan shift mode both clocks run at 200 MHz and ``scan_en`` is 1.
+Each clock has an insertion delay inside RSQ. The port budgets count from the mean arrival of the clock at the block's registers, so the chip's clock tree must reach each RSQ clock pin earlier, by that mean arrival, than it reaches the PCS and traffic manager flops at the other end of the ports. The mean arrivals of the routed top (``route-top-1``, measured on ``6_final`` with its extracted parasitics) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Liberty clock tree path at SS, rise, min to max (ps)
+   * - ``core_clk``
+     - 687.3
+     - 511.3
+     - 412.5
+     - 198.9 to 708.1
+   * - ``axi_clk``
+     - 674.6
+     - 497.5
+     - 391.8
+     - 660.1 to 678.3
+
+The mean counts the top's own registers. The ``core_clk`` minimum clock tree path is the arrival at the partitions' clock pins, which the top's tree drives early. Inside a partition the registers are a further 353.6 ps into the tree on average at SS (``final-part-2``), a figure that rests on the partition's abstract and is an estimate at the top. The next routed run of the top is expected to shorten the insertion (``runs/route_top.rst``), so the table must be taken again from it.
+
+The clock source must give both clocks a slew within the 200 ps design rule at the pins, and the 35 ps of setup and 8 ps of hold uncertainty of the SDC must cover the source's jitter and the chip's skew to RSQ.
+
+In the scan shift mode both clocks run at 200 MHz (5 ns) from the tester with ``scan_en`` at 1, and ``axi_clk`` need not be divided. The shift SDC declares the two clocks apart with their rising edges together.
 
 Resets
 ------
 
-``core_rst_n`` and ``axi_rst_n`` are active low, may assert asynchronously and are synchronized inside RSQ. Each must be held for at least four cycles of its clock. Either can be asserted alone. Software should write ``START_VERSION`` with the fabric's current epoch before it releases a core reset that was asserted while traffic was running, so that RSQ restarts at the fabric's version.
+``core_rst_n`` and ``axi_rst_n`` are active low and may assert asynchronously. Each passes a two-flop synchronizer in its own domain, so it takes effect two or three cycles of its clock after the pin falls, and ends two or three cycles after the pin rises. Each must be held for at least four cycles of its clock, with that clock running. The wire from each pin to its synchronizer is bounded by one period of its clock (1,176 ps and 2,352 ps) and has no hold requirement. Neither reset is part of a scan chain.
 
-Traffic manager
----------------
+.. list-table::
+   :header-rows: 1
 
-The traffic manager must not send credits before ``out_credit_ready`` is high. After it rises, the traffic manager advertises each of its free buffers with one pulse on ``out_credit`` of the lane, and one more pulse each time it frees a buffer. About ten buffers a lane sustain one cell a cycle on that lane. A core reset returns the credit counters to zero and drops ``out_credit_ready``, so the traffic manager must then advertise its free buffers again.
+   * - case
+     - behaviour
+   * - ``core_rst_n`` alone
+     - Link beats are ignored, ``out_valid`` and ``out_credit_ready`` are low and credits are not counted. Accesses to core-domain registers wait with their ready low, and one already accepted ends SLVERR. The ``axi_clk`` registers keep their values and answer as usual. At the end the queues are empty, the credits zero, the counters and sticky bits zero, and the epoch and every link version equal to ``START_VERSION``. The group table keeps its contents. The partitions leave reset one cycle after the top, and the epoch does not advance in the first seven cycles.
+   * - ``axi_rst_n`` alone
+     - No AXI4-Lite handshake: every ready and valid output is low. A core-domain access not yet carried out is cancelled. The core domain runs on with the default configuration, ``START_VERSION`` 0 and ``LINK_TIMEOUT`` 1024, and traffic continues.
+   * - both together
+     - All state is reset as above. Because the epoch is loaded from ``START_VERSION`` for as long as ``core_rst_n`` is asserted, the chip should release ``axi_rst_n`` first, write ``START_VERSION`` and ``LINK_TIMEOUT`` (the ``axi_clk`` registers accept accesses during a core reset), and then release ``core_rst_n``. If both are released together, RSQ starts at version 0.
+
+An access accepted in the first cycle after either reset ends is carried out normally. Software should write ``START_VERSION`` with the fabric's current epoch before it releases a core reset that was asserted while traffic was running, so that RSQ restarts at the fabric's version.
+
+Traffic manager and credits
+---------------------------
+
+``out_credit_ready`` is low while the core domain is in reset and rises at the first ``core_clk`` edge after the synchronized reset ends, three or four cycles after ``core_rst_n`` rises at the pin. A pulse on ``out_credit[l]`` is counted in every cycle in which ``out_credit_ready`` is high at the pin, and ignored while it is low. After it rises, the traffic manager advertises each free buffer of lane ``l`` with one pulse, and one more each time it frees a buffer. A lane counts up to 63 credits, so the traffic manager must not advertise more than 63 buffers a lane. A pulse that would pass 63 is lost and sets ``CREDIT_ERROR``. About ten buffers a lane sustain one cell a cycle on that lane. A core reset returns the counters to zero and drops ``out_credit_ready``, so the traffic manager must then advertise its free buffers again.
 
 Fabric
 ------
 
 The fabric must keep at most two versions live. It must not start version ``E+2`` on any link before every link has carried a cell of ``E+1`` and RSQ has released the last cell of ``E``. ``EPOCH`` shows the current epoch. Cells that break this rule are dropped and counted in ``VERSION_WINDOW``.
 
-Pins
-----
+Port budgets
+------------
 
-The link pins and the output lane pins stand on the north edge, links 0 to 7 from the west, then lane 0, lane 1 and the credits, then links 8 to 15. Within a link the order is ``link_sop``, ``link_valid``, then data bits 0 to 63, which is the order assumed for the PCS. The AXI4-Lite port, the clocks, the resets and the scan ports stand on the south edge.
+The budgets are those of the functional SDC. Each is a delay outside RSQ, counted from the mean clock arrival at the block's registers, and every minimum delay is 0 ps. In the shift mode the scan ports carry 1,500 ps and every other port keeps its functional budget. The driving cells and loads stand for the neighbour at the other end of a short wire, and the chip's wire and repeaters must fit in the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - direction
+     - maximum delay outside (ps)
+     - driver or load
+   * - ``link_data``, ``link_valid``, ``link_sop``
+     - ``core_clk``
+     - in
+     - 470
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``out_credit``
+     - ``core_clk``
+     - in
+     - 590
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``out_cell``, ``out_bitmap``, ``out_valid``, ``out_credit_ready``
+     - ``core_clk``
+     - out
+     - 590
+     - 4 fF
+   * - ``s_axi_*`` inputs
+     - ``axi_clk``
+     - in
+     - 1,300
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``s_axi_*`` outputs
+     - ``axi_clk``
+     - out
+     - 1,300
+     - 6 fF
+   * - ``scan_in[0]`` to ``scan_in[39]``, ``scan_out[0]`` to ``scan_out[39]``
+     - ``core_clk``
+     - in, out
+     - 500 (functional), 1,500 (shift)
+     - ``BUFx4_ASAP7_75t_R``, 4 fF
+   * - ``scan_in[40]``, ``scan_out[40]``
+     - ``axi_clk``
+     - in, out
+     - 500 (functional), 1,500 (shift)
+     - ``BUFx4_ASAP7_75t_R``, 4 fF
+   * - ``core_rst_n``, ``axi_rst_n``
+     - asynchronous
+     - in
+     - 1,176 and 2,352 from the pin to the synchronizer
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``scan_en``
+     - static
+     - in
+     - held at 0 (functional) or 1 (shift), not timed
+     - ``BUFx4_ASAP7_75t_R``
+
+Every output is driven from a register.
+
+Power
+-----
+
+RSQ has one supply, ``VDD``, and ground, ``VSS``. The specification's static drop limit of 3% a rail is shared between the levels, because their drops add: 1.5% inside the partitions and 1.5% at the top, measured from the top's M9 pins. The chip's grid up to those pins is outside this budget. Power and drop are taken at TT (0.70 V) on the bench's sustained workload at 850 MHz, from an activity simulation without cell delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+     - current at 0.70 V (mA)
+     - drop on VDD
+     - drop on VSS
+     - run
+   * - one ``rsq_part``
+     - 38.81, of which 26.62 in its four SRAMs
+     - 55.4
+     - 0.50% (3.51 mV)
+     - 0.46% (3.21 mV)
+     - ``views-power-part`` on ``final-part-2``
+   * - ``rsq`` without the partitions
+     - 58.08, of which 35.39 in the eight table SRAMs
+     - 83.0
+     - 1.86% (13.1 mV at ``u_part1``)
+     - 1.77% (12.4 mV at ``u_part0``)
+     - power ``views-power-top`` on ``route-top-1``, drop ``signoff rsq`` on ``route-top-1``
+   * - all of RSQ
+     - 213.3
+     - 304.7
+     -
+     -
+     - sum of the above
+
+Every figure in this table is an estimate, because the SRAM views are typical only. The SRAMs draw 6.66 mW per 256x128 and 4.42 mW per 256x64 in these runs, above the 4 mW and 2 mW that the specification assumes. The top misses its 1.5% share (see Open items). The runs are described in ``runs/views.rst``.
+
+SRAM models
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - level
+     - copies
+     - views used
+   * - ``fakeram_256x128``
+     - ``rsq_part``
+     - 4 a partition, 16 in all
+     - kit LEF and Liberty, typical corner only (0.7 V, 25 C), no layout
+   * - ``fakeram_256x64``
+     - ``rsq``
+     - 8
+     - kit LEF and Liberty, typical corner only (0.7 V, 25 C), no layout
+
+The kit gives one typical Liberty file for each SRAM, and the flow reads it at every corner. To cover the missing corners the SDC derates the SRAM cells by 10% in place of 5% (early 0.90, late 1.10, and 1.10 on their checks). The project's simulation models (``tb/fakeram_256x128.v``, ``tb/fakeram_256x64.v``) replace the word on a write and hold ``rd_out`` while ``ce_in`` is low, which the kit's model does not.
+
+The following rest on the typical-only views and are estimates: every setup and hold figure of a path through an SRAM at SS and FF, the partition's Liberty arcs that pass through its SRAMs, the power and the static drop of both levels, and the hold of the SRAM inputs at FF (the worst hold of ``route-top-1`` at FF is on a table SRAM's ``addr_in``). The chip's real SRAMs must be checked against these derated views before the block is accepted.
+
+Open items
+----------
+
+RSQ is handed off from its best routed databases, not from a signed-off run. Each item below stands in ``signoff/pending`` with its figure. Neither level's last sign-off run (``signoff_rsq_part.txt`` and ``signoff_rsq.txt`` in ``runs/``, commit 889f3ff) ends in SIGNOFF PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - item
+     - figure and run
+   * - ``rsq_part``
+     - setup and hold
+     - output setup -5.5 ps at SS on ``head_version[1]`` (4 endpoints), hold -19.8 ps at FF on 61 scan hops between cell-buffer registers and -9.0 ps at TT on 11 (``final-part-2``); three ECO rounds did not beat these
+   * - ``rsq_part``
+     - clocks
+     - clock-pin slew 88 ps at TT against 60 ps on 2 cell-buffer registers, and 3 port registers up to 67.9 ps after the mean clock arrival at SS against 58.8 ps (``final-part-2``)
+   * - ``rsq_part``
+     - slew
+     - up to 323 ps at SS against 200 ps on 13 data pins, 4 of them over at TT (``final-part-2``)
+   * - ``rsq``
+     - setup and hold
+     - setup -163.3 ps at SS on the reset fan-out to ``u_part0`` (10 endpoints), hold -104 ps at TT on 2,333 endpoints, -38.3 ps at SS and -33.8 ps at FF, mostly the partitions' cell buses into ``u_xbar.input_data`` (``route-top-1``, routed with no timing repair after global routing)
+   * - ``rsq``
+     - slew
+     - up to 235 ps at SS against 200 ps on 5 pins (``route-top-1``)
+   * - ``rsq``
+     - routing
+     - 4 M4 spacing violations where ``rdata[0]`` of each upper table SRAM meets the SRAM below it; the DRC deck passes (``route-top-1``)
+   * - ``rsq``
+     - static drop
+     - 1.86% on VDD and 1.77% on VSS against 1.5% (``route-top-1``, estimate)
+   * - ``rsq``
+     - levels
+     - the partition run that the top reads ends OPEN, not PASS
+   * - both
+     - run record
+     - ``runs/signoff.csv`` gets a row for a level once it signs off
+   * - ``rsq``
+     - size
+     - 22,274 synthesized cells against the 17,000 planned (31% over)
+   * - both
+     - locked cell counts
+     - the locked limits plan 52,000 cells for ``rsq_part`` and 34,000 for ``rsq``, twice the specification's 26,000 and 17,000, and the project's records hold each level to the specification's figure
+   * - both
+     - flat timing
+     - ``check-flat-timing`` on both routed netlists (889f3ff) meets the release loop (+270.2 ps at SS) and fails 8 of 28 group checks in functional mode: hold from the partitions' cell registers to ``u_xbar.input_data`` -161.5 ps at SS and -110.5 ps at FF, setup of the reset fan-out to the partitions -191.0 ps at SS, and hold from ``axi_clk`` to ``core_clk`` -12.4 ps at FF; 7 of 28 fail in shift mode
+
+The hold from ``axi_clk`` to ``core_clk`` at FF bears on the clock relation above: until it is closed, the two clock pins have no margin for skew between them in that direction.
