@@ -461,7 +461,7 @@ The counts are those of the installed kit: 636 cells, 381 approved and 255 remov
 
 The script writes four files to ``build/cells``. ``approved.txt`` and ``dont_use.txt`` hold one cell a line, ``removed.txt`` gives each removed cell with its rules, and ``summary.txt`` the counts by rule and by family. Synthesis and every placement, clock-tree and repair step read ``dont_use.txt`` as dont-use, and a stage stops (``FLW-0001``) if it is missing. The list is rebuilt whenever the script or any kit view it reads changes. The script exits with 1 when it reads no cell from the LEF or finds no Liberty file for a flavour, and with 2 when it has no output folder.
 
-``check/cell_compliance.tcl`` (``make check-cells``) holds a flat netlist to the list. It counts the instances of every master, sets apart the macros named on its command line (``fakeram_256x128`` in the partition, ``fakeram_256x64`` and ``rsq_part`` at the top), and reports the standard cells, the logic cells, the flops, the macros and the share of each threshold voltage. The share is taken over logic cells, which leaves out fill, decap and tap cells, so it is the stricter reading of the 28% cap. The check runs on the synthesized and the routed netlist of each level and writes ``build/<level>/reports/cells_1_synth.txt`` and ``cells_6_final.txt``, ending in ``PASS <level>`` or ``FAIL <level>``. It fails with exit code 1 when any master other than the named macros is off the list, which it prints with its count, or when the SLVT share is over 28%. It exits with 2 when a file can't be read, the list is empty, the netlist holds more than one module or no instance. ``make check-cells-bad`` runs it on two netlists in ``tests/cases``, one with a latch (``DHLx1``) and a fractional drive (``NAND2xp5``), the other with half its cells SLVT, and passes only if both fail for those reasons. Excerpts of the reports are kept in ``runs/cells.rst``.
+``check/cell_compliance.tcl`` (``make check-cells``) holds a flat netlist to the list. It counts the instances of every master, sets apart the macros named on its command line (``fakeram_256x128`` in the partition, ``fakeram_256x64`` and ``rsq_part`` at the top), and reports the standard cells, the logic cells, the flops, the macros and the share of each threshold voltage. The share is taken over logic cells, which leaves out fill, decap and tap cells, so it is the stricter reading of the specification's 28% cap. The check runs on the synthesized and the routed netlist of each level and writes ``build/<level>/reports/cells_1_synth.txt`` and ``cells_6_final.txt``, ending in ``PASS <level>`` or ``FAIL <level>``. It fails with exit code 1 when any master other than the named macros is off the list, which it prints with its count, or when the SLVT share is over 28%. It exits with 2 when a file can't be read, the list is empty, the netlist holds more than one module or no instance. ``make check-cells-bad`` runs it on two netlists in ``tests/cases``, one with a latch (``DHLx1``) and a fractional drive (``NAND2xp5``), the other with half its cells SLVT, and passes only if both fail for those reasons. Excerpts of the reports are kept in ``runs/cells.rst``.
 
 Scan and clock trees
 --------------------
