@@ -243,7 +243,7 @@ The synthesis slack of ``rsq`` leaves out every path through the partitions, who
 Records
 -------
 
-- ``sizing.rst``: partition size against ``SKID_BEATS``, and the reset gates of the wide data registers
+- ``sizing.rst``: partition size against ``SKID_BEATS``, the reset gates of the wide data registers, and the bench figures at each depth
 - ``placement.rst``: first placement of both levels, and the top floorplan
 - ``route_part.rst``: the partition's clock tree, routing and first sign-off run
 - ``flat_placed.rst``: flat timing and the top's scan shift at placement
@@ -251,3 +251,4 @@ Records
 - ``eco_part.rst``: the partition's ECO rounds
 - ``route_top.rst`` also holds the top's first routed pass
 - ``signoff_rsq_part.txt`` and ``signoff_rsq.txt``: excerpts of the whole sign-off runs of both levels at 889f3ff
+- ``mutants.rst``: the surviving mutants of both levels and why each survives

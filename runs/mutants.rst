@@ -1,0 +1,189 @@
+Surviving mutants
+=================
+
+The whole sign-off runs at commit 889f3ff (``final-part-2`` and ``route-top-1``) left survivors at both levels. At ``rsq_part`` the bench caught 26 of 30 mutants over all modules and 19 of 20 in control logic, and at ``rsq`` 28 of 30 and 19 of 20, all above the bars. The bench sees only the ports of ``rsq``, also at the partition's level, where the mutated partition stands in all four places (``dut.u_part0`` to ``dut.u_part3``). Each survivor was therefore judged at the ports of ``rsq``, with ``SKID_BEATS`` at its default of 2.
+
+None of the eight survivors can be seen at those ports, so the bench is unchanged. Four of them rest on the skid depth of 2. At that depth ``tight`` (a skid count above 0) holds whenever a whole word is waiting, so every word is written in the cycle after it is complete, and the last word of a cell in the cycle of its judgement. Every good cell then commits in the cycle after its judgement. The last-word term of the port schedule, the hold arm of ``wait_valid`` and ``wait_version``, and the second skid entry while the count is below 2 are never used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - mutation
+     - cause of survival
+     - test added, or reason it is equivalent
+     - result
+   * - ``rsq_part``
+     - 14
+     - ``g_link[1].u_queue.head_version[0]`` stuck at 1 in the hold arm of the head report (``rsq_queue.sv:302``)
+     - changes ``head_version`` only while ``head_valid`` is low, since a loaded head overwrites it
+     - not observable at the ports of ``rsq``: the scheduler reads a link's ``head_version`` only together with its ``head_valid``, and nothing else reads it. At the partition's port the plan gives ``head_version`` only for a whole head.
+     - survives
+   * - ``rsq_part``
+     - 20
+     - reset of ``g_link[0].u_version.event_commit`` lost (``rsq_version.sv:128``)
+     - ``event_commit`` can show the commit of the cycle before the partition's reset for one more cycle
+     - not observable at the ports of ``rsq``: the top's copy of the events in ``rsq_epoch`` is reset by the top's own reset, which asserts one cycle before ``partition_reset_n`` and lasts at least four cycles, and ``wait_valid`` has been clear for several cycles when either reset ends
+     - survives
+   * - ``rsq_part``
+     - 26
+     - ``g_link[1].u_queue.held[7]`` stuck at 0 (``rsq_queue.sv:36``)
+     - the proof stopped at its conflict limit, since it needs the queue bound as an invariant
+     - equivalent: a data cell takes a slot only while ``held`` is below 64, and by the next cell's beat 0 ``held`` counts the slot of the one before, so ``held`` never exceeds 64 and bit 7 (128) is never set
+     - survives
+   * - ``rsq_part``
+     - 27
+     - ``g_link[0].u_queue.last_in_skid`` stuck at 0 (``rsq_queue.sv:68``)
+     - ``write_now`` already holds through ``tight``, and ``data_written`` is already 1 in the cycle of every commit
+     - equivalent at ``SKID_BEATS`` 2 (above). The unchanged bench catches the same change at 4 and 8.
+     - survives
+   * - ``rsq_part``
+     - 96 (control)
+     - the hold arm of ``g_link[0].u_version.wait_valid`` stuck at 0 (``rsq_version.sv:113``)
+     - ``wait_valid`` never has to hold, because the commit always comes in the next cycle
+     - equivalent at ``SKID_BEATS`` 2. The unchanged bench catches the same change at 8.
+     - survives
+   * - ``rsq``
+     - 5
+     - bit 0 of ``2'(i) - start`` stuck at 0 in bit 3 of ``ahead_of(round_robin, 2)``, the round robin of partition 2 (``rsq_scheduler.sv:22``)
+     - the proof did not finish on the whole top
+     - equivalent: with ``d = 2 - start``, the compare is ``d + 1 < d``, true only for ``d`` = 3. Clearing bit 0 changes ``d + 1`` only when it is odd and lowers it to ``d``, and ``d < d`` is false, so the result is unchanged for all four pointer values.
+     - survives
+   * - ``rsq``
+     - 29
+     - ``u_part3.g_link[3].u_version.wait_version`` loaded in every cycle instead of on a good cell (``rsq_version.sv:108``)
+     - ``wait_version`` is read only while ``wait_valid`` is set, which is the one cycle after the judgement, and then it holds the judged cell's version in either case
+     - equivalent at ``SKID_BEATS`` 2. The unchanged bench catches the same change at 8.
+     - survives
+   * - ``rsq``
+     - 111 (control)
+     - case item ``2'd2`` of ``u_part1.g_link[0].u_queue.skid`` entry 1 inverted (``rsq_queue.sv:108``)
+     - entry 1 then keeps its value on a pop of two beats and loads zero on a pop of none without a push into it, and in both cases the count after the edge is below 2
+     - equivalent at ``SKID_BEATS`` 2: a buffer of two beats always writes or drops a stale beat, so it never pops none with two beats held. The unchanged bench catches the same change at 4 and 8.
+     - survives
+
+How the reasons were checked
+----------------------------
+
+The conditions behind the reasons were counted in a build that is not kept in the repository. Copies of ``rsq_queue.sv`` and ``rsq_version.sv`` under ``build/`` print a line whenever a condition holds, and apply each mutation when its plusarg is given, in every link at once. The bench was built on them at ``SKID_BEATS`` 2, 4 and 8, as ``make sweep-skid`` does at commit afa8c14, and all nine runs were made with the same seed, without a mutation and with each one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles in which the condition holds, nine runs
+     - 2
+     - 4
+     - 8
+   * - commit held while ``wait_valid`` is set
+     - 0
+     - 0
+     - 15,223
+   * - last word of a committing cell still in the skid buffer
+     - 0
+     - 0
+     - 15,223
+   * - a whole word and a last beat held below the ``tight`` level
+     - 0
+     - 25,315
+     - 40,501
+   * - two beats or more held without a pop
+     - 0
+     - 50,665
+     - 61,787
+   * - ``held`` above 64, or ``queued`` above 64
+     - 0
+     - 0
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutation, in every link
+     - runs failed at 2
+     - at 4
+     - at 8
+   * - 14
+     - 0 of 9
+     - 0 of 9
+     - 0 of 9
+   * - 20
+     - 0 of 9
+     - 0 of 9
+     - 0 of 9
+   * - 26
+     - 0 of 9
+     - 0 of 9
+     - 0 of 9
+   * - 27
+     - 0 of 9
+     - 9 of 9
+     - 9 of 9
+   * - 29
+     - 0 of 9
+     - 0 of 9
+     - 4 of 9
+   * - 96
+     - 0 of 9
+     - 0 of 9
+     - 9 of 9
+   * - 111
+     - 0 of 9
+     - 9 of 9
+     - 9 of 9
+
+The failures are those of the bench's own checks, for example::
+
+    ERROR cycle 710: lane 0: cell id 26 differs from the cell sent
+    ERROR cycle 717: lane 0: cell id 29 of link 0 leaves out of arrival order (head 15)
+    ERROR cycle 1335: lane 0: cell id 934 of version 2 from link 5 leaves at epoch 1 (older queued 1, links passed 1)
+
+from the ``workload`` runs of 27 at 4, 96 at 8 and 29 at 8. Mutation 29 at 8 failed ``workload``, ``lost_marker``, ``core_reset`` and ``axi_reset``.
+
+At 4 and 8 the pop of two beats that mutation 111 drops would move a real entry (``skid[3]``) into entry 1, where at 2 it moves padding, so there it is a larger change than the survivor.
+
+Sign-off runs
+-------------
+
+``signoff run signoff/rsq_part.toml --only lock,design,bench,coverage,mutants --out build/ci_part -j 4`` and the same for ``signoff/rsq.toml`` (``--out build/ci_top``) were run at commit 5913667, on the unchanged RTL and bench. Both end SIGNOFF PARTIAL with the five checks passed. Both drew the same mutants as the whole runs, at the same places, and gave the same verdicts. The draw follows the text of each expression, and neither the RTL nor the bench changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - figure
+     - 889f3ff, whole run
+     - 5913667, ``--only``
+   * - ``rsq_part``
+     - mutants caught, all modules
+     - 26 of 30 (2 proved equivalent)
+     - 26 of 30 (2 proved equivalent)
+   * - ``rsq_part``
+     - mutants caught, control logic
+     - 19 of 20
+     - 19 of 20
+   * - ``rsq``
+     - mutants caught, all modules
+     - 28 of 30
+     - 28 of 30
+   * - ``rsq``
+     - mutants caught, control logic
+     - 19 of 20 (2 proved equivalent)
+     - 19 of 20 (2 proved equivalent)
+   * - both
+     - bench
+     - pass
+     - pass
+   * - ``rsq_part``
+     - coverage, lines and branches
+     - 100%, 100%
+     - 100%, 100%
+   * - ``rsq``
+     - coverage, lines and branches
+     - 99.5%, 98.3%
+     - 99.5%, 98.3%
+
+Not done
+--------
+
+No bench check was added, so none had to be seen to fail. The counts above come from simulation and prove none of the reasons. Mutants 14 and 20 are visible at the partition's own ports, in values that the plan leaves open (``head_version`` while ``head_valid`` is low, events in the first cycle of the partition's reset). A partition-level bench could catch them only once the plan specifies those values. The full CI target was not run, only its ``signoff`` checks above.
