@@ -145,7 +145,7 @@ At 4 and 8 the pop of two beats that mutation 111 drops would move a real entry 
 Sign-off runs
 -------------
 
-``signoff run signoff/rsq_part.toml --only lock,design,bench,coverage,mutants --out build/ci_part -j 4`` and the same for ``signoff/rsq.toml`` (``--out build/ci_top``) were run at commit 5913667, on the unchanged RTL and bench. Both end SIGNOFF PARTIAL with the five checks passed. Both drew the same mutants as the whole runs, at the same places, and gave the same verdicts. The draw follows the text of each expression, and neither the RTL nor the bench changed.
+``signoff run signoff/rsq_part.toml --only lock,design,bench,coverage,mutants --out build/ci_part -j 4`` and the same for ``signoff/rsq.toml`` (``--out build/ci_top``) were run at commit 5913667, on the unchanged RTL and bench. Both end SIGNOFF PARTIAL with the five checks passed. Both drew the same mutants as the whole runs, at the same places, and gave the same verdicts. The draw follows the text of each expression, and neither the RTL nor the bench changed. A repeat of both runs at commit 112dac8, with these records and ``check/sweep.mk`` in, gave the same draw and verdicts.
 
 .. list-table::
    :header-rows: 1
