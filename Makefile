@@ -84,6 +84,8 @@ model:
 
 -include flow/pnr.mk
 -include check/checks.mk
+-include flow/views.mk
+-include check/sweep.mk
 
 # checks of every landing
 CI_OUT := $(BUILD)/ci
@@ -105,12 +107,13 @@ ci-early: place-rsq_part synth-rsq
 	signoff run signoff/rsq.toml --early $(BUILD)/rsq/1_synth.v --out $(CI_OUT)/early_rsq -j $(THREADS)
 
 # whole rebuild and sign-off, outside CI
-OWN_CHECKS := check-cells check-floorplan check-scan-shift check-flat-timing check-four-state
+OWN_CHECKS := check-cells check-floorplan check-scan-shift check-flat-timing check-four-state check-views
 
 .PHONY: signoff
 signoff:
 	$(MAKE) final-rsq_part
 	$(MAKE) final-rsq
+	$(MAKE) views
 	status=0; \
 	signoff run signoff/rsq_part.toml -j $(THREADS) || status=1; \
 	signoff run signoff/rsq.toml -j $(THREADS) || status=1; \

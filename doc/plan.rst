@@ -405,7 +405,7 @@ Layers and power grid
      - M1, M2, M5, M6, pins on M6
    * - ``rsq``
      - M2 to M7, M7 alone over the partitions
-     - M4 to M7
+     - M6 and M7
      - M1, M2, M5, M6 in the top region, M7, M8, M9 over the die, pins on M9
 
 .. list-table::
@@ -497,7 +497,7 @@ Clock distribution
 
 The common part of the tree is the south pin and the first trunk buffers, about 90 ps at SS, so a boundary path between a partition register and a top register sees 5% of derate on about 450 ps at each end at SS, and on about half that at FF. Hold repair covers this at the boundary with a few buffers a path. A longer common part would need a partition tree of about 150 ps from its pin, which the present tree of eight buffer stages does not reach; it remains a possible improvement, not a target of this pass.
 
-After the tree, ``balance_register_tree`` (``flow/lib/clock.tcl``) measures the mean arrival at the top's ``core_clk`` registers and at the partitions' registers on placement parasitics, and moves the input of the register tree's root along the builder's chain of delay buffers, or lengthens the chain with ``BUFx4`` stages, until the two means lie within 12 ps. The views used for this are those of the routed partition: views of a clock-tree database gave 139 to 236 ps of insertion against 280 to 420 ps routed, and the top's first pass, balanced on them, put its registers 683 ps into the tree, about 100 ps behind the partitions' registers.
+After the tree, ``balance_clock_groups`` (``flow/lib/clock.tcl``) measures, on placement parasitics, the mean arrival of each group of the top's ``core_clk`` registers (the register tree below its root buffer, and each gated tree below its clock gate) and the mean arrival at the partitions' registers. The tree builder puts a chain of delay buffers ahead of each group to meet the partitions, and at the top it misjudged both kinds of group: in the first trial of this pass the register tree came out at 543 ps and the gated trees of the cell pipeline at 713 to 760 ps, against 635 ps at the partitions. A late group loses the delay buffer nearest above it, as long as every sink below that buffer belongs to a late group, and an early group gets ``BUFx4`` stages at its root, until every group lies within 12 ps of the target or no step is left. The views used for this are those of the routed partition: views of a clock-tree database gave 139 to 236 ps of insertion against 280 to 420 ps routed, and the top's first pass, balanced on them, put its registers 683 ps into the tree, about 100 ps behind the partitions' registers.
 
 ``axi_clk`` feeds only the register file. Its tree is shallower than the ``core_clk`` register tree, and buffers at its root bring its mean arrival within 15 ps of that of ``core_clk`` at SS, so that the register file's crossings need no hold buffers on every bit.
 

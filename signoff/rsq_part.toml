@@ -56,22 +56,22 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "thru_in_*"
-input_ns = [0.0, 0.170]
+input_ns = [0.0, 0.220]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "thru_out_*"
-output_ns = [0.0, 0.671]
+output_ns = [0.0, 0.621]
 load_ff = 4
 
 [[timing.port]]
 name = "cell_*"
-output_ns = [0.0, 0.991]
+output_ns = [0.0, 0.941]
 load_ff = 4
 
 [[timing.port]]
 name = "head_*"
-output_ns = [0.0, 1.041]
+output_ns = [0.0, 0.991]
 load_ff = 4
 
 [[timing.port]]

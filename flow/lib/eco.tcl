@@ -221,19 +221,33 @@ proc report_clock_pin_slew {file} {
   utl::info FLW 63 [format "register clock pins: worst slew %.1f ps, %d over 60 ps" $worst $over]
 }
 
-# Every signal wire but the clock tree's is taken up and the router starts again from the
-# global routes. Routing only the changed nets stopped twice on pins without an access point
-# (DRT-1231) on cells the change had not touched. With the clock wires taken up as well, the
-# tree came back with other wires, and hold at FF went from -2 to -61 ps.
-proc destroy_all_signal_wires {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
+# The router finds access points only on the cells of the nets it routes, and stops
+# (DRT-1231) at a pin of an untouched cell that it has to cross. The nets of such cells lose
+# their wires too, and the route runs again, at most a few times.
+proc route_changed_nets {drc_report {attempts 4}} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    if {![catch {detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc_report} message]} {
+      return
     }
+    set cells {}
+    foreach {match inst_name} [regexp -all -inline {No access point for ([^/ ]+)/} $message] {
+      dict set cells $inst_name 1
+    }
+    if {[dict size $cells] == 0} {
+      utl::error FLW 68 "detailed route failed: $message"
+    }
+    set nets {}
+    foreach inst_name [dict keys $cells] {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL"} {
+        lappend nets {*}[signal_nets $inst]
+      }
+    }
+    destroy_wires $nets
+    utl::info FLW 69 "attempt $attempt: [dict size $cells] cells without access points, [llength $nets] nets to route again"
   }
-  utl::info FLW 65 "$count signal nets to route again"
+  utl::error FLW 79 "detailed route still fails after $attempts attempts"
 }
 
 # The registers that a port reaches through logic, either side, as signoff counts them for

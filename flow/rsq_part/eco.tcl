@@ -58,10 +58,9 @@ report_corners 7_eco_placed
 legalize_changed_cells $start
 destroy_changed_wires $start
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_eco_congestion.rpt
-destroy_all_signal_wires
 
-# detailed route
-detailed_route -droute_end_iter 64 -verbose 1 -output_drc $build_dir/reports/7_eco_drc.rpt
+# detailed route of the changed nets, every other wire kept
+route_changed_nets $build_dir/reports/7_eco_drc.rpt
 check_route $build_dir/reports/7_eco_drc.rpt
 check_antennas -report_file $build_dir/reports/7_eco_antennas.rpt
 
