@@ -426,15 +426,96 @@ Layers and power grid
      - 0.288 um
      - 5.4 um
    * - M7
-     - top straps over the die, joined to the partition M6 pins where they cross
+     - top straps over the die, over each partition from its own grid with a second pair on its centre line, joined to the partition M6 pins where they cross
      - 0.544 um
      - 10.8 um
-   * - M8, M9
-     - top mesh, pins of the top on M9
+   * - M8
+     - top mesh, one pair over each partition M6 row pair
+     - 1.6 um
+     - 5.4 um
+   * - M9
+     - top mesh, pins of the top
      - 1.6 um
      - 21.6 um
 
-The V6 arrays between M6 and M7 use a cut pitch of 0.34 by 0.08 um and the V8 arrays between M8 and M9 a pitch of 0.114 um, because the default arrays break the cut spacing of the kit's deck. The platform gives M8 and M9 no resistance, so the flow sets 8.4 and 8.9 mohm a square for them. The static drop limit of 3% a rail is shared as 1.5% in the partition and 1.5% at the top. At 33 mW (SS, 10% activity on every net, no clock tree, fed from the M6 pins) the partition grid drops 6.2 mV, 0.98% of 0.63 V. This figure is an estimate, and the top grid has not been analysed yet.
+The V6 arrays between M6 and M7 use a cut pitch of 0.34 by 0.08 um and the V8 arrays between M8 and M9 a pitch of 0.114 um, because the default arrays break the cut spacing of the kit's deck. The platform gives M8 and M9 no resistance, so the flow sets one for its own analyses. Sign-off uses the kit's sheet resistances whatever the flow sets, and takes M8 and M9 at the 0.401 ohm a square of M7. The static drop limit of 3% a rail is shared as 1.5% in the partition and 1.5% at the top. At 33 mW (SS, 10% activity on every net, no clock tree, fed from the M6 pins) the partition grid drops 6.2 mV, 0.98% of 0.63 V. This figure is an estimate. The partition's sign-off run measured 0.50%.
+
+Top grid and static drop
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off feeds the top over its 26 M9 pin straps a net and loads it with the power of its own run at TT and 0.7 V. In ``route-top-1`` (commit 889f3ff) that was 213.3 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - power (mW)
+     - current at 0.7 V (mA)
+   * - partition, each of 4 (its own sign-off run)
+     - 38.81
+     - 55.4
+   * - table SRAM, each of 8 (Liberty, plus the specification's 2 mW)
+     - 4.42
+     - 6.3
+   * - top standard cells
+     - 22.7
+     - 32.4
+   * - total
+     - 213.3
+     - 304.8
+
+The M9 straps are the sources, so they carry no current, and the drop lies between M8 and the loads. Sign-off's solver ties a partition's load to one node on each of its M6 pin rows, all on the partition's vertical centre line, so about 1.9 mA a row enters the top grid there and not spread over the partition. The kit's resistances give the following for the shapes of the grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - kit value
+     - as built
+   * - partition M6 pin, 0.288 um
+     - 0.38 ohm a square
+     - 1.32 ohm/um
+   * - M7 strap, 0.544 um
+     - 0.401 ohm a square
+     - 0.737 ohm/um
+   * - M8 strap, 1.6 um
+     - 0.401 ohm a square
+     - 0.25 ohm/um
+   * - V6 array on a partition pin, 6 cuts at 0.34 by 0.08 um
+     - 8.2 ohm a cut
+     - 1.37 ohm
+
+With M7 at an even 10.8 um pitch over the die, the centre line of ``u_part1`` lay 4.0 um from its nearest VDD strap, and that partition dropped 13.05 mV (1.86%). Along the path of largest current to it, 7.3 mV lay in the partition's M6 pins between the straps and the centre line, 1.5 mV in V6, 1.9 mV in M7, 2.0 mV in M8 between the M9 straps and the M7 straps, and 0.3 mV in V7 and V8. ``u_part2``, whose centre line lay 0.5 um from a strap, dropped 9.7 mV.
+
+The grid is sized from these figures:
+
+- Over each partition the M7 straps come from the partition's own grid, as pairs at the 10.8 um pitch of the top region, placed so that one VSS and VDD pair stands 1.344 and 0.448 um west of the centre line. A second pair stands 0.448 and 1.344 um east of it. Each net then reaches the centre line from straps 0.448 and 1.344 um away, and the M6 pin and V6 of a row come to 1.2 ohm in parallel, against 6.6 ohm before. A partition is crossed by 20 M7 straps, as before, so the top keeps its north-south tracks there.
+- M8 straps stand at a 5.4 um pitch a net, the pitch of the partition's rows. Each VSS strap lies 1.008 um below a partition VSS row and each VDD strap 1.008 um above a VDD row, so the M7 straps carry a row's current about 1 um (0.74 ohm). M8 carries no signal, so the pitch costs the top no track.
+- M9 and the pins stay at 1.6 um and 21.6 um, 26 pins a net. A trial at half the pitch gained 0.02 points.
+- The widths are those that passed the kit's deck, with the same cut pitches, so only the number of V7 and V8 arrays grows.
+
+The flow computes the M8 offset from the partition's pin rows and the M7 offsets from the partition's width, so the grid follows a change of either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - estimated drop (mV), VDD and VSS
+     - old grid
+     - new grid
+   * - worst partition
+     - 13.05, 12.36
+     - 4.02, 4.00
+   * - worst table SRAM
+     - 6.36, 6.33
+     - 3.96, 3.94
+   * - worst top cell
+     - 7.84, 7.91
+     - 5.38, 5.72
+   * - worst, as a share of 0.7 V
+     - 1.86%, 1.77%
+     - 0.77%, 0.82%
+
+The estimate (``flow/rsq/ir_estimate.tcl``, run ``ir-top-est`` at commit 1ee0dc5) rebuilds the grid on the routed database of ``route-top-1`` and loads it with that sign-off run's instance power. On the old grid it gives the sign-off figures exactly. With the new grid the worst point moves from the partitions to the top cells at the west end of the pin channel of the west table pair (x 256 um, y 106 um). The new figures are estimates until a routed top with this grid runs sign-off, since the new straps move some of the top's M7 routes and the drop follows the power. At 20% more partition power the partitions would drop about 0.7%, still within 1.5%.
 
 Cell list, scan and clock trees
 -------------------------------

@@ -250,4 +250,5 @@ Records
 - ``route_top.rst``: the top's clock tree and global route
 - ``eco_part.rst``: the partition's ECO rounds
 - ``route_top.rst`` also holds the top's first routed pass
+- ``ir_top.rst``: the top's static drop and the grid that followed, judged by estimate
 - ``signoff_rsq_part.txt`` and ``signoff_rsq.txt``: excerpts of the whole sign-off runs of both levels at 889f3ff
