@@ -223,16 +223,25 @@ proc report_clock_pin_slew {file} {
 
 # The router finds access points only on the cells of the nets it routes, and stops
 # (DRT-1231) at a pin of an untouched cell that it has to cross. The nets of such cells lose
-# their wires too, and the route runs again, at most a few times.
-proc route_changed_nets {drc_report {attempts 4}} {
+# their wires too, and the route runs again, at most a few times. The pins are read from the
+# stage's log, since the error carries only its number.
+proc route_changed_nets {drc_report log {attempts 4}} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    if {![file exists $log]} {
+      utl::error FLW 77 "the stage log $log is missing"
+    }
+    set offset [file size $log]
     if {![catch {detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc_report} message]} {
       return
     }
+    set stream [open $log]
+    seek $stream $offset
+    set text [read $stream]
+    close $stream
     set cells {}
-    foreach {match inst_name} [regexp -all -inline {No access point for ([^/ ]+)/} $message] {
-      dict set cells $inst_name 1
+    foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      dict set cells [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]] 1
     }
     if {[dict size $cells] == 0} {
       utl::error FLW 68 "detailed route failed: $message"
@@ -240,9 +249,10 @@ proc route_changed_nets {drc_report {attempts 4}} {
     set nets {}
     foreach inst_name [dict keys $cells] {
       set inst [$block findInst $inst_name]
-      if {$inst ne "NULL"} {
-        lappend nets {*}[signal_nets $inst]
+      if {$inst eq "NULL"} {
+        utl::error FLW 78 "no instance $inst_name in the database"
       }
+      lappend nets {*}[signal_nets $inst]
     }
     destroy_wires $nets
     utl::info FLW 69 "attempt $attempt: [dict size $cells] cells without access points, [llength $nets] nets to route again"

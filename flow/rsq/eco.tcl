@@ -1,0 +1,12 @@
+source flow/rsq/setup.tcl
+set corners {ss ff}
+source flow/lib/platform.tcl
+source flow/lib/stage.tcl
+source flow/lib/report.tcl
+source flow/lib/eco.tcl
+source flow/lib/hold.tcl
+source flow/lib/clock.tcl
+
+set eco_port_registers 0
+set eco_hold_margin 12.0
+source flow/lib/eco_stage.tcl
