@@ -65,8 +65,8 @@ check-cells: $(foreach block,$(BLOCKS),check-cells-$(block))
 check-cells-%: $(BUILD)/%/1_synth.v $(CELLS)/approved.txt
 	@mkdir -p $(BUILD)/$*/reports
 	tclsh check/cell_compliance.tcl $(CELLS)/approved.txt $(BUILD)/$*/1_synth.v $* $(MACROS_$*) | tee $(BUILD)/$*/reports/cells_1_synth.txt
-	if [ -f $(BUILD)/$*/6_final.v ]; then \
-		tclsh check/cell_compliance.tcl $(CELLS)/approved.txt $(BUILD)/$*/6_final.v $* $(MACROS_$*) | tee $(BUILD)/$*/reports/cells_6_final.txt; \
+	if [ -f $(BUILD)/$*/$(HANDOFF_$*).v ]; then \
+		tclsh check/cell_compliance.tcl $(CELLS)/approved.txt $(BUILD)/$*/$(HANDOFF_$*).v $* $(MACROS_$*) | tee $(BUILD)/$*/reports/cells_$(HANDOFF_$*).txt; \
 	fi
 
 # each netlist must fail, and for its own reason
@@ -111,8 +111,8 @@ OWN_CHECKS := check-cells check-floorplan check-scan-shift check-flat-timing che
 
 .PHONY: signoff
 signoff:
-	$(MAKE) final-rsq_part
-	$(MAKE) final-rsq
+	$(MAKE) handoff-rsq_part
+	$(MAKE) handoff-rsq
 	$(MAKE) views
 	status=0; \
 	signoff run signoff/rsq_part.toml -j $(THREADS) || status=1; \
@@ -125,5 +125,5 @@ signoff:
 # quantized with ImageMagick.
 .PHONY: pictures
 pictures:
-	convert $(BUILD)/rsq/reports/6_final.png -resize 1000x -colors 64 runs/rsq_route.png
-	convert $(BUILD)/rsq_part/reports/6_final.png -resize 500x -colors 64 runs/rsq_part_route.png
+	convert $(BUILD)/rsq/reports/$(HANDOFF_rsq).png -resize 1000x -colors 64 runs/rsq_route.png
+	convert $(BUILD)/rsq_part/reports/$(HANDOFF_rsq_part).png -resize 500x -colors 64 runs/rsq_part_route.png

@@ -1,5 +1,7 @@
 CHECKS := $(BUILD)/checks
-STAGE ?= 6_final
+STAGE ?= handoff
+# each level's database for a stage name, or its hand-off stage for "handoff"
+level_stage = $(if $(filter handoff,$(STAGE)),$(HANDOFF_$(1)),$(STAGE))
 KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_OPENROAD := timeout 900 openroad -no_init -no_splash -exit
 
@@ -74,13 +76,13 @@ endef
 check-scan-shift: check-scan-shift-rsq_part check-scan-shift-rsq
 
 check-scan-shift-rsq_part check-scan-shift-rsq: check-scan-shift-%: check/scan_shift.tcl check/scan_shift.sv $(CHECKS)/scan_shift/cells.v
-	$(call scan_shift_run,$*,$(BUILD)/$*/$(STAGE).odb,$(BUILD)/$*/scan_chains.txt,$(CHECKS)/scan_shift/$*)
+	$(call scan_shift_run,$*,$(BUILD)/$*/$(call level_stage,$*).odb,$(BUILD)/$*/scan_chains.txt,$(CHECKS)/scan_shift/$*)
 	$(call check_verdict,$(CHECKS)/scan_shift/$*/shift.log,SCAN-SHIFT)
 
 # the partition with the scan inputs of two flops in chains 3 and 4 swapped must fail
 check-scan-shift-bad: check/scan_shift.tcl check/scan_shift.sv $(CHECKS)/scan_shift/cells.v tests/cases/scan_shift_swap.tcl
 	@rm -rf $(CHECKS)/scan_shift_bad && mkdir -p $(CHECKS)/scan_shift_bad
-	DATABASE=$(BUILD)/rsq_part/$(STAGE).odb CHAIN_FILE=$(BUILD)/rsq_part/scan_chains.txt OUT=$(CHECKS)/scan_shift_bad/swapped.odb \
+	DATABASE=$(BUILD)/rsq_part/$(call level_stage,rsq_part).odb CHAIN_FILE=$(BUILD)/rsq_part/scan_chains.txt OUT=$(CHECKS)/scan_shift_bad/swapped.odb \
 		$(CHECK_OPENROAD) tests/cases/scan_shift_swap.tcl > $(CHECKS)/scan_shift_bad/swap.log 2>&1 \
 		|| { tail -n 5 $(CHECKS)/scan_shift_bad/swap.log; exit 1; }
 	$(call scan_shift_run,rsq_part,$(CHECKS)/scan_shift_bad/swapped.odb,$(BUILD)/rsq_part/scan_chains.txt,$(CHECKS)/scan_shift_bad/rsq_part)
@@ -98,9 +100,9 @@ FLAT_PLACED := $(filter 2_% 3_%,$(STAGE))
 FLAT_STA := timeout 1800 sta -no_init -no_splash -threads 3 -exit
 
 # level, file type
-flat_view = $(if $(FLAT_PLACED),$(FLAT_DIR)/$(1).$(2),$(BUILD)/$(1)/$(STAGE).$(2))
+flat_view = $(if $(FLAT_PLACED),$(FLAT_DIR)/$(1).$(2),$(BUILD)/$(1)/$(call level_stage,$(1)).$(2))
 # ASAP7 has one set of RC rules, so the slow corner's SPEF serves both corners
-flat_spef = $(if $(FLAT_PLACED),$(FLAT_DIR)/$(1).spef,$(BUILD)/$(1)/$(STAGE)_ss.spef)
+flat_spef = $(if $(FLAT_PLACED),$(FLAT_DIR)/$(1).spef,$(BUILD)/$(1)/$(call level_stage,$(1))_ss.spef)
 
 # mode, log, extra settings
 define flat_timing_run

@@ -600,7 +600,7 @@ Partition port budgets
 
 The partition is timed alone against budgets at its ports. Every budget counts from the mean clock arrival at the registers, which is the same in the partition and at the top because the top's tree drives each partition's clock pin early by that partition's insertion delay. The timer applies the 35 ps of setup uncertainty and the 5% derate to the partition's own part of each path, so a budget leaves them out of the part outside. Minimum delays are 0 ps at every port.
 
-The release loop sets the budgets of the head report and the grant. Of the 1,176 ps cycle it gives 150 ps from the partition's clock to its pin, 150 ps of wire and repeaters each way, 350 ps of top logic and 150 ps for setup, uncertainty and derate at the grant register. These add up to 950 ps, and the other 226 ps are kept at the top for its logic and repeaters. The head report therefore has an output delay of 1,176 − 35 − 150 = 991 ps, and the grant arrives 150 + 150 + 350 + 150 = 800 ps after the clock.
+The release loop sets the budgets of the head report and the grant. Of the 1,176 ps cycle it gives 150 ps from the partition's clock to its pin, 150 ps of wire and repeaters each way, 350 ps of top logic and 150 ps for setup, uncertainty and derate at the grant register. The head report therefore has an output delay of 1,176 − 35 − 150 = 991 ps, and the grant arrives 150 + 150 + 350 + 150 = 800 ps after the clock, which leaves the partition 1,176 − 35 − 800 = 341 ps from its grant pins to the pop registers. The 150 ps for setup, uncertainty and derate is spent inside that share.
 
 The first split gave the partition 100 ps from clock to pin and the top 400 ps of logic. Flat timing of both routed levels (``make check-flat-timing`` at commit 889f3ff) met the whole loop with 270 ps to spare at SS, and took 551 ps from the head pin of P0 to the grant pin of P3, wires included, against the 700 ps given to that part. The partition alone missed its head output by 5.5 ps, since a register, its inverter and the output buffer take about 105 ps at SS. The loop is therefore split again with 50 ps moved from the top's logic to the partition's clock-to-pin share, which still leaves the top about 100 ps over its measured part. Flat timing stays the check of the whole loop.
 
@@ -610,7 +610,7 @@ The links come from the die pins, where the PCS leaves 470 ps. A further 30 ps c
 
 The cell bus of an outer partition runs about 250 um in one cycle, through the 12 um channel and the inner partition's feedthrough, to the top's input register. The cell register is given 200 ps from clock to pin, so its output delay is 1,176 − 35 − 200 = 941 ps. The feedthrough input arrives 220 ps after the clock (200 ps in the outer partition and 20 ps of channel). The feedthrough is given 300 ps across the partition, so its output delay is 1,176 − 35 − 220 − 300 = 621 ps, which the top spends on the wire from the inner partition's east edge to its input register. The first split gave the cell register 150 ps, which the partition's tree met with 6 ps to spare at best, while flat timing (889f3ff) found 979 ps of slack on the whole path at SS. The 50 ps moved to the partition come out of the top's wire after the feedthrough, which flat timing found far from binding.
 
-In shift mode the scan ports of the top carry 1,500 ps at the die pins, and the top's wire to a partition's scan pins is given 500 ps, so the partition sees 2,000 ps at its scan ports. In functional mode scan_in is held and scan_out is not read, and both carry a nominal 500 ps. The functional budgets are kept in shift mode.
+``scan_en`` is held at 0 by case analysis in functional mode and at 1 in shift mode, so it has no budget of its own in either mode. In shift mode the scan ports of the top carry 1,500 ps at the die pins, and the top's wire to a partition's scan pins is given 500 ps, so the partition sees 2,000 ps at its scan ports. In functional mode scan_in is held and scan_out is not read, and both carry a nominal 500 ps. The functional budgets are kept in shift mode.
 
 .. list-table::
    :header-rows: 1

@@ -1,4 +1,7 @@
 PNR_THREADS := $(shell n=$(THREADS); echo $$(( n < 6 ? n : 6 )))
+# the stage that each level hands off: its views, GDS and netlist come from this database
+HANDOFF_rsq_part ?= 6_final
+HANDOFF_rsq ?= 6_final
 OPENROAD := timeout 3600 openroad -no_init -no_splash -exit
 OPENROAD_GUI := QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -gui -exit
 PNR_LIB := flow/lib/platform.tcl flow/lib/stage.tcl $(CELLS)/dont_use.txt
@@ -17,6 +20,8 @@ route-rsq_part: $(BUILD)/rsq_part/5_route.odb
 route-rsq: $(BUILD)/rsq/5_route.odb
 final-rsq_part: $(BUILD)/rsq_part/6_final.gds
 final-rsq: $(BUILD)/rsq/6_final.gds
+handoff-rsq_part: $(BUILD)/rsq_part/$(HANDOFF_rsq_part).gds
+handoff-rsq: $(BUILD)/rsq/$(HANDOFF_rsq).gds
 abstract-rsq_part: $(BUILD)/rsq_part/rsq_part.lef $(BUILD)/rsq_part/rsq_part_ss.lib $(BUILD)/rsq_part/rsq_part_tt.lib $(BUILD)/rsq_part/rsq_part_ff.lib
 
 # script, log
@@ -65,9 +70,9 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,
 STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 STREAM_LEFS_rsq_part := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 STREAM_LEFS_rsq := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(BUILD)/rsq_part/rsq_part.lef
-STREAM_GDS_rsq := $(BUILD)/rsq_part/6_final.gds
+STREAM_GDS_rsq := $(BUILD)/rsq_part/$(HANDOFF_rsq_part).gds
 
-$(BUILD)/rsq/6_final.gds: $(BUILD)/rsq_part/6_final.gds
+$(BUILD)/rsq/6_final.gds $(BUILD)/rsq/7_eco.gds: $(BUILD)/rsq_part/$(HANDOFF_rsq_part).gds
 
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -85,7 +90,7 @@ $(BUILD)/rsq/4_cts.odb: $(BUILD)/rsq_part/rsq_part_ff.lib $(BUILD)/rsq_part/rsq_
 
 # Each timing view is written in a session with its corner alone, because with both loaded
 # the fast view takes the slow clock-to-output.
-ABSTRACT_STAGE ?= 6_final
+ABSTRACT_STAGE ?= $(HANDOFF_rsq_part)
 
 $(BUILD)/rsq_part/rsq_part.lef $(BUILD)/rsq_part/rsq_part_ss.lib $(BUILD)/rsq_part/rsq_part_ss.insertion &: $(BUILD)/rsq_part/$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl flow/lib/clock.tcl
 	BLOCK=rsq_part STAGE=$(ABSTRACT_STAGE) CORNER=ss THREADS=$(PNR_THREADS) \

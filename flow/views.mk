@@ -15,30 +15,30 @@ views: views-rsq_part views-rsq
 
 views-rsq_part views-rsq: views-%: $(VIEWS)/%/SHA256SUMS
 
-# Every view comes from the routed and extracted 6_final, never from a clock-tree database,
-# so a partition abstract left from a CI run at another stage is refused.
+# Every view comes from the routed and extracted hand-off database, never from a clock-tree
+# database, so a partition abstract left from a CI run at another stage is refused.
 define copy_view
 	@mkdir -p $(dir $@)
-	@test "$(or $(ABSTRACT_STAGE),6_final)" = 6_final || { echo "views are written from 6_final, not $(ABSTRACT_STAGE)"; exit 1; }
+	@test "$(ABSTRACT_STAGE)" = $(HANDOFF_rsq_part) || { echo "views are written from $(HANDOFF_rsq_part), not $(ABSTRACT_STAGE)"; exit 1; }
 	cp $< $@
 endef
 
 # asap7 has one set of rc rules, so the two extraction corners hold the same parasitics, and
 # the typical timing views read the slow one.
 define level_views
-$(VIEWS)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.gds
+$(VIEWS)/$(1)/$(1).gds: $(BUILD)/$(1)/$(HANDOFF_$(1)).gds
 	$$(copy_view)
 
 $(VIEWS)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1).lef
 	$$(copy_view)
 
-$(VIEWS)/$(1)/$(1).v: $(BUILD)/$(1)/6_final.v
+$(VIEWS)/$(1)/$(1).v: $(BUILD)/$(1)/$(HANDOFF_$(1)).v
 	$$(copy_view)
 
 $(VIEWS)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(1)_%.lib
 	$$(copy_view)
 
-$(VIEWS)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/6_final_%.spef
+$(VIEWS)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/$(HANDOFF_$(1))_%.spef
 	$$(copy_view)
 
 $(VIEWS)/$(1)/$(1)_%.sdc: flow/$(1)/%.sdc
@@ -51,13 +51,13 @@ endef
 $(foreach level,rsq_part rsq,$(eval $(call level_views,$(level))))
 
 # top abstract, each corner in a session of its own as for the partition
-$(BUILD)/rsq/rsq.lef $(BUILD)/rsq/rsq_ss.lib &: $(BUILD)/rsq/6_final.odb $(BUILD)/rsq/6_final_ss.spef flow/lib/abstract.tcl $(BUILD)/rsq_part/rsq_part_ss.lib
-	BLOCK=rsq STAGE=6_final CORNER=ss THREADS=$(PNR_THREADS) \
+$(BUILD)/rsq/rsq.lef $(BUILD)/rsq/rsq_ss.lib &: $(BUILD)/rsq/$(HANDOFF_rsq).odb $(BUILD)/rsq/$(HANDOFF_rsq)_ss.spef flow/lib/abstract.tcl $(BUILD)/rsq_part/rsq_part_ss.lib
+	BLOCK=rsq STAGE=$(HANDOFF_rsq) CORNER=ss THREADS=$(PNR_THREADS) \
 		$(OPENROAD) flow/lib/abstract.tcl > $(BUILD)/rsq/logs/abstract_ss.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/rsq/logs/abstract_ss.log; exit 1; }
 
-$(BUILD)/rsq/rsq_tt.lib $(BUILD)/rsq/rsq_ff.lib: $(BUILD)/rsq/rsq_%.lib: $(BUILD)/rsq/6_final.odb $(BUILD)/rsq/6_final_ss.spef $(BUILD)/rsq/6_final_ff.spef flow/lib/abstract.tcl $(BUILD)/rsq_part/rsq_part_%.lib
-	BLOCK=rsq STAGE=6_final CORNER=$* THREADS=$(PNR_THREADS) \
+$(BUILD)/rsq/rsq_tt.lib $(BUILD)/rsq/rsq_ff.lib: $(BUILD)/rsq/rsq_%.lib: $(BUILD)/rsq/$(HANDOFF_rsq).odb $(BUILD)/rsq/$(HANDOFF_rsq)_ss.spef $(BUILD)/rsq/$(HANDOFF_rsq)_ff.spef flow/lib/abstract.tcl $(BUILD)/rsq_part/rsq_part_%.lib
+	BLOCK=rsq STAGE=$(HANDOFF_rsq) CORNER=$* THREADS=$(PNR_THREADS) \
 		$(OPENROAD) flow/lib/abstract.tcl > $(BUILD)/rsq/logs/abstract_$*.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/rsq/logs/abstract_$*.log; exit 1; }
 

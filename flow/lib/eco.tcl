@@ -95,31 +95,32 @@ proc layout_state {} {
   return [list $masters $pins]
 }
 
-# A swap between threshold flavours keeps the footprint and the pins, so it needs neither a
-# new place nor new wires.
-proc same_footprint {start_master master} {
-  regsub {_ASAP7_75t_(R|L|SL)$} $start_master {} start_base
-  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
-  return [expr {$start_base eq $base}]
-}
-
+# Every cell whose master changed counts, a swap between threshold flavours too: the router
+# has no access points for the new master until it routes one of the cell's nets, and it
+# stopped (DRT-1231) at such a cell's pin while routing a neighbour's net.
 proc changed_instances {start} {
   lassign $start masters
   set changed {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || ![same_footprint [dict get $masters $name] [[$inst getMaster] getName]]} {
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
       lappend changed $inst
     }
   }
   return $changed
 }
 
-# Cells of the start layout keep their place, so that only new and resized cells move.
+# Cells of the start layout keep their place, so that only new and resized cells move, each
+# with a site free on either side.
 proc legalize_changed_cells {start} {
   set changed {}
+  set names {}
   foreach inst [changed_instances $start] {
     dict set changed $inst 1
+    lappend names [$inst getName]
+  }
+  if {[llength $names] > 0} {
+    set_placement_padding -instances [get_cells $names] -left 1 -right 1
   }
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -154,12 +155,17 @@ proc signal_nets {inst} {
   return $nets
 }
 
-# Every net whose pins changed, or that reaches a new or resized cell or one abutting it,
+# Every net whose pins changed, or that reaches a new or resized cell or a cell near it,
 # loses its wires. The router finds access points only on the cells of the nets it is given,
-# and stops (DRT-1231) where it rips up a neighbour's net whose pins it has none for.
+# and stopped (DRT-1231) at a scan-enable pin of a flop in the next row when only the
+# abutting cells of the same row were taken, so cells up to 2 um away in the row and in the
+# rows above and below are taken too. Their clock nets keep their wires: rerouted, the
+# partition's clock leaves moved hold at FF from -10 to -38 ps.
 proc destroy_changed_wires {start} {
   lassign $start masters pins
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {2 * $dbu}]
   set rows {}
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
@@ -171,14 +177,19 @@ proc destroy_changed_wires {start} {
     foreach net [signal_nets $inst] {
       dict set changed $net 1
     }
-    if {![dict exists $rows [$box yMin]]} {
-      continue
-    }
-    foreach other [dict get $rows [$box yMin]] {
-      set other_box [$other getBBox]
-      if {[$other_box xMin] <= [$box xMax] + 100 && [$other_box xMax] >= [$box xMin] - 100} {
-        foreach net [signal_nets $other] {
-          dict set changed $net 1
+    set height [$box getDY]
+    foreach row_y [list [expr {[$box yMin] - $height}] [$box yMin] [expr {[$box yMin] + $height}]] {
+      if {![dict exists $rows $row_y]} {
+        continue
+      }
+      foreach other [dict get $rows $row_y] {
+        set other_box [$other getBBox]
+        if {[$other_box xMin] <= [$box xMax] + $reach && [$other_box xMax] >= [$box xMin] - $reach} {
+          foreach net [signal_nets $other] {
+            if {[$net getSigType] ne "CLOCK"} {
+              dict set changed $net 1
+            }
+          }
         }
       }
     }
@@ -221,43 +232,10 @@ proc report_clock_pin_slew {file} {
   utl::info FLW 63 [format "register clock pins: worst slew %.1f ps, %d over 60 ps" $worst $over]
 }
 
-# The router finds access points only on the cells of the nets it routes, and stops
-# (DRT-1231) at a pin of an untouched cell that it has to cross. The nets of such cells lose
-# their wires too, and the route runs again, at most a few times. The pins are read from the
-# stage's log, since the error carries only its number.
-proc route_changed_nets {drc_report log {attempts 4}} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-    if {![file exists $log]} {
-      utl::error FLW 77 "the stage log $log is missing"
-    }
-    set offset [file size $log]
-    if {![catch {detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc_report} message]} {
-      return
-    }
-    set stream [open $log]
-    seek $stream $offset
-    set text [read $stream]
-    close $stream
-    set cells {}
-    foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-      dict set cells [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]] 1
-    }
-    if {[dict size $cells] == 0} {
-      utl::error FLW 68 "detailed route failed: $message"
-    }
-    set nets {}
-    foreach inst_name [dict keys $cells] {
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        utl::error FLW 78 "no instance $inst_name in the database"
-      }
-      lappend nets {*}[signal_nets $inst]
-    }
-    destroy_wires $nets
-    utl::info FLW 69 "attempt $attempt: [dict size $cells] cells without access points, [llength $nets] nets to route again"
-  }
-  utl::error FLW 79 "detailed route still fails after $attempts attempts"
+# Rerunning the route after a pin without access points (DRT-1231), with that cell's nets
+# taken up, left it stuck on hundreds of violations, so such a pin stops the stage.
+proc route_changed_nets {drc_report} {
+  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc_report
 }
 
 # The registers that a port reaches through logic, either side, as signoff counts them for

@@ -52,7 +52,7 @@ destroy_changed_wires $start
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_eco_congestion.rpt
 
 # detailed route of the changed nets, every other wire kept
-route_changed_nets $build_dir/reports/7_eco_drc.rpt $build_dir/logs/7_eco.log
+route_changed_nets $build_dir/reports/7_eco_drc.rpt
 check_route $build_dir/reports/7_eco_drc.rpt
 check_antennas -report_file $build_dir/reports/7_eco_antennas.rpt
 

@@ -1,0 +1,16 @@
+name,figure,value
+rsq_part,bench_cells_out_per_cycle,2
+rsq_part,bench_dropped_cells,0
+rsq_part,bench_marker_latency_cycles,13
+rsq_part,cell_area_um2,5063.84
+rsq_part,core_area_um2,15541.7
+rsq_part,die_area_um2,16096.3
+rsq_part,excepted_endpoints,0
+rsq_part,exceptions,2
+rsq_part,hold_slack_ns,-0.010296
+rsq_part,period_ns,1.176
+rsq_part,power_mw,38.7592
+rsq_part,setup_slack_ns,-0.000419
+rsq_part,synth_cells,25340
+rsq_part,timed_endpoints,27802
+rsq_part,wire_length_um,370117
