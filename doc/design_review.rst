@@ -198,6 +198,73 @@ The clock distribution, the re-split port budgets and the scan stitching in tree
      - The path's launch and capture arrivals are quoted with its slack, and flat timing is run again on the balanced top before the figure is used. The 621 ps left after the feedthrough covers the move without it.
      - flat timing at SS and FF (``check-flat-timing``)
 
+Runs that cover the clock distribution review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The review was made on the plan before the top's groups were balanced one by one; its D6 refers to the earlier single balance of the register tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 30
+
+   * - case
+     - run and figure
+     - status
+   * - D1
+     - ``signoff-part-4``: 13 port registers up to 79.9 ps after the mean at SS
+     - open; the ECO stage moves them up the tree but its route lost hold (``runs/closure_part.rst``)
+   * - D2
+     - ``signoff-part-4``, ``signoff-top-4``: hold -10.3 ps at FF on one partition scan hop, -6.9 ps at FF on 7 top endpoints
+     - open
+   * - D3
+     - ``signoff-top-4``: the sdc and port budget checks of ``rsq`` pass; the die budgets count from the mean arrival
+     - passes
+   * - D4
+     - ``route-top-3`` and ``route-top-4``: hold at FF between the register tree and the gated trees, -27.8 and -6.9 ps routed
+     - confirmed, open
+   * - D5
+     - the partition's SDC counts every budget from each corner's own mean arrival, and the insertion is written for each corner (``rsq_part_*.insertion``)
+     - passes by construction; not checked against flat timing at the ports
+   * - D6
+     - ``route-top-4``: no rebalance after routing
+     - not done
+   * - D7
+     - the top's balance report gives the four partitions together
+     - not done
+   * - D8
+     - ``signoff-top-4``: port skew of ``rsq`` passes
+     - passes
+   * - D9
+     - ``signoff-top-4``: hold on the crossings passes at FF; flat timing at FF, axi_clk to core_clk +11.9 ps
+     - passes
+   * - D10
+     - bench ``core_reset``
+     - not run with a cell in the first cycle after the stated end of reset
+   * - D11
+     - ``signoff-part-4``: the one hold miss at FF is such a hop (-10.3 ps)
+     - confirmed, open
+   * - D12
+     - ``signoff-top-4``: slew at the partition clock pins passes
+     - passes
+   * - D13
+     - ``signoff-part-4`` IR of ``rsq_part`` and ``signoff-top-4`` IR of ``rsq`` pass on the workload's activity, clock tree included
+     - passes
+   * - D14
+     - the plan's layer table gives M6 and M7 for the top's clocks
+     - fixed
+   * - D15
+     - the SDCs hold ``scan_en`` at 0 in ``func`` and 1 in ``shift``, and the plan says so
+     - fixed
+   * - D16
+     - ``build/<level>/scan_chains.txt`` is written with each netlist and read by scan shift; it is not among the hand-off views
+     - open
+   * - D17
+     - the plan now states the partition's 341 ps after the grant; the top-to-partition share is unchanged
+     - fixed in the plan
+   * - D18
+     - flat timing on ``final-part-3`` and ``route-top-4``
+     - open: hold on the cell bus fails by 78.3 ps at SS (``runs/closure_top.rst``)
+
 Cases that pass on the plan's figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

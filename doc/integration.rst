@@ -3,7 +3,7 @@ RSQ integration notes
 
 RSQ is delivered as one hard block, ``rsq``, of 565.056 x 172.53 um. It contains four copies of the hardened partition ``rsq_part`` and eight group-table SRAMs, and is routed on M1 to M7 with its power grid on M8 and M9. The ports and registers are specified in ``interface.rst`` and the structure in ``plan.rst``. These notes give what the chip must provide at the block's pins and what the hand-off views contain.
 
-RSQ is not signed off. The open items are listed at the end of these notes. The views come from the routed runs ``final-part-2`` (partition) and ``route-top-1`` (top), both of commit 889f3ff. Every figure below that names one of these two runs will change with the next routed run of its level, and must then be taken again from that run. Figures that rest on a partition abstract or on the typical-only SRAM views are marked as estimates.
+RSQ is not signed off. The open items are listed at the end of these notes. The views come from the routed runs ``final-part-3`` (partition) and ``route-top-4`` (top), made with the flow of commits f5a68b1 and a3a255b. Every figure below that names one of these two runs will change with the next routed run of its level, and must then be taken again from that run. Figures that rest on a partition abstract or on the typical-only SRAM views are marked as estimates.
 
 Views
 -----
@@ -48,7 +48,7 @@ Integration tools must note three properties of the views:
 Pins
 ----
 
-Every signal pin is on the north or the south edge, 0.24 um deep from the die edge and as wide as its layer's wire. Pins on two layers alternate between them, starting with M5, so each layer carries every second pin at twice the step given. Positions are the pin centres from the west edge of the die, in the placed and routed database of ``route-top-1``. They are set by ``flow/rsq/floorplan.tcl`` from the partition outlines, which the flow sizes from the synthesized netlist, so they move only if the partition's size changes.
+Every signal pin is on the north or the south edge, 0.24 um deep from the die edge and as wide as its layer's wire. Pins on two layers alternate between them, starting with M5, so each layer carries every second pin at twice the step given. Positions are the pin centres from the west edge of the die, in the placed and routed database of ``route-top-4`` (the same as in ``route-top-1``). They are set by ``flow/rsq/floorplan.tcl`` from the partition outlines, which the flow sizes from the synthesized netlist, so they move only if the partition's size changes.
 
 .. list-table:: North edge, west to east
    :header-rows: 1
@@ -130,28 +130,22 @@ Clocks
 
 ``core_clk`` runs at 850 MHz (1.176 ns). ``axi_clk`` runs at 425 MHz and must be made from ``core_clk`` by a divide-by-two outside RSQ, with its rising edges on every second rising edge of ``core_clk``. Both SDC files declare the two clocks on their own ports with their rising edges at time 0, and every crossing between them is timed as an ordinary single-cycle path with no synchronizer. The phase of ``axi_clk`` is therefore part of the timing contract: the rising edges of the two clocks must reach RSQ's pins at the same time, and any skew between the two pins is taken directly from the 8 ps of hold uncertainty between the domains. Inside RSQ the ``axi_clk`` root is buffered so that its mean arrival matches that of the ``core_clk`` registers.
 
-Each clock has an insertion delay inside RSQ. The port budgets count from the mean arrival of the clock at the block's registers, so the chip's clock tree must reach each RSQ clock pin earlier, by that mean arrival, than it reaches the PCS and traffic manager flops at the other end of the ports. The mean arrivals of the routed top (``route-top-1``, measured on ``6_final`` with its extracted parasitics) are:
+Each clock has an insertion delay inside RSQ. The port budgets count from the mean arrival of the clock at the block's registers, so the chip's clock tree must reach each RSQ clock pin earlier, by that mean arrival, than it reaches the PCS and traffic manager flops at the other end of the ports. The mean arrivals at the registers of the routed top (``route-top-4``, ``reports/6_final_clock_arrivals.rpt``, on ``6_final`` with its extracted parasitics) are:
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
-     - Liberty clock tree path at SS, rise, min to max (ps)
+     - late at SS (ps)
+     - early at FF (ps)
    * - ``core_clk``
-     - 687.3
-     - 511.3
-     - 412.5
-     - 198.9 to 708.1
+     - 626.9 (569.4 to 699.1)
+     - 332.0 (309.3 to 384.8)
    * - ``axi_clk``
-     - 674.6
-     - 497.5
-     - 391.8
-     - 660.1 to 678.3
+     - 635.3 (633.3 to 638.0)
+     - 327.5 (325.8 to 329.5)
 
-The mean counts the top's own registers. The ``core_clk`` minimum clock tree path is the arrival at the partitions' clock pins, which the top's tree drives early. Inside a partition the registers are a further 353.6 ps into the tree on average at SS (``final-part-2``), a figure that rests on the partition's abstract and is an estimate at the top. The next routed run of the top is expected to shorten the insertion (``runs/route_top.rst``), so the table must be taken again from it.
+The mean counts the top's own registers, and the top's register groups are balanced against the partitions' registers (``plan.rst``, Clock distribution). Inside a partition the registers lie 320.4 ps after its clock pin at SS, 245.9 ps at TT and 202.6 ps at FF on average (``final-part-3``, written with each view as ``rsq_part_*.insertion``); at the top these figures rest on the partition's abstract and are estimates. The typical corner was not measured for the top in this pass.
 
 The clock source must give both clocks a slew within the 200 ps design rule at the pins, and the 35 ps of setup and 8 ps of hold uncertainty of the SDC must cover the source's jitter and the chip's skew to RSQ.
 
@@ -308,7 +302,7 @@ The following rest on the typical-only views and are estimates: every setup and 
 Open items
 ----------
 
-RSQ is handed off from its best routed databases, not from a signed-off run. Each item below stands in ``signoff/pending`` with its figure. Neither level's last sign-off run (``signoff_rsq_part.txt`` and ``signoff_rsq.txt`` in ``runs/``, commit 889f3ff) ends in SIGNOFF PASS.
+RSQ is handed off from its best routed databases, not from a signed-off run. Each item below stands in ``signoff/pending`` with its figure, from the sign-off runs ``signoff-part-4`` and ``signoff-top-4`` and the project's flat timing (``runs/signoff_rsq_part.txt``, ``runs/signoff_rsq.txt``, ``runs/closure_top.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -317,40 +311,28 @@ RSQ is handed off from its best routed databases, not from a signed-off run. Eac
      - item
      - figure and run
    * - ``rsq_part``
-     - setup and hold
-     - output setup -5.5 ps at SS on ``head_version[1]`` (4 endpoints), hold -19.8 ps at FF on 61 scan hops between cell-buffer registers and -9.0 ps at TT on 11 (``final-part-2``); three ECO rounds did not beat these
+     - slack
+     - final-part-3: setup -0.4 ps at SS on one endpoint (grant_link[1] to g_link[1].u_queue.pop_reg) and hold -10.3 ps at FF on one scan hop between two gated words (buffer_cell[100] to buffer_cell[102]); the ECO stage that would mend them stopped on pins without access points (DRT-1231) in this pass (runs/closure_part.rst)
    * - ``rsq_part``
      - clocks
-     - clock-pin slew 88 ps at TT against 60 ps on 2 cell-buffer registers, and 3 port registers up to 67.9 ps after the mean clock arrival at SS against 58.8 ps (``final-part-2``)
+     - final-part-3: 13 port registers up to 79.9 ps after the mean clock arrival at SS against 58.8 ps (u_assembler.granted_lane_reg), and clock-pin slew up to 143.9 ps at TT against 60 ps on 3 cell-buffer registers; the ECO stage moves the late port registers one buffer up but did not route (runs/closure_part.rst)
    * - ``rsq_part``
-     - slew
-     - up to 323 ps at SS against 200 ps on 13 data pins, 4 of them over at TT (``final-part-2``)
+     - electrical
+     - final-part-3: slew over 200 ps on 24 pins at SS, worst 531 ps at the output buffer of scan_out[2], whose chain ends far from its port after the chains were stitched in tree order
    * - ``rsq``
-     - setup and hold
-     - setup -163.3 ps at SS on the reset fan-out to ``u_part0`` (10 endpoints), hold -104 ps at TT on 2,333 endpoints, -38.3 ps at SS and -33.8 ps at FF, mostly the partitions' cell buses into ``u_xbar.input_data`` (``route-top-1``, routed with no timing repair after global routing)
+     - slack
+     - route-top-4: setup -13.8 ps at SS on 10 endpoints (epoch[3]_reg through a chain of placement buffers to the epoch unit's timer) and hold -6.9 ps at FF on 7 endpoints (cell pipeline input registers on the register tree to lane registers on the gated trees); the top's ECO stage stopped at a pin without access points (DRT-1231, u_xbar.input_data[1][148]_reg/D) in all three tries (runs/closure_top.rst)
    * - ``rsq``
-     - slew
-     - up to 235 ps at SS against 200 ps on 5 pins (``route-top-1``)
+     - electrical
+     - route-top-4: slew over 200 ps at SS on 15 pins, worst 206.5 ps (_30090_/A)
    * - ``rsq``
-     - routing
-     - 4 M4 spacing violations where ``rdata[0]`` of each upper table SRAM meets the SRAM below it; the DRC deck passes (``route-top-1``)
-   * - ``rsq``
-     - static drop
-     - 1.86% on VDD and 1.77% on VSS against 1.5% (``route-top-1``, estimate)
+     - clocks
+     - route-top-4: clock-pin slew 74.5 ps at TT against 60 ps on one register (u_xbar.gen_lane[1].lane_parity_held_reg)
    * - ``rsq``
      - levels
-     - the partition run that the top reads ends OPEN, not PASS
-   * - both
-     - run record
-     - ``runs/signoff.csv`` gets a row for a level once it signs off
-   * - ``rsq``
-     - size
-     - 22,274 synthesized cells against the 17,000 planned (31% over)
-   * - both
-     - locked cell counts
-     - the locked limits plan 52,000 cells for ``rsq_part`` and 34,000 for ``rsq``, twice the specification's 26,000 and 17,000, and the project's records hold each level to the specification's figure
+     - the partition run the top reads ends OPEN, not PASS
    * - both
      - flat timing
-     - ``check-flat-timing`` on both routed netlists (889f3ff) meets the release loop (+270.2 ps at SS) and fails 8 of 28 group checks in functional mode: hold from the partitions' cell registers to ``u_xbar.input_data`` -161.5 ps at SS and -110.5 ps at FF, setup of the reset fan-out to the partitions -191.0 ps at SS, and hold from ``axi_clk`` to ``core_clk`` -12.4 ps at FF; 7 of 28 fail in shift mode
+     - check-flat-timing on final-part-3 and route-top-4 meets the release loop (+175.3 ps at SS) and fails 7 of 28 group checks in func mode and 2 of 28 in shift mode: hold from the partitions' cell registers to u_xbar.input_data -78.3 ps at SS and -57.6 ps at FF, on the feedthrough paths -35.6 and -36.2 ps, and setup from epoch[3]_reg into the partitions -29.4 ps at SS; the partition's views carry one clock-to-output arc a pin, 60 to 80 ps above the flat minimum path, so the top's hold repair sees these paths met
 
 The hold from ``axi_clk`` to ``core_clk`` at FF bears on the clock relation above: until it is closed, the two clock pins have no margin for skew between them in that direction.

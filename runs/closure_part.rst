@@ -87,3 +87,31 @@ Sign-off
      -
 
 These are the last few violations, which the ECO stage is for (below).
+
+ECO stage
+---------
+
+The ECO stage (``flow/lib/eco_stage.tcl``) reads ``6_final`` with its extracted parasitics, moves the port registers that lie more than 45 ps after the mean arrival one buffer up the tree (13 registers, up to 79.8 ps late), adds a clock buffer among far sinks of slow leaves, mends hold at a margin of 12 ps on the extracted parasitics (62 buffers), repairs slew and setup on placement parasitics, and then routes only the nets that changed and those of the cells around each changed cell. The first pass of the stage rerouted every signal wire instead, and lost up to 40 ps of hold in the new wires (``eco_part.rst``). The incremental route took several tries in this pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - nets rerouted
+     - result
+   * - changed nets and the abutting cells of the same row
+     - 1,581
+     - ``DRT-1231 Pin g_link\[2\].u_queue.buffer_cell\[198\]_reg/SE does not have access point``; a second route of that cell's nets in the same session stayed at 354 violations
+   * - cells within 2 um in the row and in the rows above and below
+     - 7,002
+     - ``DRT-1231`` at ``buffer_cell[149]_reg/D``; the second route stayed at 1,212 violations
+   * - as above, one free site beside each new or resized cell
+     - 7,022
+     - routed clean (``DRT-0199 Number of violations = 0``), but the neighbours' clock nets were rerouted too, and hold on the extracted parasitics went to -37.7 ps at FF and -13.8 ps at SS, with 12 clock pins over 60 ps at SS
+   * - as above, every changed master counted, the neighbours' clock nets kept
+     - 6,749
+     - routed clean; hold on the extracted parasitics -25.8 ps at FF (-61.7 ps in all) and +3.2 ps at SS, setup +18.0 ps, 14 clock pins over 60 ps at SS
+
+The last two tries route, but each loses hold at FF where ``6_final`` misses it by 10.3 ps on one hop: the port registers moved up the tree and the new clock buffers change the arrival at their leaves after hold was mended. None of the four tries beats ``6_final``, so the partition is handed off from ``6_final``. Mending hold after the clock edits, on parasitics that include them, is the next step for this stage; it was not run.
+
+With ``6_final`` handed off, the sign-off run ``signoff-part-4`` (configuration with the present budgets, ``--record``) passes sdc and writes ``runs/signoff.csv``; slack, clocks and electrical stay as listed above (``signoff_rsq_part.txt``). Scan shift passes on ``6_final`` (``SCAN-SHIFT PASS rsq_part: 8 chains of up to 763 flops``).

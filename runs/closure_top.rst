@@ -89,3 +89,15 @@ Routing on the derived grid
      - 4,937
 
 The setup misses of ``route-top-4`` start at ``epoch[3]_reg``, whose output runs through a chain of placement buffers with slews up to 124 ps to the epoch unit's timer, and the hold misses are the cell pipeline's input-to-lane paths of ``route-top-3`` again, now 7 ps short. Both are left to the top's ECO stage.
+
+ECO stage
+---------
+
+The top's ECO stage on ``route-top-4`` mended hold at a margin of 12 ps on the extracted parasitics (410 buffers), buffered three clock leaves with slow far sinks (worst clock-pin slew 42 ps at SS after it) and repaired setup on placement parasitics, but its incremental route stopped each time at the same pin (``DRT-1231 Pin u_xbar.input_data\[1\]\[148\]_reg/D does not have access point``): with the partition's stage as it was, with ``pin_access`` run over the whole block before the route, and with a free site beside every new or resized cell and every changed master counted. The top is handed off from ``6_final``.
+
+Sign-off and flat timing
+------------------------
+
+``signoff run signoff/rsq.toml`` on ``route-top-4`` (run ``signoff-top-4``) passes routing (the table banks' spacing violations are gone) and IR drop on the derived grid. Its misses are setup -13.8 ps at SS on 10 endpoints, hold -6.9 ps at FF on 7 endpoints, 15 pins up to 206.5 ps of slew at SS and one clock pin at 74.5 ps at TT (``signoff_rsq.txt``).
+
+Flat timing of both routed netlists (``make check-flat-timing STAGE=6_final``) meets the release loop with 175.3 ps at SS, and fails hold from the partitions' cell registers into ``u_xbar.input_data`` by 78.3 ps at SS and 57.6 ps at FF, which the hierarchical sign-off finds met. The partition's Liberty view gives one clock-to-output arc a pin, taken on the late path: 405.8 to 412.4 ps for ``cell_data[75]`` at SS, where the flat minimum path from the partition's clock pin is 327 ps. The top's hold repair, which reads the views, therefore leaves these paths about 80 ps short. A view written for hold with the early derate, or a hold repair of the boundary against the flat netlist, is the fix; neither was made in this pass.

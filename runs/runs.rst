@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made from a clean build of the commit named, with the flow's pinned thread count. Slack is at the SS corner with 5% OCV and 35 ps of setup uncertainty, from the flow's own reports. Figures before routing use estimated parasitics and, before the clock tree, ideal clocks. Overflow is the global-route estimate that placement makes.
+Every run below was made with the scripts of the commit named and the flow's pinned thread count. The runs of the first pass started from a clean build; those of the second pass were started by hand, stage by stage, from the previous stage's database, as their records say. Slack is at the SS corner with 5% OCV and 35 ps of setup uncertainty, from the flow's own reports. Figures before routing use estimated parasitics and, before the clock tree, ideal clocks. Overflow is the global-route estimate that placement makes.
 
 .. list-table::
    :header-rows: 1
@@ -237,6 +237,105 @@ Every run below was made from a clean build of the commit named, with the flow's
      -
      - 4,765 + 3,635 hold buffers
      -
+   * - ``synth-top-3``
+     - f5a68b1
+     - rsq
+     - synthesis, reset registers kept apart
+     - +444.8
+     - 0
+     -
+     -
+     -
+     - 22,285
+     -
+   * - ``cts-part-3``
+     - f5a68b1
+     - rsq_part
+     - clock tree, chains in tree order
+     - +10.2
+     - 0
+     - +8.7 (FF)
+     -
+     -
+     - 3,501 hold buffers
+     - 59.3%
+   * - ``final-part-3``
+     - f5a68b1
+     - rsq_part
+     - routed, extracted
+     - +4.6
+     - 0
+     - -10.3 (FF)
+     - 0 (global route)
+     - 0
+     - 4,073 hold buffers
+     - 60.0%
+   * - ``eco-part-3``
+     - a457fbc
+     - rsq_part
+     - ECO stage, four tries
+     - +18.0 (last try)
+     - 0
+     - -25.8 (FF, last try)
+     -
+     - 0 (last two tries)
+     - 62 hold buffers mended
+     -
+   * - ``cts-top-3a``
+     - f5a68b1
+     - rsq
+     - clock tree, one balance for all registers
+     - +9.6
+     - 0
+     - -9.7 (FF)
+     -
+     -
+     - 12,317 hold buffers
+     -
+   * - ``cts-top-3``
+     - f5a68b1
+     - rsq
+     - clock tree, groups balanced
+     - +8.6
+     - 0
+     - +8.4 (FF)
+     -
+     -
+     - 2,607 hold buffers
+     -
+   * - ``route-top-3``
+     - f5a68b1
+     - rsq
+     - routed, extracted, first grid
+     - +15.1
+     - 0
+     - -27.8 (FF)
+     - 0 (global route)
+     - 0
+     - 3,395 hold buffers
+     - 25.0%
+   * - ``route-top-4``
+     - a3a255b
+     - rsq
+     - routed, extracted, derived grid
+     - -13.8
+     - -82.8
+     - -6.9 (FF)
+     - 0 (global route)
+     - 0
+     - 4,937 hold buffers
+     - 25.7%
+   * - ``eco-top-4``
+     - a457fbc
+     - rsq
+     - ECO stage, three tries
+     -
+     -
+     -
+     -
+     - stopped (DRT-1231)
+     - 410 hold buffers mended
+     -
 
 The synthesis slack of ``rsq`` leaves out every path through the partitions, whose Liberty views did not yet exist. The top's synthesis counts include 1,039 tie cells on the unused feedthrough inputs of ``u_part0`` and ``u_part3``.
 
@@ -251,5 +350,6 @@ Records
 - ``eco_part.rst``: the partition's ECO rounds
 - ``route_top.rst`` also holds the top's first routed pass
 - ``ir_top.rst``: the top's static drop and the grid that followed, judged by estimate
-- ``signoff_rsq_part.txt`` and ``signoff_rsq.txt``: excerpts of the whole sign-off runs of both levels at 889f3ff
+- ``closure_part.rst`` and ``closure_top.rst``: the second pass of both levels, their ECO stages and sign-off runs
+- ``signoff_rsq_part.txt`` and ``signoff_rsq.txt``: excerpts of the whole sign-off runs ``signoff-part-4`` and ``signoff-top-4``
 - ``mutants.rst``: the surviving mutants of both levels and why each survives

@@ -23,7 +23,9 @@ global_route -start_incremental
 # alone. Signoff holds clock pins to 60 ps at the typical
 # corner, where these wires are nearly as slow as at the slow one, so the far registers are
 # found on the extracted slews at the slow corner with some margin.
-buffer_far_clock_sinks 45.0 12.0 BUFx8_ASAP7_75t_L
+if {$eco_clock_sinks} {
+  buffer_far_clock_sinks 45.0 12.0 BUFx8_ASAP7_75t_L
+}
 
 # port registers
 # Signoff holds port registers within 5% of the period of the mean clock arrival. The

@@ -7,6 +7,7 @@ source flow/lib/eco.tcl
 source flow/lib/hold.tcl
 source flow/lib/clock.tcl
 
+set eco_clock_sinks 1
 set eco_port_registers 0
 set eco_hold_margin 12.0
 source flow/lib/eco_stage.tcl
