@@ -91,7 +91,7 @@ These are the last few violations, which the ECO stage is for (below).
 ECO stage
 ---------
 
-The ECO stage (``flow/lib/eco_stage.tcl``) reads ``6_final`` with its extracted parasitics, moves the port registers that lie more than 45 ps after the mean arrival one buffer up the tree (13 registers, up to 79.8 ps late), adds a clock buffer among far sinks of slow leaves, mends hold at a margin of 12 ps on the extracted parasitics (62 buffers), repairs slew and setup on placement parasitics, and then routes only the nets that changed and those of the cells around each changed cell. The first pass of the stage rerouted every signal wire instead, and lost up to 40 ps of hold in the new wires (``eco_part.rst``). The incremental route took several tries in this pass:
+The ECO stage (``flow/lib/eco_stage.tcl``) reads ``6_final`` with its extracted parasitics, moves the port registers that lie more than 45 ps after the mean arrival one buffer up the tree (13 registers, up to 79.8 ps late), adds a clock buffer among far sinks of slow leaves, mends hold at a margin of 12 ps on the extracted parasitics (62 buffers), repairs slew and setup on placement parasitics, and then routes only the nets that changed and those of the cells around each changed cell. The first pass of the stage rerouted every signal wire instead, and lost up to 40 ps of hold in the new wires (``eco_part.rst``). The incremental route took five tries in this pass:
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +111,10 @@ The ECO stage (``flow/lib/eco_stage.tcl``) reads ``6_final`` with its extracted 
    * - as above, every changed master counted, the neighbours' clock nets kept
      - 6,749
      - routed clean; hold on the extracted parasitics -25.8 ps at FF (-61.7 ps in all) and +3.2 ps at SS, setup +18.0 ps, 14 clock pins over 60 ps at SS
+   * - as above, with no clock buffer among far sinks
+     - 6,422
+     - ``DRT-1231`` at ``buffer_cell[149]_reg/D`` again, 1,048 violations left
 
-The last two tries route, but each loses hold at FF where ``6_final`` misses it by 10.3 ps on one hop: the port registers moved up the tree and the new clock buffers change the arrival at their leaves after hold was mended. None of the four tries beats ``6_final``, so the partition is handed off from ``6_final``. Mending hold after the clock edits, on parasitics that include them, is the next step for this stage; it was not run.
+The third and fourth tries route, but each loses hold at FF where ``6_final`` misses it by 10.3 ps on one hop: the port registers moved up the tree and the new clock buffers change the arrival at their leaves after hold was mended. None of the five tries beats ``6_final``, so the partition is handed off from ``6_final``. Mending hold after the clock edits, on parasitics that include them, is the next step for this stage; it was not run.
 
 With ``6_final`` handed off, the sign-off run ``signoff-part-4`` (configuration with the present budgets, ``--record``) passes sdc and writes ``runs/signoff.csv``; slack, clocks and electrical stay as listed above (``signoff_rsq_part.txt``). Scan shift passes on ``6_final`` (``SCAN-SHIFT PASS rsq_part: 8 chains of up to 763 flops``).

@@ -273,7 +273,7 @@ Every run below was made with the scripts of the commit named and the flow's pin
    * - ``eco-part-3``
      - a457fbc
      - rsq_part
-     - ECO stage, four tries
+     - ECO stage, five tries
      - +18.0 (last try)
      - 0
      - -25.8 (FF, last try)
