@@ -256,25 +256,25 @@ RSQ has one supply, ``VDD``, and ground, ``VSS``. The specification's static dro
      - drop on VSS
      - run
    * - one ``rsq_part``
-     - 38.81, of which 26.62 in its four SRAMs
+     - 38.76, of which 26.68 in its four SRAMs
      - 55.4
-     - 0.50% (3.51 mV)
-     - 0.46% (3.21 mV)
-     - ``views-power-part`` on ``final-part-2``
+     - 0.50% (3.52 mV)
+     - 0.45% (3.15 mV)
+     - ``signoff-part-4`` on ``final-part-3``
    * - ``rsq`` without the partitions
-     - 58.08, of which 35.39 in the eight table SRAMs
-     - 83.0
-     - 1.86% (13.1 mV at ``u_part1``)
-     - 1.77% (12.4 mV at ``u_part0``)
-     - power ``views-power-top`` on ``route-top-1``, drop ``signoff rsq`` on ``route-top-1``
+     - 57.1
+     - 81.6
+     - 1.02% (7.15 mV at a ``core_clk`` register tree buffer)
+     - 0.68% (4.76 mV at a table SRAM's clock buffer)
+     - ``signoff-top-4`` on ``route-top-4``, with the derived grid
    * - all of RSQ
-     - 213.3
-     - 304.7
+     - 212.2
+     - 303.1
      -
      -
-     - sum of the above
+     - ``signoff-top-4``
 
-Every figure in this table is an estimate, because the SRAM views are typical only. The SRAMs draw 6.66 mW per 256x128 and 4.42 mW per 256x64 in these runs, above the 4 mW and 2 mW that the specification assumes. The top misses its 1.5% share (see Open items). The runs are described in ``runs/views.rst``.
+Every figure in this table is an estimate, because the SRAM views are typical only. The SRAMs draw 6.66 mW per 256x128 and 4.42 mW per 256x64 in these runs, above the 4 mW and 2 mW that the specification assumes. Both levels meet their 1.5% share. The runs are described in ``runs/views.rst``.
 
 SRAM models
 -----------
@@ -297,7 +297,7 @@ SRAM models
 
 The kit gives one typical Liberty file for each SRAM, and the flow reads it at every corner. To cover the missing corners the SDC derates the SRAM cells by 10% in place of 5% (early 0.90, late 1.10, and 1.10 on their checks). The project's simulation models (``tb/fakeram_256x128.v``, ``tb/fakeram_256x64.v``) replace the word on a write and hold ``rd_out`` while ``ce_in`` is low, which the kit's model does not.
 
-The following rest on the typical-only views and are estimates: every setup and hold figure of a path through an SRAM at SS and FF, the partition's Liberty arcs that pass through its SRAMs, the power and the static drop of both levels, and the hold of the SRAM inputs at FF (the worst hold of ``route-top-1`` at FF is on a table SRAM's ``addr_in``). The chip's real SRAMs must be checked against these derated views before the block is accepted.
+The following rest on the typical-only views and are estimates: every setup and hold figure of a path through an SRAM at SS and FF, the partition's Liberty arcs that pass through its SRAMs, the power and the static drop of both levels, and the hold of the SRAM inputs at FF. The chip's real SRAMs must be checked against these derated views before the block is accepted.
 
 Open items
 ----------
