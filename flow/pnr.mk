@@ -45,7 +45,7 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb flow/%/place.tcl flow/lib/pla
 	$(call stage_image,3_place)
 	cat $(BUILD)/$*/reports/3_place_summary.rpt
 
-$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/%/clock.tcl flow/lib/clock.tcl flow/lib/post_cts.tcl flow/lib/hold.tcl flow/lib/report.tcl flow/scan/stitch.tcl flow/scan/restitch.tcl
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/%/clock.tcl flow/lib/clock.tcl flow/lib/post_cts.tcl flow/lib/hold.tcl flow/lib/eco.tcl flow/lib/report.tcl flow/scan/stitch.tcl flow/scan/restitch.tcl
 	$(call openroad_stage,flow/$*/clock.tcl,$(BUILD)/$*/logs/4_cts.log)
 	$(call stage_image,4_cts)
 	cat $(BUILD)/$*/reports/4_cts_summary.rpt $(BUILD)/$*/reports/4_cts_corners.rpt

@@ -221,6 +221,92 @@ proc relocate_clock_buffers {limit_um} {
   utl::info FLW 46 "$moved clock buffer moves toward the pins they drive (limit $limit_um um)"
 }
 
+# The registers of one gated word can lie far apart, and a leaf buffer then drives some of
+# them over 60 um of wire, which routing lengthens around the SRAMs (144 ps of clock slew at
+# TT). Register pins further than reach from their leaf buffer get a buffer of their own
+# among them. Nets that reach a macro or another buffer keep their shape.
+proc split_far_clock_sinks {reach master} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set sink [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ([$sink isBlock] || ![$sink isSequential])} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf} {
+      lappend leaves [list $net $driver]
+    }
+  }
+  set added 0
+  foreach pair $leaves {
+    lassign $pair net driver
+    set driver_pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==output"]
+    lassign [pin_location $driver_pin] driver_x driver_y
+    set far {}
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+      lassign [pin_location $pin] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+        lappend far $pin
+      }
+    }
+    foreach group [group_by_distance $far $reach] {
+      drive_pins [get_nets [$net getName]] $group $master clkbuf_far_$added
+      incr added
+    }
+  }
+  utl::info FLW 77 "$added clock buffers among register pins further than $reach um from their leaf"
+}
+
+# Port registers clocked more than limit after the mean arrival get a buffer of their own
+# for each leaf, fed from the net above that leaf and placed among them. Wired straight to
+# that net, as the ECO stage does, they took 85 ps of clock slew at SS.
+proc port_register_buffers {limit corner master} {
+  lassign [late_port_registers $limit $corner] late_registers latest mean
+  set late_by_leaf {}
+  foreach pair $late_registers {
+    lassign $pair inst late
+    set leaf [net_driver [[$inst findITerm CLK] getNet]]
+    dict lappend late_by_leaf [$leaf getName] $inst
+    utl::info FLW 78 [format "%s %.1f ps after the mean arrival" [$inst getName] $late]
+  }
+  set block [ord::get_db_block]
+  set count 0
+  dict for {leaf_name registers} $late_by_leaf {
+    set above [[[$block findInst $leaf_name] findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_port_$count]
+    set net [odb::dbNet_create $block clknet_port_$count]
+    $net setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach inst $registers {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      set clock_pin [$inst findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $above
+    [$buffer findITerm Y] connect $net
+    incr count
+  }
+  utl::info FLW 79 [format "%d port registers up to %.1f ps after the mean arrival of %.1f ps, on %d new buffers" \
+    [llength $late_registers] $latest $mean $count]
+}
+
 # Registers that drive an output port with a short budget get a clock buffer of their own,
 # fed from the tree a given number of buffers above their leaves, so that they launch near
 # the mean arrival with a sharp clock edge.

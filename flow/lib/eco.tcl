@@ -259,11 +259,13 @@ proc port_registers {} {
   return [dict values $registers]
 }
 
-# Port registers clocked more than limit after the mean arrival move one buffer up the tree.
-proc early_port_registers {limit corner} {
+# Port registers clocked more than limit after the mean arrival on a leaf buffer, with their
+# lateness, and the latest port register and the mean arrival
+proc late_port_registers {limit corner} {
   lassign [::clock_arrival::measure core_clk] name pins means
   set mean [dict get $means $corner]
-  set moved 0
+  set late_registers {}
+  set latest -1e9
   foreach inst [port_registers] {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
@@ -275,13 +277,25 @@ proc early_port_registers {limit corner} {
       continue
     }
     set late [sta::time_sta_ui [expr {[dict get [dict get $rising $name] $corner] - $mean}]]
+    set latest [expr {max($latest, $late)}]
     if {$late <= $limit} {
       continue
     }
     set leaf [net_driver [$clock_pin getNet]]
-    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
-      continue
+    if {$leaf ne "" && [string match BUF* [[$leaf getMaster] getName]]} {
+      lappend late_registers [list $inst $late]
     }
+  }
+  return [list $late_registers $latest [sta::time_sta_ui $mean]]
+}
+
+# Port registers clocked more than limit after the mean arrival move one buffer up the tree.
+proc early_port_registers {limit corner} {
+  set moved 0
+  foreach pair [lindex [late_port_registers $limit $corner] 0] {
+    lassign $pair inst late
+    set clock_pin [$inst findITerm CLK]
+    set leaf [net_driver [$clock_pin getNet]]
     $clock_pin disconnect
     $clock_pin connect [[$leaf findITerm A] getNet]
     incr moved

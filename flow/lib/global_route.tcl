@@ -27,6 +27,16 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_global_route_repair_congestion.rpt
 check_placement -verbose
 
+# The incremental route gave a few untouched nets long detours around the new cells (a scan
+# net by an SRAM went from 157 to 495 ps of slew at SS), so slew is repaired once more on
+# the new routes.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
 # antennas
 if {[check_antennas -report_file $build_dir/reports/5_global_route_antennas.rpt] > 0} {
   repair_antennas

@@ -8,6 +8,9 @@ proc hold_endpoint {pin_name} {
   if {[regexp {/(D|SI)$} $pin_name]} {
     return 1
   }
+  if {[string first / $pin_name] < 0} {
+    return 0
+  }
   set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
   return [expr {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]}]
 }

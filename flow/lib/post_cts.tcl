@@ -1,4 +1,5 @@
 source flow/lib/hold.tcl
+source flow/lib/eco.tcl
 
 # Port budgets count from the mean clock arrival, so the constraints are read again once the
 # tree exists and every budget then refers to a register near that mean.
@@ -6,6 +7,14 @@ set ::clock_tree_built 1
 read_constraints $sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# clock edits on the estimated tree
+if {[info exists port_register_lateness]} {
+  port_register_buffers $port_register_lateness ss BUFx4_ASAP7_75t_L
+  estimate_parasitics -placement
+}
+split_far_clock_sinks $clock_sink_reach BUFx4_ASAP7_75t_L
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $build_dir/reports/4_cts_latency.rpt
 report_clock_skew > $build_dir/reports/4_cts_skew.rpt

@@ -56,6 +56,7 @@ while {[mean_clock_arrival core_clk ss] - [mean_clock_arrival axi_clk ss] >= 15.
 utl::info FLW 44 [format "%d buffers at the axi_clk root, mean arrival at ss: core_clk %.1f ps, axi_clk %.1f ps" \
   $count [mean_clock_arrival core_clk ss] [mean_clock_arrival axi_clk ss]]
 
+set clock_sink_reach 30.0
 set hold_margin 10.0
 set scan_hop_margin 30.0
 source flow/lib/post_cts.tcl

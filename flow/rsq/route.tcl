@@ -4,7 +4,8 @@ source flow/lib/platform.tcl
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
 
-set hold_margin 10.0
+# Routing took up to 17 ps of hold at FF from the global route's figure (route-top-4).
+set hold_margin 15.0
 set scan_hop_margin 25.0
 set layer_adjustment 0.25
 # The first routed pass (route-top-1) was routed with no timing repair after global routing,
