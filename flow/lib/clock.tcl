@@ -221,6 +221,30 @@ proc relocate_clock_buffers {limit_um} {
   utl::info FLW 46 "$moved clock buffer moves toward the pins they drive (limit $limit_um um)"
 }
 
+# a clock buffer fed from net, at the centre of the registers, that clocks them alone
+proc clock_buffer_among {registers net master name} {
+  set block [ord::get_db_block]
+  set sum_x 0
+  set sum_y 0
+  foreach inst $registers {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
+  set leaf [odb::dbNet_create $block clknet_$name]
+  $leaf setSigType CLOCK
+  $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  foreach inst $registers {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $leaf
+  }
+}
+
 # The registers of one gated word can lie far apart, and a leaf buffer then drives some of
 # them over 60 um of wire, which routing lengthens around the SRAMs (144 ps of clock slew at
 # TT). Register pins further than reach from their leaf buffer get a buffer of their own
@@ -280,27 +304,10 @@ proc port_register_buffers {limit corner master} {
     dict lappend late_by_leaf [$leaf getName] $inst
     utl::info FLW 78 [format "%s %.1f ps after the mean arrival" [$inst getName] $late]
   }
-  set block [ord::get_db_block]
   set count 0
   dict for {leaf_name registers} $late_by_leaf {
-    set above [[[$block findInst $leaf_name] findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_port_$count]
-    set net [odb::dbNet_create $block clknet_port_$count]
-    $net setSigType CLOCK
-    set sum_x 0
-    set sum_y 0
-    foreach inst $registers {
-      lassign [$inst getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      set clock_pin [$inst findITerm CLK]
-      $clock_pin disconnect
-      $clock_pin connect $net
-    }
-    $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $above
-    [$buffer findITerm Y] connect $net
+    set above [[[[ord::get_db_block] findInst $leaf_name] findITerm A] getNet]
+    clock_buffer_among $registers $above $master port_$count
     incr count
   }
   utl::info FLW 79 [format "%d port registers up to %.1f ps after the mean arrival of %.1f ps, on %d new buffers" \
@@ -335,25 +342,7 @@ proc port_clock_buffer {patterns levels} {
     }
     set net [[$driver findITerm A] getNet]
   }
-  set sum_x 0
-  set sum_y 0
-  foreach inst $registers {
-    lassign [$inst getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clkbuf_port_registers]
-  set leaf [odb::dbNet_create $block clknet_port_registers]
-  $leaf setSigType CLOCK
-  $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $leaf
-  foreach inst $registers {
-    set clock_pin [$inst findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $leaf
-  }
+  clock_buffer_among $registers $net BUFx8_ASAP7_75t_L port_registers
   utl::info FLW 49 "[llength $registers] port registers on their own buffer from [$net getName]"
 }
 
