@@ -104,13 +104,21 @@ flat_view = $(if $(FLAT_PLACED),$(FLAT_DIR)/$(1).$(2),$(BUILD)/$(1)/$(call level
 # ASAP7 has one set of RC rules, so the slow corner's SPEF serves both corners
 flat_spef = $(if $(FLAT_PLACED),$(FLAT_DIR)/$(1).spef,$(BUILD)/$(1)/$(call level_stage,$(1))_ss.spef)
 
+FLAT_PARTITIONS := u_part0 u_part1 u_part2 u_part3
+
+# top SPEF, partition SPEF, output folder
+define flat_stitch
+	python3 check/spef_stitch.py --top $(1) --partition $(2) $(addprefix --instance ,$(FLAT_PARTITIONS)) \
+		--out $(3)/boundary.spef --report $(3)/boundary.txt > $(3)/stitch.log 2>&1
+endef
+
 # mode, log, extra settings
 define flat_timing_run
 	STAGE=$(STAGE) MODE=$(1) REPORT_DIR=$(FLAT_DIR)/$(1) \
 		PARASITICS="$(if $(FLAT_PLACED),parasitics estimated from placement,extracted parasitics)" \
 		CLOCKS=$(if $(FLAT_PLACED),ideal,propagated) \
 		PART_NETLIST=$(call flat_view,rsq_part,v) PART_SPEF=$(call flat_spef,rsq_part) \
-		TOP_NETLIST=$(call flat_view,rsq,v) TOP_SPEF=$(call flat_spef,rsq) $(3) \
+		TOP_NETLIST=$(call flat_view,rsq,v) TOP_SPEF=$(call flat_spef,rsq) STITCH_SPEF=$(FLAT_DIR)/boundary.spef $(3) \
 		$(FLAT_STA) check/flat_timing.tcl > $(2) 2>&1; echo "exit $$?" >> $(2)
 	@grep "^\(func\|shift\) \|^FLAT-TIMING" $(2) || echo "FLAT-TIMING FAIL $(1) $(STAGE): no verdict in $(2)"
 endef
@@ -123,9 +131,12 @@ define flat_views
 		BLOCK=$$block DATABASE=$(BUILD)/$$block/$(STAGE).odb OUT_DIR=$(FLAT_DIR) $(CHECK_OPENROAD) check/flat_timing_views.tcl \
 			> $(FLAT_DIR)/$${block}_views.log 2>&1 || { tail -n 5 $(FLAT_DIR)/$${block}_views.log; echo "FLAT-TIMING FAIL $(STAGE): views of $$block not written"; exit 1; }; \
 	done
+	$(call flat_stitch,$(call flat_spef,rsq),$(call flat_spef,rsq_part),$(FLAT_DIR)) \
+		|| { cat $(FLAT_DIR)/stitch.log; echo "FLAT-TIMING FAIL $(STAGE): boundary nets not stitched"; exit 1; }
+	@grep -v "^  " $(FLAT_DIR)/stitch.log
 endef
 
-check-flat-timing: check/flat_timing.tcl check/flat_timing_views.tcl
+check-flat-timing: check/flat_timing.tcl check/flat_timing_views.tcl check/spef_stitch.py
 	@rm -rf $(FLAT_DIR)
 	$(flat_views)
 	$(call flat_timing_run,func,$(FLAT_DIR)/func.log)
@@ -133,13 +144,22 @@ check-flat-timing: check/flat_timing.tcl check/flat_timing_views.tcl
 	@grep -q "^FLAT-TIMING PASS" $(FLAT_DIR)/func.log && tail -n 1 $(FLAT_DIR)/func.log | grep -qx "exit 0"
 	@grep -q "^FLAT-TIMING PASS" $(FLAT_DIR)/shift.log && tail -n 1 $(FLAT_DIR)/shift.log | grep -qx "exit 0"
 
-# Both inputs must fail, the second for the negative slack of the release loop.
-check-flat-timing-bad: check/flat_timing.tcl check/flat_timing_views.tcl tests/cases/flat_timing_slow_partition.sdc
+# Every input must fail: a missing SPEF, a missing stitched SPEF, a partition SPEF without the
+# net of its clock port, and a partition slow enough to miss the release loop.
+check-flat-timing-bad: check/flat_timing.tcl check/flat_timing_views.tcl check/spef_stitch.py \
+		tests/cases/flat_timing_slow_partition.sdc tests/cases/spef_drop_port_net.awk
 	$(flat_views)
 	@mkdir -p $(FLAT_DIR)/bad
 	$(call flat_timing_run,func,$(FLAT_DIR)/bad/missing.log,PART_SPEF=$(FLAT_DIR)/bad/none.spef)
 	@grep -q "^FLAT-TIMING FAIL func $(STAGE): .*none.spef is missing" $(FLAT_DIR)/bad/missing.log
+	$(call flat_timing_run,func,$(FLAT_DIR)/bad/missing_boundary.log,STITCH_SPEF=$(FLAT_DIR)/bad/none_boundary.spef)
+	@grep -q "^FLAT-TIMING FAIL func $(STAGE): .*none_boundary.spef is missing" $(FLAT_DIR)/bad/missing_boundary.log
+	awk -v port=core_clk -f tests/cases/spef_drop_port_net.awk $(call flat_spef,rsq_part) > $(FLAT_DIR)/bad/no_clock_net.spef
+	! $(call flat_stitch,$(call flat_spef,rsq),$(FLAT_DIR)/bad/no_clock_net.spef,$(FLAT_DIR)/bad)
+	@grep "^SPEF-STITCH FAIL" $(FLAT_DIR)/bad/stitch.log
+	@grep -q "^SPEF-STITCH FAIL: 4 partition pins on a top net have no partition net behind them" $(FLAT_DIR)/bad/stitch.log
+	@grep -q "reaches u_part2:core_clk, which has no net in" $(FLAT_DIR)/bad/stitch.log
 	$(call flat_timing_run,func,$(FLAT_DIR)/bad/slow.log,EXTRA_SDC=tests/cases/flat_timing_slow_partition.sdc)
 	@grep -q "^FLAT-TIMING FAIL func $(STAGE)" $(FLAT_DIR)/bad/slow.log
 	@grep -q "^func  ss setup release loop *FAIL slack *-" $(FLAT_DIR)/bad/slow.log
-	@echo "check-flat-timing-bad: missing parasitics and a slow partition rejected"
+	@echo "check-flat-timing-bad: missing parasitics, a missing port net and a slow partition rejected"

@@ -4,7 +4,7 @@ set report_dir $::env(REPORT_DIR)
 set parasitics $::env(PARASITICS)
 set clocks $::env(CLOCKS)
 
-foreach file [list $::env(PART_NETLIST) $::env(PART_SPEF) $::env(TOP_NETLIST) $::env(TOP_SPEF) flow/rsq/$mode.sdc] {
+foreach file [list $::env(PART_NETLIST) $::env(PART_SPEF) $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(STITCH_SPEF) flow/rsq/$mode.sdc] {
   if {![file exists $file]} {
     puts "FLAT-TIMING FAIL $mode $stage: $file is missing"
     exit 1
@@ -41,6 +41,23 @@ foreach instance $partitions {
 }
 read_spef $::env(TOP_SPEF)
 
+# Each level's SPEF holds only its own side of a net that crosses a partition pin, and the
+# top's read replaces the partition side. The stitched nets are read last to put both back.
+read_spef $::env(STITCH_SPEF)
+set stitched 0
+set stream [open $::env(STITCH_SPEF)]
+while {[gets $stream line] >= 0} {
+  if {[string match {\*D_NET *} $line]} {
+    incr stitched
+  }
+}
+close $stream
+if {$stitched == 0} {
+  puts "FLAT-TIMING FAIL $mode $stage: no nets in $::env(STITCH_SPEF)"
+  exit 1
+}
+set stitch_note "$stitched boundary nets stitched from both levels ($::env(STITCH_SPEF))"
+
 # constraints
 read_sdc flow/rsq/$mode.sdc
 if {$clocks eq "propagated"} {
@@ -68,6 +85,7 @@ set top_registers [dict get $registers_of top]
 set part_registers [concat {*}[lmap instance $partitions {dict get $registers_of $instance}]]
 puts "[llength $part_registers] partition registers, [llength $top_registers] top registers"
 puts "parasitics $parasitics, clocks $clocks"
+puts $stitch_note
 
 # path groups
 set release_loop [list -through [get_pins {u_part*/head_valid[*] u_part*/head_version[*]}] \
@@ -85,7 +103,9 @@ set groups [dict create \
 set failures 0
 set checked 0
 set report $report_dir/paths.rpt
-file delete $report
+set stream [open $report w]
+puts $stream "$stage $mode, $parasitics, clocks $clocks\n$stitch_note\n"
+close $stream
 foreach corner {ss ff} {
   foreach {check delay} {setup max hold min} {
     dict for {name selection} $groups {

@@ -333,6 +333,6 @@ RSQ is handed off from its best routed databases, not from a signed-off run. Eac
      - the partition run the top reads ends OPEN, not PASS
    * - both
      - flat timing
-     - check-flat-timing on final-part-3 and route-top-4 meets the release loop (+175.3 ps at SS) and fails 7 of 28 group checks in func mode and 2 of 28 in shift mode: hold from the partitions' cell registers to u_xbar.input_data -78.3 ps at SS and -57.6 ps at FF, on the feedthrough paths -35.6 and -36.2 ps, and setup from epoch[3]_reg into the partitions -29.4 ps at SS; the partition's views carry one clock-to-output arc a pin, 60 to 80 ps above the flat minimum path, so the top's hold repair sees these paths met
+     - check-flat-timing on final-part-3 and route-top-4, with the boundary nets stitched from both levels' SPEF (runs/flat_stitch.rst), meets the release loop (+144.0 ps at SS) and the shift mode and fails 3 of 28 group checks in func mode: hold from the inner partitions' cell registers to u_xbar.input_data -9.7 ps at SS and -5.7 ps at FF (u_part1/cell_data[121]_reg), and setup from epoch[3]_reg into the partitions -36.2 ps at SS
 
 The hold from ``axi_clk`` to ``core_clk`` at FF bears on the clock relation above: until it is closed, the two clock pins have no margin for skew between them in that direction.

@@ -101,3 +101,5 @@ Sign-off and flat timing
 ``signoff run signoff/rsq.toml`` on ``route-top-4`` (run ``signoff-top-4``) passes routing (the table banks' spacing violations are gone) and IR drop on the derived grid. Its misses are setup -13.8 ps at SS on 10 endpoints, hold -6.9 ps at FF on 7 endpoints, 15 pins up to 206.5 ps of slew at SS and one clock pin at 74.5 ps at TT (``signoff_rsq.txt``).
 
 Flat timing of both routed netlists (``make check-flat-timing STAGE=6_final``) meets the release loop with 175.3 ps at SS, and fails hold from the partitions' cell registers into ``u_xbar.input_data`` by 78.3 ps at SS and 57.6 ps at FF, which the hierarchical sign-off finds met. The partition's Liberty view gives one clock-to-output arc a pin, taken on the late path: 405.8 to 412.4 ps for ``cell_data[75]`` at SS, where the flat minimum path from the partition's clock pin is 327 ps. The top's hold repair, which reads the views, therefore leaves these paths about 80 ps short. A view written for hold with the early derate, or a hold repair of the boundary against the flat netlist, is the fix; neither was made in this pass.
+
+These flat figures were taken before the boundary nets were stitched, and the 327 ps left out the partition's port nets on both sides of the path. With them (``flat_stitch.rst``) the path from the clock pin of ``u_part2`` to its ``cell_data[75]`` pin takes between 376 and 425 ps, which brackets the view's arc. The same check then fails hold into ``u_xbar.input_data`` by 9.7 ps at SS and 5.7 ps at FF, from ``u_part1/cell_data[121]_reg``, passes the feedthrough paths and the shift mode, and fails setup from ``epoch[3]_reg`` into the partitions by 36.2 ps at SS.

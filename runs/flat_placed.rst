@@ -1,7 +1,7 @@
 Flat timing at placement
 ========================
 
-``make check-flat-timing STAGE=3_place`` linked the placed netlists of ``rsq`` and four copies of ``rsq_part`` in OpenSTA, with parasitics estimated from placement and ideal clocks, and timed the groups of paths that cross a level boundary at SS and FF in both modes (3 threads, 3 minutes). All 56 group checks were met. The functional figures:
+``make check-flat-timing STAGE=3_place`` linked the placed netlists of ``rsq`` and four copies of ``rsq_part`` in OpenSTA, with parasitics estimated from placement and ideal clocks, and timed the groups of paths that cross a level boundary at SS and FF in both modes (3 threads, 3 minutes). All 56 group checks were met. The functional figures below were taken before the boundary nets were stitched, so every net that crosses a partition pin lacked the partition's port net (``flat_stitch.rst``):
 
 .. list-table::
    :header-rows: 1

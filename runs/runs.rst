@@ -346,6 +346,7 @@ Records
 - ``placement.rst``: first placement of both levels, and the top floorplan
 - ``route_part.rst``: the partition's clock tree, routing and first sign-off run
 - ``flat_placed.rst``: flat timing and the top's scan shift at placement
+- ``flat_stitch.rst``: the boundary nets that flat timing lost between the two levels' SPEF files, and the check's figures with them
 - ``route_top.rst``: the top's clock tree and global route
 - ``eco_part.rst``: the partition's ECO rounds
 - ``route_top.rst`` also holds the top's first routed pass
