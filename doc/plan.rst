@@ -580,6 +580,8 @@ The common part of the tree is the south pin and the first trunk buffers, about 
 
 After the tree, ``balance_clock_groups`` (``flow/lib/clock.tcl``) measures, on placement parasitics, the mean arrival of each group of the top's ``core_clk`` registers (the register tree below its root buffer, and each gated tree below its clock gate) and the mean arrival at the partitions' registers. The tree builder puts a chain of delay buffers ahead of each group to meet the partitions, and at the top it misjudged both kinds of group: in the first trial of this pass the register tree came out at 543 ps and the gated trees of the cell pipeline at 713 to 760 ps, against 635 ps at the partitions. A late group loses the delay buffer nearest above it, as long as every sink below that buffer belongs to a late group, and an early group gets ``BUFx4`` stages at its root, until every group lies within 12 ps of the target or no step is left. The views used for this are those of the routed partition: views of a clock-tree database gave 139 to 236 ps of insertion against 280 to 420 ps routed, and the top's first pass, balanced on them, put its registers 683 ps into the tree, about 100 ps behind the partitions' registers.
 
+Two edits follow on placement parasitics, at both levels. Register clock pins more than 30 um from their leaf buffer get a ``BUFx4`` among them, because the registers of one gated word can lie far apart and routing took such a leaf's wire round the SRAMs (144 ps of clock slew at TT in ``final-part-3``). In the partition, port registers more than 30 ps after the mean arrival at SS get a ``BUFx4`` of their own, fed from the net above their leaf: legalization, hold buffers and routing added about 30 ps to the latest of them in ``final-part-3``, where 13 ended up to 79.9 ps after the mean against 58.8 ps. Wired straight to that net, as one ECO try did, they took 85 ps of clock slew at SS.
+
 ``axi_clk`` feeds only the register file. Its tree is shallower than the ``core_clk`` register tree, and buffers at its root bring its mean arrival within 15 ps of that of ``core_clk`` at SS, so that the register file's crossings need no hold buffers on every bit.
 
 Scan chains follow the tree. After the tree, ``flow/scan/restitch.tcl`` walks each clock's tree depth first from its port, taking at each net the branch nearest the last flop and the flops of a leaf nearest first, and cuts the walk into the clock's chains. In the partition, 5,363 of 6,091 hops then join two flops on one leaf buffer, whose skew routing does not change. Hops between two leaves are given a hold margin of 30 ps after the tree and 25 ps after global routing, which covers the up to 40 ps that routing moved such hops at FF in the first pass.
@@ -589,7 +591,7 @@ The four partition resets leave the top from four registers, one by each partiti
 Hold repair and the partition's ECO stage
 -----------------------------------------
 
-No delay cell is on the list, so hold is repaired with whole-drive buffers. ``repair_timing`` leaves some endpoints short of its margin (``RSZ-0064``), most of them scan hops between registers on different branches of the tree. After it, ``flow/lib/hold.tcl`` puts one ``BUFx2_ASAP7_75t_R`` at a time in front of each register data, scan or SRAM input still under the margin, at both corners, as long as that input keeps 60 ps of setup slack, and repeats on new parasitics until none is left. SRAM inputs need about 50 ps of hold at every corner and were left at -7 ps at FF when the mender took only register inputs. Scan hops between two clock leaves then get their own, larger margin (see Clock distribution). The flow reports the hold buffers of each stage by the kind of endpoint that they serve (``reports/*_hold_buffers.rpt``).
+No delay cell is on the list, so hold is repaired with whole-drive buffers. ``repair_timing`` leaves some endpoints short of its margin (``RSZ-0064``), most of them scan hops between registers on different branches of the tree. After it, ``flow/lib/hold.tcl`` puts one ``BUFx2_ASAP7_75t_R`` at a time in front of each register data, scan or SRAM input still under the margin, at both corners, as long as that input keeps 60 ps of setup slack, and repeats on new parasitics until none is left. SRAM inputs need about 50 ps of hold at every corner and were left at -7 ps at FF when the mender took only register inputs. Scan hops between two clock leaves then get their own, larger margin (see Clock distribution). Output ports are left to ``repair_timing``. After global routing, the repairs and their incremental route are followed by a second slew repair and incremental route, because the first incremental route gave some nets long detours (the ``scan_out[2]`` net of the partition went from 157 to 495 ps of slew at SS on global-route parasitics, and to 531 ps routed in ``final-part-3``). The top's hold margin at global routing is 15 ps, as in the partition, since routing took up to 17 ps of hold at FF in ``route-top-4``. The flow reports the hold buffers of each stage by the kind of endpoint that they serve (``reports/*_hold_buffers.rpt``).
 
 With chains stitched by placement, 7,346 of the 10,147 hold buffers of the partition's first routed pass served scan hops. Stitched in tree order, the partition's tree stage (run ``cts-part-3``) needed 3,501 hold buffers in all, 925 of them on scan hops, 544 at SRAM inputs, 1,054 at register data inputs and 976 in other logic, and the partition's utilization after the tree fell from 63.0% to 59.3%.
 
