@@ -50,7 +50,7 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/%/clock.tcl flow/lib/clock.tcl
 	$(call stage_image,4_cts)
 	cat $(BUILD)/$*/reports/4_cts_summary.rpt $(BUILD)/$*/reports/4_cts_corners.rpt
 
-$(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb flow/%/route.tcl flow/lib/global_route.tcl flow/lib/hold.tcl flow/lib/detail_route.tcl flow/lib/report.tcl
+$(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb flow/%/route.tcl flow/lib/global_route.tcl flow/lib/hold.tcl flow/lib/eco.tcl flow/lib/detail_route.tcl flow/lib/report.tcl
 	$(call openroad_stage,flow/$*/route.tcl,$(BUILD)/$*/logs/5_route.log)
 	$(call stage_image,5_route)
 	cat $(BUILD)/$*/reports/5_global_route_summary.rpt $(BUILD)/$*/reports/5_global_route_corners.rpt

@@ -1,4 +1,5 @@
 source flow/lib/hold.tcl
+source flow/lib/eco.tcl
 set ::clock_tree_built 1
 open_block $build_dir/4_cts.odb
 unset_case_analysis [get_ports scan_en]
@@ -12,6 +13,15 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -congestion_iterations 30 -verbose -congestion_report_file $build_dir/reports/5_global_route_congestion.rpt
 
 # repair on routed parasitics
+set routed_layout [layout_state]
+estimate_parasitics -global_routing
+
+# Routing round the SRAMs gave some clock leaves far longer wires than the tree had assumed
+# (222 ps of slew at SS on a gated word's register), so clock pins over 45 ps at SS get a
+# buffer among the loads that lie more than 12 um from their leaf buffer.
+# A buffer for a single load is legalized at once, which needs the placer's grid.
+check_placement
+buffer_far_clock_sinks 45.0 12.0 BUFx8_ASAP7_75t_L
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 10
 if {![info exists repair_timing_at_route] || $repair_timing_at_route} {
@@ -22,20 +32,22 @@ if {![info exists repair_timing_at_route] || $repair_timing_at_route} {
   }
   repair_design -slew_margin 20 -cap_margin 10
 }
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_global_route_repair_congestion.rpt
-check_placement -verbose
 
-# The incremental route gave a few untouched nets long detours around the new cells (a scan
-# net by an SRAM went from 157 to 495 ps of slew at SS), so slew is repaired once more on
-# the new routes.
+# With every cell legalized after the repairs, the incremental route redid the nets of cells
+# that had only shifted, and a gated word's clock leaf came back with a detour (99 ps at FF,
+# hold from +15 to -24.8 ps). Only new and resized cells move now.
+global_route -start_incremental
+legalize_changed_cells $routed_layout
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_global_route_repair_congestion.rpt
+
+# The incremental route gave a few nets long detours (a scan net by an SRAM went from 157 to
+# 495 ps of slew at SS), so slew and hold are repaired once more on the new routes.
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 10
+mend_hold $hold_margin global_routing
 global_route -start_incremental
-detailed_placement
+legalize_changed_cells $routed_layout
 global_route -end_incremental
-check_placement -verbose
 
 # antennas
 if {[check_antennas -report_file $build_dir/reports/5_global_route_antennas.rpt] > 0} {
