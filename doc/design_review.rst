@@ -211,20 +211,20 @@ The review was made on the plan before the top's groups were balanced one by one
      - run and figure
      - status
    * - D1
-     - ``signoff-part-4``: 13 port registers up to 79.9 ps after the mean at SS
-     - open; the ECO stage moves them up the tree but its route lost hold (``runs/closure_part.rst``)
+     - ``release-1.0``: 2 port registers over 58.8 ps at SS, ``cell_valid_reg`` 69.3 ps after the mean (``signoff-part-4``: 13 registers up to 79.9 ps)
+     - open; the tree stage's buffer for late port registers made ``cell_valid_reg`` later (``runs/release_1_0.rst``)
    * - D2
-     - ``signoff-part-4``, ``signoff-top-4``: hold -10.3 ps at FF on one partition scan hop, -6.9 ps at FF on 7 top endpoints
+     - ``release-1.0``: hold -8.8 ps at FF on 121 partition input paths, -13.3 ps at FF on 50 top endpoints
      - open
    * - D3
-     - ``signoff-top-4``: the sdc and port budget checks of ``rsq`` pass; the die budgets count from the mean arrival
+     - ``release-1.0``: the sdc and port budget checks of ``rsq`` pass; the die budgets count from the mean arrival
      - passes
    * - D4
-     - ``route-top-3`` and ``route-top-4``: hold at FF between the register tree and the gated trees, -27.8 and -6.9 ps routed
+     - ``route-top-3``, ``route-top-4`` and ``release-1.0``: hold at FF between the register tree and the gated trees, -27.8, -6.9 and -13.3 ps routed
      - confirmed, open
    * - D5
-     - the partition's SDC counts every budget from each corner's own mean arrival, and the insertion is written for each corner (``rsq_part_*.insertion``)
-     - passes by construction; not checked against flat timing at the ports
+     - the partition's SDC counts every budget from each corner's own mean arrival, and the insertion is written for each corner (``rsq_part_*.insertion``). In the flow's sessions, which hold both corners, the SDC was read before the parasitics, and its reference register lay 29 ps after the mean at FF in ``release-1.0``
+     - open: 121 input hold misses at FF in sign-off that the flow saw met (``runs/release_1_0.rst``)
    * - D6
      - ``route-top-4``: no rebalance after routing
      - not done
@@ -232,22 +232,22 @@ The review was made on the plan before the top's groups were balanced one by one
      - the top's balance report gives the four partitions together
      - not done
    * - D8
-     - ``signoff-top-4``: port skew of ``rsq`` passes
+     - ``release-1.0``: port skew of ``rsq`` passes (49.8 ps)
      - passes
    * - D9
-     - ``signoff-top-4``: hold on the crossings passes at FF; flat timing at FF, axi_clk to core_clk +11.9 ps
+     - ``release-1.0``: hold on the crossings passes at FF; flat timing at FF, axi_clk to core_clk +6.3 ps
      - passes
    * - D10
      - bench ``core_reset``
      - not run with a cell in the first cycle after the stated end of reset
    * - D11
-     - ``signoff-part-4``: the one hold miss at FF is such a hop (-10.3 ps)
-     - confirmed, open
+     - ``signoff-part-4``: the one hold miss at FF was such a hop (-10.3 ps); ``release-1.0`` has no scan-hop miss
+     - passes in ``release-1.0``
    * - D12
-     - ``signoff-top-4``: slew at the partition clock pins passes
+     - ``release-1.0``: slew at the partition clock pins passes
      - passes
    * - D13
-     - ``signoff-part-4`` IR of ``rsq_part`` and ``signoff-top-4`` IR of ``rsq`` pass on the workload's activity, clock tree included
+     - ``release-1.0``: IR of ``rsq_part`` (0.63%) and of ``rsq`` (0.83%) pass on the workload's activity, clock tree included
      - passes
    * - D14
      - the plan's layer table gives M6 and M7 for the top's clocks
@@ -262,8 +262,8 @@ The review was made on the plan before the top's groups were balanced one by one
      - the plan now states the partition's 341 ps after the grant; the top-to-partition share is unchanged
      - fixed in the plan
    * - D18
-     - flat timing on ``final-part-3`` and ``route-top-4``
-     - open: hold on the cell bus fails by 78.3 ps at SS (``runs/closure_top.rst``)
+     - flat timing on ``release-1.0`` with the boundary nets stitched from both levels' SPEF: hold on the cell bus passes (+22.7 ps at SS, +10.3 ps at FF); the 78.3 ps miss on ``final-part-3`` came from the check, which had dropped one level's side of each boundary net (``runs/flat_stitch.rst``)
+     - passes
 
 Cases that pass on the plan's figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

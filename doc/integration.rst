@@ -3,7 +3,7 @@ RSQ integration notes
 
 RSQ is delivered as one hard block, ``rsq``, of 565.056 x 172.53 um. It contains four copies of the hardened partition ``rsq_part`` and eight group-table SRAMs, and is routed on M1 to M7 with its power grid on M8 and M9. The ports and registers are specified in ``interface.rst`` and the structure in ``plan.rst``. These notes give what the chip must provide at the block's pins and what the hand-off views contain.
 
-RSQ is not signed off. The open items are listed at the end of these notes. The views come from the routed runs ``final-part-3`` (partition) and ``route-top-4`` (top), made with the flow of commits f5a68b1 and a3a255b. Every figure below that names one of these two runs will change with the next routed run of its level, and must then be taken again from that run. Figures that rest on a partition abstract or on the typical-only SRAM views are marked as estimates.
+RSQ is not signed off. The open items are listed at the end of these notes. The views come from release 1.0, one ``make signoff`` from a clean checkout of commit 85fbfd9 (run ``release-1.0``, ``runs/release_1_0.rst``). Figures that rest on a partition abstract or on the typical-only SRAM views are marked as estimates.
 
 Views
 -----
@@ -48,7 +48,7 @@ Integration tools must note three properties of the views:
 Pins
 ----
 
-Every signal pin is on the north or the south edge, 0.24 um deep from the die edge and as wide as its layer's wire. Pins on two layers alternate between them, starting with M5, so each layer carries every second pin at twice the step given. Positions are the pin centres from the west edge of the die, in the placed and routed database of ``route-top-4`` (the same as in ``route-top-1``). They are set by ``flow/rsq/floorplan.tcl`` from the partition outlines, which the flow sizes from the synthesized netlist, so they move only if the partition's size changes.
+Every signal pin is on the north or the south edge, 0.24 um deep from the die edge and as wide as its layer's wire. Pins on two layers alternate between them, starting with M5, so each layer carries every second pin at twice the step given. Positions are the pin centres from the west edge of the die, in the placed and routed database of ``release-1.0`` (the same as in ``route-top-1`` and ``route-top-4``). They are set by ``flow/rsq/floorplan.tcl`` from the partition outlines, which the flow sizes from the synthesized netlist, so they move only if the partition's size changes.
 
 .. list-table:: North edge, west to east
    :header-rows: 1
@@ -130,7 +130,7 @@ Clocks
 
 ``core_clk`` runs at 850 MHz (1.176 ns). ``axi_clk`` runs at 425 MHz and must be made from ``core_clk`` by a divide-by-two outside RSQ, with its rising edges on every second rising edge of ``core_clk``. Both SDC files declare the two clocks on their own ports with their rising edges at time 0, and every crossing between them is timed as an ordinary single-cycle path with no synchronizer. The phase of ``axi_clk`` is therefore part of the timing contract: the rising edges of the two clocks must reach RSQ's pins at the same time, and any skew between the two pins is taken directly from the 8 ps of hold uncertainty between the domains. Inside RSQ the ``axi_clk`` root is buffered so that its mean arrival matches that of the ``core_clk`` registers.
 
-Each clock has an insertion delay inside RSQ. The port budgets count from the mean arrival of the clock at the block's registers, so the chip's clock tree must reach each RSQ clock pin earlier, by that mean arrival, than it reaches the PCS and traffic manager flops at the other end of the ports. The mean arrivals at the registers of the routed top (``route-top-4``, ``reports/6_final_clock_arrivals.rpt``, on ``6_final`` with its extracted parasitics) are:
+Each clock has an insertion delay inside RSQ. The port budgets count from the mean arrival of the clock at the block's registers, so the chip's clock tree must reach each RSQ clock pin earlier, by that mean arrival, than it reaches the PCS and traffic manager flops at the other end of the ports. The mean arrivals at the registers of the routed top (``release-1.0``, ``reports/6_final_clock_arrivals.rpt``, on ``6_final`` with its extracted parasitics) are:
 
 .. list-table::
    :header-rows: 1
@@ -139,13 +139,13 @@ Each clock has an insertion delay inside RSQ. The port budgets count from the me
      - late at SS (ps)
      - early at FF (ps)
    * - ``core_clk``
-     - 626.9 (569.4 to 699.1)
-     - 332.0 (309.3 to 384.8)
+     - 654.9 (615.9 to 728.0)
+     - 345.1 (318.5 to 396.8)
    * - ``axi_clk``
-     - 635.3 (633.3 to 638.0)
-     - 327.5 (325.8 to 329.5)
+     - 632.0 (629.8 to 634.6)
+     - 326.1 (324.4 to 328.0)
 
-The mean counts the top's own registers, and the top's register groups are balanced against the partitions' registers (``plan.rst``, Clock distribution). Inside a partition the registers lie 320.4 ps after its clock pin at SS, 245.9 ps at TT and 202.6 ps at FF on average (``final-part-3``, written with each view as ``rsq_part_*.insertion``); at the top these figures rest on the partition's abstract and are estimates. The typical corner was not measured for the top in this pass.
+The mean counts the top's own registers, and the top's register groups are balanced against the partitions' registers (``plan.rst``, Clock distribution). Inside a partition the registers lie 329.4 ps after its clock pin at SS, 254.2 ps at TT and 210.4 ps at FF on average (``release-1.0``, written with each view as ``rsq_part_*.insertion``); at the top these figures rest on the partition's abstract and are estimates. The typical corner was not measured for the top in this run.
 
 The clock source must give both clocks a slew within the 200 ps design rule at the pins, and the 35 ps of setup and 8 ps of hold uncertainty of the SDC must cover the source's jitter and the chip's skew to RSQ.
 
@@ -256,25 +256,25 @@ RSQ has one supply, ``VDD``, and ground, ``VSS``. The specification's static dro
      - drop on VSS
      - run
    * - one ``rsq_part``
-     - 38.76, of which 26.68 in its four SRAMs
-     - 55.4
-     - 0.50% (3.52 mV)
-     - 0.45% (3.15 mV)
-     - ``signoff-part-4`` on ``final-part-3``
+     - 38.49, of which 26.68 in its four SRAMs
+     - 55.0
+     - 0.62% (4.33 mV)
+     - 0.63% (4.39 mV)
+     - ``release-1.0``
    * - ``rsq`` without the partitions
-     - 57.1
-     - 81.6
-     - 1.02% (7.15 mV at a ``core_clk`` register tree buffer)
-     - 0.68% (4.76 mV at a table SRAM's clock buffer)
-     - ``signoff-top-4`` on ``route-top-4``, with the derived grid
+     - 57.8
+     - 82.5
+     - 0.83% (5.78 mV at a table SRAM's clock buffer)
+     - 0.68% (4.77 mV)
+     - ``release-1.0``
    * - all of RSQ
-     - 212.2
-     - 303.1
+     - 211.7
+     - 302.5
      -
      -
-     - ``signoff-top-4``
+     - ``release-1.0``
 
-Every figure in this table is an estimate, because the SRAM views are typical only. The SRAMs draw 6.66 mW per 256x128 and 4.42 mW per 256x64 in these runs, above the 4 mW and 2 mW that the specification assumes. Both levels meet their 1.5% share. The runs are described in ``runs/views.rst``.
+Every figure in this table is an estimate, because the SRAM views are typical only. The SRAMs draw 6.67 mW per 256x128 and 4.42 mW per 256x64 in this run, above the 4 mW and 2 mW that the specification assumes. Both levels meet their 1.5% share. The run is described in ``runs/release_1_0.rst``.
 
 SRAM models
 -----------
@@ -302,37 +302,36 @@ The following rest on the typical-only views and are estimates: every setup and 
 Open items
 ----------
 
-RSQ is handed off from its best routed databases, not from a signed-off run. Each item below stands in ``signoff/pending`` with its figure, from the sign-off runs ``signoff-part-4`` and ``signoff-top-4`` and the project's flat timing (``runs/signoff_rsq_part.txt``, ``runs/signoff_rsq.txt``, ``runs/closure_top.rst``).
+RSQ is handed off from release 1.0, not from a signed-off run. Each item below stands in ``signoff/pending`` with its figure and cause, from the release run and the project's flat timing (``runs/release_1_0.rst``, ``runs/signoff_rsq_part.txt``, ``runs/signoff_rsq.txt``).
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - item
-     - figure and run
+     - figure
    * - ``rsq_part``
      - slack
-     - final-part-3: setup -0.4 ps at SS on one endpoint (grant_link[1] to g_link[1].u_queue.pop_reg) and hold -10.3 ps at FF on one scan hop between two gated words (buffer_cell[100] to buffer_cell[102]); the ECO stage that would mend them stopped on pins without access points (DRT-1231) in this pass (runs/closure_part.rst)
+     - setup -29.1 ps at SS on 8 outputs (``cell_valid``), and hold -8.8 ps at FF on 121 input paths (``link_data`` into the link registers)
    * - ``rsq_part``
      - clocks
-     - final-part-3: 13 port registers up to 79.9 ps after the mean clock arrival at SS against 58.8 ps (u_assembler.granted_lane_reg), and clock-pin slew up to 143.9 ps at TT against 60 ps on 3 cell-buffer registers; the ECO stage moves the late port registers one buffer up but did not route (runs/closure_part.rst)
+     - ``cell_valid_reg`` 69.3 ps after the mean clock arrival at SS against 58.8 ps
    * - ``rsq_part``
      - electrical
-     - final-part-3: slew over 200 ps on 24 pins at SS, worst 531 ps at the output buffer of scan_out[2], whose chain ends far from its port after the chains were stitched in tree order
+     - slew over 200 ps on 10 pins at SS, worst 220.3 ps
    * - ``rsq``
      - slack
-     - route-top-4: setup -13.8 ps at SS on 10 endpoints (epoch[3]_reg through a chain of placement buffers to the epoch unit's timer) and hold -6.9 ps at FF on 7 endpoints (cell pipeline input registers on the register tree to lane registers on the gated trees); the top's ECO stage stopped at a pin without access points (DRT-1231, u_xbar.input_data[1][148]_reg/D) in all three tries (runs/closure_top.rst)
+     - hold -13.3 ps at FF on 50 endpoints (the cell pipeline's input registers into the lane registers)
    * - ``rsq``
      - electrical
-     - route-top-4: slew over 200 ps at SS on 15 pins, worst 206.5 ps (_30090_/A)
-   * - ``rsq``
-     - clocks
-     - route-top-4: clock-pin slew 74.5 ps at TT against 60 ps on one register (u_xbar.gen_lane[1].lane_parity_held_reg)
+     - slew over 200 ps on 8 pins at SS, worst 249.3 ps
    * - ``rsq``
      - levels
-     - the partition run the top reads ends OPEN, not PASS
+     - the partition's own verdict
    * - both
      - flat timing
-     - check-flat-timing on final-part-3 and route-top-4, with the boundary nets stitched from both levels' SPEF (runs/flat_stitch.rst), meets the release loop (+144.0 ps at SS) and the shift mode and fails 3 of 28 group checks in func mode: hold from the inner partitions' cell registers to u_xbar.input_data -9.7 ps at SS and -5.7 ps at FF (u_part1/cell_data[121]_reg), and setup from epoch[3]_reg into the partitions -36.2 ps at SS
+     - hold at FF from ``partition_reset_n[2]_reg`` into ``u_part2`` misses by 0.1 ps; the other 27 boundary groups pass in both modes
 
-The hold from ``axi_clk`` to ``core_clk`` at FF bears on the clock relation above: until it is closed, the two clock pins have no margin for skew between them in that direction.
+The hold misses at the partition's link inputs count from the mean clock arrival at FF. With the chip's clock reaching RSQ's ``core_clk`` pin by that mean ahead of the PCS flops, the ``link_*`` inputs need their 0 ps minimum at the pins to be met by about 9 ps more at the fast corner until the partition is rebuilt.
+
+Flat timing meets hold from ``axi_clk`` to ``core_clk`` at FF by 6.3 ps in ``release-1.0``, which is all the skew that the two clock pins may have in that direction.

@@ -591,11 +591,13 @@ The four partition resets leave the top from four registers, one by each partiti
 Hold repair and the partition's ECO stage
 -----------------------------------------
 
-No delay cell is on the list, so hold is repaired with whole-drive buffers. ``repair_timing`` leaves some endpoints short of its margin (``RSZ-0064``), most of them scan hops between registers on different branches of the tree. After it, ``flow/lib/hold.tcl`` puts one ``BUFx2_ASAP7_75t_R`` at a time in front of each register data, scan or SRAM input still under the margin, at both corners, as long as that input keeps 60 ps of setup slack, and repeats on new parasitics until none is left. SRAM inputs need about 50 ps of hold at every corner and were left at -7 ps at FF when the mender took only register inputs. Scan hops between two clock leaves then get their own, larger margin (see Clock distribution). Output ports are left to ``repair_timing``. After global routing, the repairs and their incremental route are followed by a second slew repair and incremental route, because the first incremental route gave some nets long detours (the ``scan_out[2]`` net of the partition went from 157 to 495 ps of slew at SS on global-route parasitics, and to 531 ps routed in ``final-part-3``). The top's hold margin at global routing is 15 ps, as in the partition, since routing took up to 17 ps of hold at FF in ``route-top-4``. The flow reports the hold buffers of each stage by the kind of endpoint that they serve (``reports/*_hold_buffers.rpt``).
+No delay cell is on the list, so hold is repaired with whole-drive buffers. ``repair_timing`` leaves some endpoints short of its margin (``RSZ-0064``), most of them scan hops between registers on different branches of the tree. After it, ``flow/lib/hold.tcl`` puts one ``BUFx2_ASAP7_75t_R`` at a time in front of each register data, scan or SRAM input still under the margin, at both corners, as long as that input keeps 60 ps of setup slack, and repeats on new parasitics until none is left. SRAM inputs need about 50 ps of hold at every corner and were left at -7 ps at FF when the mender took only register inputs. Scan hops between two clock leaves then get their own, larger margin (see Clock distribution). Output ports are left to ``repair_timing``.
+
+Global routing needs three more steps, because its routes round the SRAMs are longer than any estimate before it. First, register clock pins over 45 ps of slew at SS on the global routes get a ``BUFx8`` among the loads more than 12 um from their leaf buffer (24 buffers on 14 leaves of the partition). Second, after the repairs only new and resized cells are legalized, and every other cell stays locked: with every cell legalized, the incremental route redid the nets of cells that had only shifted, and a gated word's clock leaf came back with a detour that took hold at FF from +15 to -24.8 ps. Third, slew and hold are repaired once more on the new routes, with a last incremental route, because the first incremental route gave some nets long detours (the ``scan_out[2]`` net went from 157 to 495 ps of slew at SS, and to 531 ps routed in ``final-part-3``). On the partition's clock-tree database these steps took the stage from +28.9 ps of setup at SS and -24.8 ps of hold at FF, with two slew violations, to +12.6 ps and +15.0 ps with none. The top's hold margin at global routing is 15 ps, as in the partition, since routing took up to 17 ps of hold at FF in ``route-top-4``. The flow reports the hold buffers of each stage by the kind of endpoint that they serve (``reports/*_hold_buffers.rpt``).
 
 With chains stitched by placement, 7,346 of the 10,147 hold buffers of the partition's first routed pass served scan hops. Stitched in tree order, the partition's tree stage (run ``cts-part-3``) needed 3,501 hold buffers in all, 925 of them on scan hops, 544 at SRAM inputs, 1,054 at register data inputs and 976 in other logic, and the partition's utilization after the tree fell from 63.0% to 59.3%.
 
-A scripted ECO stage on the partition's routed database (``flow/rsq_part/eco.tcl``, ``make eco-rsq_part``) reads the extracted parasitics and mends what the routed database still misses: clock pins over 45 ps of slew at SS get a buffer among them; port registers clocked more than 45 ps after the mean arrival at SS move one buffer up the tree, since sign-off holds them within 5% of the period; hold is mended as above at a margin of 8 ps on the extracted parasitics; and slew and setup are repaired on placement parasitics. Every signal wire but the clock tree's is then taken up and the whole partition routed again from the global routes, because routing only the changed nets stopped on pins without access points (``DRT-1231``) of cells the change had not touched. The rerouted partition routes clean but has lost hold in the new wires in each round so far (``runs/eco_part.rst``), so the views, the netlist and the GDS of the partition come from ``6_final``.
+A scripted ECO stage on the routed database of either level (``flow/lib/eco_stage.tcl`` with ``flow/<level>/eco.tcl``, ``make eco-rsq_part``) reads the extracted parasitics and mends what the routed database still misses: clock pins over 45 ps of slew at SS get a buffer among their far loads; in the partition, port registers clocked more than 45 ps after the mean arrival at SS move one buffer up the tree; hold is mended as above on the extracted parasitics; and slew and setup are repaired on placement parasitics. Only new and resized cells are legalized, each with a free site on either side, and only the nets that changed, with those of the cells within 2 um in the same row and the rows above and below, lose their wires and are routed again, while the neighbours' clock nets keep theirs. In the second pass the stage either stopped on pins without access points (``DRT-1231``) or routed and lost hold at FF after its clock edits (``runs/closure_part.rst``, ``runs/closure_top.rst``), so it is not part of the hand-off, and the views, the netlist and the GDS of both levels come from ``6_final``.
 
 Partition port budgets
 ----------------------

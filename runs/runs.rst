@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made with the scripts of the commit named and the flow's pinned thread count. The runs of the first pass started from a clean build; those of the second pass were started by hand, stage by stage, from the previous stage's database, as their records say. Slack is at the SS corner with 5% OCV and 35 ps of setup uncertainty, from the flow's own reports. Figures before routing use estimated parasitics and, before the clock tree, ideal clocks. Overflow is the global-route estimate that placement makes.
+Every run below was made with the scripts of the commit named and the flow's pinned thread count. The runs of the first pass started from a clean build; those of the second pass were started by hand, stage by stage, from the previous stage's database, as their records say. The third pass ran ``make signoff`` from clean clones, and its trials of the global-route stage ran with 4 threads on a clock-tree database kept from a clean run. Slack is at the SS corner with 5% OCV and 35 ps of setup uncertainty, from the flow's own reports. Figures before routing use estimated parasitics and, before the clock tree, ideal clocks. Overflow is the global-route estimate that placement makes.
 
 .. list-table::
    :header-rows: 1
@@ -336,6 +336,83 @@ Every run below was made with the scripts of the commit named and the flow's pin
      - stopped (DRT-1231)
      - 410 hold buffers mended
      -
+   * - ``clean-1``
+     - 6f95062
+     - rsq_part
+     - clean make signoff, stopped at global routing (STA-0363 in the hold mender)
+     - +7.6
+     - 0
+     - +9.6 (FF) after the tree
+     -
+     -
+     -
+     -
+   * - ``gr-part-probe``
+     - 6f95062, with a slew read after each step
+     - rsq_part
+     - global route on the clock-tree database of ``final-part-3``
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+   * - ``clean-2``
+     - 674c3c7
+     - rsq_part
+     - clean make signoff, global route
+     - +28.9
+     - 0
+     - -24.8 (FF)
+     - 0
+     -
+     -
+     -
+   * - ``gr-part-lock``
+     - 85fbfd9 without far-sink buffers
+     - rsq_part
+     - global route on the clock-tree database of clean-2
+     - +12.6
+     - 0
+     - +15.0 (FF)
+     - 0
+     -
+     -
+     -
+   * - ``gr-part-sinks``
+     - 85fbfd9
+     - rsq_part
+     - global route on the clock-tree database of clean-2
+     - +12.6
+     - 0
+     - +15.0 (FF)
+     - 0
+     -
+     - 3,897 hold buffers
+     -
+   * - ``release-1.0``
+     - 85fbfd9
+     - rsq_part
+     - clean make signoff, routed, extracted
+     - +12.2 (flow), -29.1 (sign-off)
+     - 0, -45.9
+     - +6.6 (flow), -8.8 (sign-off, FF)
+     - 0 (global route)
+     - 0
+     - 3,897 hold buffers
+     - 59.5%
+   * - ``release-1.0``
+     - 85fbfd9
+     - rsq
+     - clean make signoff, routed, extracted
+     - +62.1
+     - 0
+     - -13.3 (FF)
+     - 0 (global route)
+     - 0
+     - 8,157 hold buffers
+     - 26.7%
 
 The synthesis slack of ``rsq`` leaves out every path through the partitions, whose Liberty views did not yet exist. The top's synthesis counts include 1,039 tie cells on the unused feedthrough inputs of ``u_part0`` and ``u_part3``.
 
@@ -352,5 +429,7 @@ Records
 - ``route_top.rst`` also holds the top's first routed pass
 - ``ir_top.rst``: the top's static drop and the grid that followed, judged by estimate
 - ``closure_part.rst`` and ``closure_top.rst``: the second pass of both levels, their ECO stages and sign-off runs
-- ``signoff_rsq_part.txt`` and ``signoff_rsq.txt``: excerpts of the whole sign-off runs ``signoff-part-4`` and ``signoff-top-4``
+- ``signoff_rsq_part.txt`` and ``signoff_rsq.txt``: excerpts of the release runs of both levels
 - ``mutants.rst``: the surviving mutants of both levels and why each survives
+- ``closure_3.rst``: the clean rebuilds, the fixes of the global-route stage, and the trials after the release
+- ``release_1_0.rst``: release 1.0, its ``make signoff`` run and the release runs of both levels

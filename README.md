@@ -2,51 +2,54 @@
 
 RSQ queues the cells of the 16 fabric links of an 800 Gb/s fabric interface chip in arrival order and releases up to two cells a cycle to the traffic manager, so that no cell of a newer configuration version leaves while an older one is still queued or in flight on any link. It is built on ASAP7 with an approved cell list at 850 MHz, from four copies of one hardened partition (`rsq_part`, four links and four 256x128 SRAMs each) and a top level (`rsq`, the epoch unit, the release scheduler, the group table in eight 256x64 SRAMs, the crossbar and the AXI4-Lite registers).
 
-![top level routed, run route-top-4](runs/rsq_route.png)
+![top level routed, release 1.0](runs/rsq_route.png)
 
-The design is **not signed off**. Both levels were routed again in a second pass with the clock distribution, scan stitching, hold repair, reset registers and top power grid reworked (`runs/closure_part.rst`, `runs/closure_top.rst`), streamed to GDS and run through `signoff`. Neither level ends in SIGNOFF PASS; every miss stands in `signoff/pending` with its figure. The partition is handed off from `6_final` of run `final-part-3` and the top from `6_final` of run `route-top-4`, both made with the flow of commit f5a68b1 (the top's grid from a3a255b), and the sign-off configuration of the commit that enters these figures.
+The design is **not signed off**. Release 1.0 is the hand-off: one `make signoff` from a clean checkout of commit 85fbfd9 rebuilt both levels from synthesis to GDS, wrote the views and ran `signoff` and the project's own checks, and `signoff run --release` then ran on each level (`runs/release_1_0.rst`). The commit that enters these figures is release 1.0 (tag `release-1.0`). Every check of function, equivalence, layout, DRC, LVS, power and static IR drop passes at both levels. Neither level ends in SIGNOFF PASS; the open items are small timing, slew and port-skew misses, each in `signoff/pending` with its figure and cause.
 
-- `rsq_part` (run `signoff-part-4`): `signoff` ends OPEN with every other check passing (DRC, LVS, equivalence, gate-level simulation, coverage, mutants, sdc, IR drop, record among them). Open: setup -0.4 ps at SS on one endpoint, hold -10.3 ps at FF on one scan hop, 13 port registers up to 79.9 ps after the mean clock arrival against 58.8 ps, 3 clock pins up to 143.9 ps of slew at TT against 60 ps, and 24 data pins over the slew limit (worst 531 ps, the output buffer of `scan_out[2]`). Five tries of the incremental ECO stage did not beat these figures.
-- `rsq` (run `signoff-top-4`): `signoff` ends OPEN with 25 checks passing (DRC, LVS, equivalence, gate-level simulation, coverage, mutants, routing, IR drop, port skew among them). Routing (the spacing at the table banks) and static IR drop (new grid) now pass. Open: setup -13.8 ps at SS on 10 endpoints, hold -6.9 ps at FF on 7 endpoints, 15 pins up to 206.5 ps of slew at SS, one clock pin at 74.5 ps at TT, and the partition's own OPEN verdict. The top's ECO stage stopped on a pin without access points in all three tries.
-- Flat timing of both routed netlists (`make check-flat-timing STAGE=6_final`) meets the release loop (+175.3 ps at SS) and fails hold from the partitions' cell registers into the top by up to 78.3 ps at SS, which the hierarchical sign-off finds met: the partition's Liberty view has one clock-to-output arc a pin, taken on the late path (`runs/closure_top.rst`). Scan shift and cell compliance pass on both routed netlists.
+- `rsq_part`: setup -29.1 ps at SS on 8 outputs (`cell_valid`), hold -8.8 ps at FF on 121 input paths, `cell_valid_reg` 69.3 ps after the mean clock arrival against 58.8 ps, and 10 pins up to 220 ps of slew at SS against 200 ps. Clock-pin slew now passes.
+- `rsq`: hold -13.3 ps at FF on 50 endpoints (the cell pipeline's input registers into the lane registers) and 8 pins up to 249 ps of slew at SS, besides the partition's own verdict. Setup (+62.1 ps at SS), clock-pin slew and port skew pass.
+- Flat timing of both routed netlists, with the nets that cross a partition pin stitched from both levels' SPEF, meets the release loop (+140.8 ps at SS) and fails one of 28 boundary groups, hold at FF from `partition_reset_n[2]_reg` into `u_part2`, by 0.1 ps.
 
-The table gives the figures of those runs; `runs/runs.rst` lists every run.
+The table gives the figures of the release run; `runs/runs.rst` lists every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 850 MHz (1.176 ns) | rsq_part -0.4 ps (1 endpoint); rsq -13.8 ps (10 endpoints) | `signoff-part-4`, `signoff-top-4` |
-| hold at SS, TT and FF | no violation | rsq_part -10.3 ps at FF (1 scan hop); rsq -6.9 ps at FF (7 endpoints); flat -78.3 ps at SS on the cell bus | `signoff-part-4`, `signoff-top-4`, flat timing |
-| clock-pin slew at TT | 60 ps | rsq_part 143.9 ps on 3 registers; rsq 74.5 ps on 1 | `signoff-part-4`, `signoff-top-4` |
-| port registers from the mean clock arrival | 58.8 ps | rsq_part 79.9 ps on 13 registers; rsq passes | `signoff-part-4`, `signoff-top-4` |
-| data pin slew | 200 ps | rsq_part 531 ps on 24 pins; rsq 206.5 ps on 15 | `signoff-part-4`, `signoff-top-4` |
+| core clock, setup at SS | 850 MHz (1.176 ns) | rsq_part -29.1 ps (8 outputs); rsq +62.1 ps | `release-1.0` |
+| hold at SS, TT and FF | no violation | rsq_part -8.8 ps at FF (121 input paths); rsq -13.3 ps at FF (50 endpoints); flat -0.1 ps at FF | `release-1.0` |
+| clock-pin slew at TT | 60 ps | rsq_part 42.4 ps; rsq 36.4 ps | `release-1.0` |
+| port registers from the mean clock arrival | 58.8 ps | rsq_part 69.3 ps on 2 registers; rsq 49.8 ps | `release-1.0` |
+| data pin slew | 200 ps | rsq_part 220.3 ps on 10 pins; rsq 249.3 ps on 8 | `release-1.0` |
 | throughput | 1.99 cells a cycle | 2.00, and 2.00 at `SKID_BEATS` 2, 3, 4, 6 and 8 | bench `workload`, `make sweep-skid` |
 | dropped cells in the workload | 0 | 0 | bench `workload` |
 | last marker to first newer cell | 16 cycles | 13 | bench `versions` |
-| partition size | about 26,000 cells | 25,340 synthesized | `synth-part-skid2` |
-| top size | about 22,300 cells (estimate corrected, `doc/plan.rst`) | 22,285 synthesized | `synth-top-3` |
-| cells off the approved list | none | none in the synthesized or routed netlists | `make check-cells` |
-| partition utilization | 52% placed | 53.1% placed, 60.0% routed (65.2% in the first pass) | `place-part`, `final-part-3` |
-| hold buffers | | rsq_part 4,073 (10,147 in the first pass); rsq 4,937 (about 10,000 at the tree in the first pass) | `final-part-3`, `route-top-4` |
-| outline | rsq_part 16,100 um2, rsq 97,500 um2 | 16,096 um2 and 97,489 um2 | `signoff-part-4`, `signoff-top-4` |
-| static IR drop | 1.5% a level | rsq_part 0.50%; rsq 1.02% on VDD and 0.68% on VSS (estimates: typical-only SRAM views) | `signoff-part-4`, `signoff-top-4` |
-| DRC, LVS | clean | both levels clean | `signoff-part-4`, `signoff-top-4` |
-| RTL coverage | 90% lines and branches | rsq_part 100% and 100%; rsq 99.5% and 98.3% | `signoff-part-4`, `signoff-top-4` |
-| mutants | 26 of 30, 14 of 20 in control logic | rsq_part 26 and 19; rsq 28 and 19; every survivor is recorded in `runs/mutants.rst` | `signoff-part-4`, `signoff-top-4` |
+| partition size | about 26,000 cells | 25,340 synthesized | `release-1.0` |
+| top size | about 22,300 cells (estimate corrected, `doc/plan.rst`) | 22,273 synthesized | `release-1.0` |
+| cells off the approved list | none | none in the synthesized or routed netlists; routed SLVT share 6.2% and 5.8% | `release-1.0` |
+| partition utilization | 52% placed | 59.5% routed | `release-1.0` |
+| hold buffers | | rsq_part 3,897; rsq 8,157 | `release-1.0` |
+| outline | rsq_part 16,100 um2, rsq 97,500 um2 | 16,096 um2 and 97,489 um2 | `release-1.0` |
+| static IR drop | 1.5% a level | rsq_part 0.63%; rsq 0.83% on VDD and 0.68% on VSS (estimates: typical-only SRAM views) | `release-1.0` |
+| power on the workload at TT | | rsq_part 38.5 mW; rsq 211.7 mW with the four partitions (estimates: typical-only SRAM views) | `release-1.0` |
+| DRC, LVS | clean | both levels clean | `release-1.0` |
+| RTL coverage | 90% lines and branches | rsq_part 100% and 100%; rsq 99.5% and 98.3% | `release-1.0` |
+| mutants | 85% of 30, 70% of 20 in control logic | rsq_part 86.7% and 95%; rsq 93.3% and 95%; every survivor is recorded in `runs/mutants.rst` | `release-1.0` |
 
 ## RTL freeze
 
-The RTL is frozen at commit d86278f (`Set SKID_BEATS to 2`), the last change to `rtl/`. The second pass made no RTL change: the reset registers are kept apart by a synthesis setting, and every other change lies in the flow. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The RTL is frozen at commit d86278f (`Set SKID_BEATS to 2`), the last change to `rtl/`. The later passes made no RTL change: the reset registers are kept apart by a synthesis setting, and every other change lies in the flow and the checks. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## What is closed and what is open
 
-Closed in the second pass: the top's clock groups are balanced against the partitions' registers (2,600 hold buffers at the tree where the first pass needed about 10,000), the scan chains follow the clock tree (the partition's scan-hop hold buffers fell from 7,346 to 993), the four partition reset registers are apart (the -163 ps reset path is gone), the table banks route clean, and the top's static drop passes on the derived grid. The partition's port budgets were re-split from the flat figures (`doc/plan.rst`).
+Closed in this pass: `make signoff` runs from a clean checkout (the first clean run stopped in the hold mender on an output port), the top's clock-pin slew and setup, the partition's clock-pin slew, and the boundary hold that flat timing had reported, which came from the check itself: it kept only one level's side of each net that crosses a partition pin (`runs/flat_stitch.rst`). Global routing now buffers far clock sinks on the routed parasitics, legalizes only new and resized cells, and repairs slew and hold once more after its incremental route (`runs/closure_3.rst`).
 
 Open, each in `signoff/pending`:
 
-- the few slack, slew and clock misses of both levels above, which the ECO stage was meant to mend; its incremental route either stopped on a pin without access points (`DRT-1231`) or lost hold when clock leaves changed (`runs/closure_part.rst`, `runs/closure_top.rst`);
-- the boundary hold that only flat timing sees, caused by the partition view's single clock-to-output arc;
-- the partition's tree is about 360 ps deep, so little of the clock path is common to both levels (`doc/plan.rst`, Clock distribution), and `axi_clk` still meets `core_clk` through 21 buffers at its root;
-- release 1.0: `make signoff` from a clean checkout has not been run; every stage that it calls ran in this pass, some by hand with the same scripts.
+- the partition's `cell_valid_reg`, which the tree stage's port-register buffer made later instead of earlier, and its output's setup;
+- hold at FF on the partition's input paths, because every stage read the SDC before its parasitics and so counted the input budgets from a register 29 ps after the mean at FF;
+- slew on a few partition pins that detailed routing lengthened round the SRAMs, and on a few top nets;
+- the top's hold at FF between the register tree and the gated lane trees (`doc/design_review.rst`, D4);
+- flat timing's 0.1 ps hold miss into `u_part2`;
+- the partition's gated words span the SRAMs, so some of their clock nets take long routes round the SRAMs (`runs/closure_3.rst`), which is behind the late port registers and the clock-net slew; the tree is about 380 ps deep and `axi_clk` meets `core_clk` through 21 buffers at its root.
 
 ## Layout of the repository
 
@@ -76,4 +79,4 @@ It runs `signoff` on the RTL and bench of both levels (lock, design, bench), pla
 
 ## Build and hand-off
 
-`make signoff` rebuilds both levels from synthesis to the hand-off database of each (`HANDOFF_rsq_part` and `HANDOFF_rsq` in `flow/pnr.mk`, both `6_final`), writes the views that integration receives (`make views`: GDS, LEF, Liberty at SS, TT and FF, Verilog, SPEF and the SDC of each mode, under `build/views/`), and runs `signoff` on both levels and the project's own checks. The views are described in `doc/integration.rst` and checked with `make check-views`. The ECO stage (`make eco-rsq_part`, `flow/lib/eco_stage.tcl`) is not part of the hand-off in this pass.
+`make signoff` rebuilds both levels from synthesis to the hand-off database of each (`HANDOFF_rsq_part` and `HANDOFF_rsq` in `flow/pnr.mk`, both `6_final`), in about two hours on 15 cores, writes the views that integration receives (`make views`: GDS, LEF, Liberty at SS, TT and FF, Verilog, SPEF and the SDC of each mode, under `build/views/`), and runs `signoff` on both levels and the project's own checks. The views are described in `doc/integration.rst` and checked with `make check-views`. The ECO stage (`make eco-rsq_part`, `flow/lib/eco_stage.tcl`) is not part of the hand-off in this pass.
