@@ -580,7 +580,7 @@ The common part of the tree is the south pin and the first trunk buffers, about 
 
 After the tree, ``balance_clock_groups`` (``flow/lib/clock.tcl``) measures, on placement parasitics, the mean arrival of each group of the top's ``core_clk`` registers (the register tree below its root buffer, and each gated tree below its clock gate) and the mean arrival at the partitions' registers. The tree builder puts a chain of delay buffers ahead of each group to meet the partitions, and at the top it misjudged both kinds of group: in the first trial of this pass the register tree came out at 543 ps and the gated trees of the cell pipeline at 713 to 760 ps, against 635 ps at the partitions. A late group loses the delay buffer nearest above it, as long as every sink below that buffer belongs to a late group, and an early group gets ``BUFx4`` stages at its root, until every group lies within 12 ps of the target or no step is left. The views used for this are those of the routed partition: views of a clock-tree database gave 139 to 236 ps of insertion against 280 to 420 ps routed, and the top's first pass, balanced on them, put its registers 683 ps into the tree, about 100 ps behind the partitions' registers.
 
-Two edits follow on placement parasitics, at both levels. Register clock pins more than 30 um from their leaf buffer get a ``BUFx4`` among them, because the registers of one gated word can lie far apart and routing took such a leaf's wire round the SRAMs (144 ps of clock slew at TT in ``final-part-3``). In the partition, port registers more than 30 ps after the mean arrival at SS get a ``BUFx4`` of their own, fed from the net above their leaf: legalization, hold buffers and routing added about 30 ps to the latest of them in ``final-part-3``, where 13 ended up to 79.9 ps after the mean against 58.8 ps. Wired straight to that net, as one ECO try did, they took 85 ps of clock slew at SS.
+Two edits follow on placement parasitics, at both levels. Register clock pins more than 30 um from their leaf buffer get a ``BUFx4`` among them, because the registers of one gated word can lie far apart and routing took such a leaf's wire round the SRAMs (144 ps of clock slew at TT in ``final-part-3``). Port registers that the tree leaves late are not moved at the tree: a ``BUFx4`` of their own, fed from the net above their leaf and placed at the registers, made ``cell_valid_reg`` later in ``release-1.0`` (69.3 ps after the mean against 58.8 ps), because it sat at the end of a long wire.
 
 ``axi_clk`` feeds only the register file. Its tree is shallower than the ``core_clk`` register tree, and buffers at its root bring its mean arrival within 15 ps of that of ``core_clk`` at SS, so that the register file's crossings need no hold buffers on every bit.
 
@@ -593,7 +593,9 @@ Hold repair and the partition's ECO stage
 
 No delay cell is on the list, so hold is repaired with whole-drive buffers. ``repair_timing`` leaves some endpoints short of its margin (``RSZ-0064``), most of them scan hops between registers on different branches of the tree. After it, ``flow/lib/hold.tcl`` puts one ``BUFx2_ASAP7_75t_R`` at a time in front of each register data, scan or SRAM input still under the margin, at both corners, as long as that input keeps 60 ps of setup slack, and repeats on new parasitics until none is left. SRAM inputs need about 50 ps of hold at every corner and were left at -7 ps at FF when the mender took only register inputs. Scan hops between two clock leaves then get their own, larger margin (see Clock distribution). Output ports are left to ``repair_timing``.
 
-Global routing needs three more steps, because its routes round the SRAMs are longer than any estimate before it. First, register clock pins over 45 ps of slew at SS on the global routes get a ``BUFx8`` among the loads more than 12 um from their leaf buffer (24 buffers on 14 leaves of the partition). Second, after the repairs only new and resized cells are legalized, and every other cell stays locked: with every cell legalized, the incremental route redid the nets of cells that had only shifted, and a gated word's clock leaf came back with a detour that took hold at FF from +15 to -24.8 ps. Third, slew and hold are repaired once more on the new routes, with a last incremental route, because the first incremental route gave some nets long detours (the ``scan_out[2]`` net went from 157 to 495 ps of slew at SS, and to 531 ps routed in ``final-part-3``). On the partition's clock-tree database these steps took the stage from +28.9 ps of setup at SS and -24.8 ps of hold at FF, with two slew violations, to +12.6 ps and +15.0 ps with none. The top's hold margin at global routing is 15 ps, as in the partition, since routing took up to 17 ps of hold at FF in ``route-top-4``. The flow reports the hold buffers of each stage by the kind of endpoint that they serve (``reports/*_hold_buffers.rpt``).
+Global routing needs three more steps, because its routes round the SRAMs are longer than any estimate before it. First, register clock pins over 45 ps of slew at SS on the global routes get a ``BUFx8`` among the loads more than 12 um from their leaf buffer (24 buffers on 14 leaves of the partition). Second, after the repairs only new and resized cells are legalized, and every other cell stays locked: with every cell legalized, the incremental route redid the nets of cells that had only shifted, and a gated word's clock leaf came back with a detour that took hold at FF from +15 to -24.8 ps. Third, slew and hold are repaired once more on the new routes, with a last incremental route, because the first incremental route gave some nets long detours (the ``scan_out[2]`` net went from 157 to 495 ps of slew at SS, and to 531 ps routed in ``final-part-3``). On the partition's clock-tree database these steps took the stage from +28.9 ps of setup at SS and -24.8 ps of hold at FF, with two slew violations, to +12.6 ps and +15.0 ps with none. The top's hold margin at global routing is 15 ps, as in the partition, since routing took up to 17 ps of hold at FF in ``route-top-4``.
+
+The port budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read. Each stage reads the SDC again once its parasitics are in place (``reread_constraints``): read with the database, before any parasitics, it picked in ``release-1.0`` a register 29 ps after the mean at FF, so the flow saw 121 input paths meet hold that sign-off, one corner a session, found 8.8 ps short (``runs/closure_3.rst``). The flow reports the hold buffers of each stage by the kind of endpoint that they serve (``reports/*_hold_buffers.rpt``).
 
 With chains stitched by placement, 7,346 of the 10,147 hold buffers of the partition's first routed pass served scan hops. Stitched in tree order, the partition's tree stage (run ``cts-part-3``) needed 3,501 hold buffers in all, 925 of them on scan hops, 544 at SRAM inputs, 1,054 at register data inputs and 976 in other logic, and the partition's utilization after the tree fell from 63.0% to 59.3%.
 

@@ -74,3 +74,44 @@ The release run
 ``clean-3`` (commit 8e7e4e2, with the stitched flat timing of ``flat_stitch.rst``) was stopped in the partition's detailed route once the trials above had shown the fix, and the release run ``release-1.0`` was started from commit 85fbfd9 (``release_1_0.rst``). Its partition reached the global-route stage's end with the trial's figures, and detailed routing left it at +12.2 ps of setup at SS and +6.6 ps of hold at FF on the flow's report, with the slew violations down from 24 pins up to 531 ps to 10 pins up to 220 ps in sign-off, and the clock-pin slew at TT passing (42.4 ps against 60 ps, 143.9 ps before). The top passes setup (+62.1 ps at SS), clock-pin slew and port skew in sign-off.
 
 Two misses of ``release-1.0`` come from this pass's own changes or from the flow's view of the budgets, and are described in ``release_1_0.rst``: the port-register buffer made ``cell_valid_reg`` later, and the flow counted the input budgets at FF from a register 29 ps after the mean.
+
+After the release
+-----------------
+
+The reference register of the input and output budgets is picked when the SDC is read (``at_mean_arrival``). Every stage of the flow read the SDC when it opened its database, before the stage's parasitics existed, so the picked register could lie far from the mean once the parasitics were in place: in ``6_final`` of ``release-1.0`` it was ``buffer_cell[659]_reg``, 29 ps after the mean at FF, while sign-off, with one corner a session, counts from a register at each corner's mean. The flow now reads the SDC again once the parasitics are in place, after the tree's clock edits, after the first estimate on the global routes, in the final stage after the SPEF and in the ECO stage (``reread_constraints``, ``flow/lib/stage.tcl``). The tree stage's port-register buffer, which made ``cell_valid_reg`` later, was taken out of the flow.
+
+The trial ``part-reread`` ran the partition's tree, route and final stages with these changes from the placement of ``release-1.0`` (6 threads; the port-register buffer was then switched off in the partition's settings, which gives the same result as taking it out), and ``signoff run signoff/rsq_part.toml -j 4`` on it, with the pending rows of ``release-1.0``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``release-1.0``
+     - ``part-reread``
+   * - verdict
+     - FAIL (slack, clocks, electrical, record)
+     - OPEN, 26 checks pass (slack, clocks, electrical open)
+   * - setup at SS
+     - -29.1 ps, 8 outputs
+     - -6.9 ps on one input path (``grant_valid``), -4.3 ps on 7 outputs (``head_version``)
+   * - hold at FF
+     - -8.8 ps, 121 input paths
+     - +4.5 ps, passes
+   * - port registers from the mean (at most 58.8 ps)
+     - 69.3 ps, 2 registers
+     - 124.2 ps, 4 registers (``buffer_cell[576]_reg``)
+   * - clock-pin slew at TT
+     - 42.4 ps
+     - 45.9 ps
+   * - data slew at SS
+     - 10 pins, up to 220.3 ps
+     - 4 pins, up to 206.7 ps
+   * - hold buffers, routed
+     - 3,897
+     - 4,330
+
+The flow's figures now agree with sign-off at the inputs: the final stage reported -9.0 ps of setup at SS and +4.5 ps of hold at FF. With the budgets counted from the right register, the global route stage ended at -12.5 ps of setup at SS where it had shown +12.6 ps, and its repair did not close the release loop's input and the head outputs.
+
+The four late port registers of ``part-reread`` lie on one gated word of ``g_link[1]``, whose tree buffers took 130 and 114 ps at SS on routed wires round the SRAMs. The registers of a gated word are placed by their data, across the SRAM rows, and the tree builder gives each word one tree. A clock gate cloned for each region of its registers, or the registers of a word kept together by placement, would remove these long clock wires; neither was tried.
+
+The top was not rebuilt on the trial's partition, so the flow changes of this section did not enter release 1.0 and have no top figures.

@@ -413,6 +413,17 @@ Every run below was made with the scripts of the commit named and the flow's pin
      - 0
      - 8,157 hold buffers
      - 26.7%
+   * - ``part-reread``
+     - dafea6d, with the SDC read again after parasitics
+     - rsq_part
+     - tree, route and final from the placement of ``release-1.0``
+     - -9.0 (flow), -6.9 (sign-off)
+     - -12.3
+     - +4.5 (FF)
+     - 0 (global route)
+     - 0
+     - 4,330 hold buffers
+     -
 
 The synthesis slack of ``rsq`` leaves out every path through the partitions, whose Liberty views did not yet exist. The top's synthesis counts include 1,039 tie cells on the unused feedthrough inputs of ``u_part0`` and ``u_part3``.
 

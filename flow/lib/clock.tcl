@@ -292,28 +292,6 @@ proc split_far_clock_sinks {reach master} {
   utl::info FLW 77 "$added clock buffers among register pins further than $reach um from their leaf"
 }
 
-# Port registers clocked more than limit after the mean arrival get a buffer of their own
-# for each leaf, fed from the net above that leaf and placed among them. Wired straight to
-# that net, as the ECO stage does, they took 85 ps of clock slew at SS.
-proc port_register_buffers {limit corner master} {
-  lassign [late_port_registers $limit $corner] late_registers latest mean
-  set late_by_leaf {}
-  foreach pair $late_registers {
-    lassign $pair inst late
-    set leaf [net_driver [[$inst findITerm CLK] getNet]]
-    dict lappend late_by_leaf [$leaf getName] $inst
-    utl::info FLW 78 [format "%s %.1f ps after the mean arrival" [$inst getName] $late]
-  }
-  set count 0
-  dict for {leaf_name registers} $late_by_leaf {
-    set above [[[[ord::get_db_block] findInst $leaf_name] findITerm A] getNet]
-    clock_buffer_among $registers $above $master port_$count
-    incr count
-  }
-  utl::info FLW 79 [format "%d port registers up to %.1f ps after the mean arrival of %.1f ps, on %d new buffers" \
-    [llength $late_registers] $latest $mean $count]
-}
-
 # Registers that drive an output port with a short budget get a clock buffer of their own,
 # fed from the tree a given number of buffers above their leaves, so that they launch near
 # the mean arrival with a sharp clock edge.

@@ -9,6 +9,7 @@ set_wire_rc -clock -layer $clock_rc_layer
 foreach corner $corners {
   read_spef -corner $corner $build_dir/6_final_$corner.spef
 }
+reread_constraints
 report_corners 7_eco_start
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/7_eco_start_electrical.rpt
 report_clock_pin_slew $build_dir/reports/7_eco_start_clock_slew.rpt

@@ -16,6 +16,7 @@ foreach corner $corners {
 foreach corner $corners {
   read_spef -corner $corner $build_dir/6_final_$corner.spef
 }
+reread_constraints 0
 
 report_stage 6_final
 report_corners 6_final

@@ -10,12 +10,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # clock edits on the estimated tree
-if {[info exists port_register_lateness]} {
-  port_register_buffers $port_register_lateness ss BUFx4_ASAP7_75t_L
-  estimate_parasitics -placement
-}
 split_far_clock_sinks $clock_sink_reach BUFx4_ASAP7_75t_L
 estimate_parasitics -placement
+reread_constraints
 report_clock_latency -include_internal_latency > $build_dir/reports/4_cts_latency.rpt
 report_clock_skew > $build_dir/reports/4_cts_skew.rpt
 

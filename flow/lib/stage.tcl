@@ -33,6 +33,19 @@ proc read_constraints {sdc} {
   }
 }
 
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# when it is read. Read before the stage's parasitics, it picked a register 29 ps after the
+# mean at FF, and 121 input paths that the flow saw met missed hold at FF in sign-off, so the
+# SDC is read again once the parasitics are in place.
+proc reread_constraints {{free_scan_enable 1}} {
+  global sdc
+  read_constraints $sdc
+  if {$free_scan_enable} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  set_propagated_clock [all_clocks]
+}
+
 # An input bounded only by set_max_delay, as an asynchronous reset is, has no input delay,
 # so that check is left out and its endpoints are judged instead.
 proc check_constraints {} {

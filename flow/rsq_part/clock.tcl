@@ -25,10 +25,6 @@ source flow/scan/stitch.tcl
 source flow/scan/restitch.tcl
 restitch_scan_chains $scan_chains $build_dir/scan_chains.txt
 
-# Sign-off holds port registers within 58.8 ps of the mean arrival. Legalization, hold repair
-# and routing then added about 30 ps to the latest registers of the tree (final-part-3), so
-# those more than 30 ps late get a buffer of their own one level up the tree.
-set port_register_lateness 30.0
 set clock_sink_reach 30.0
 set hold_margin 10.0
 set scan_hop_margin 30.0

@@ -42,7 +42,9 @@ The RTL is frozen at commit d86278f (`Set SKID_BEATS to 2`), the last change to 
 
 Closed in this pass: `make signoff` runs from a clean checkout (the first clean run stopped in the hold mender on an output port), the top's clock-pin slew and setup, the partition's clock-pin slew, and the boundary hold that flat timing had reported, which came from the check itself: it kept only one level's side of each net that crosses a partition pin (`runs/flat_stitch.rst`). Global routing now buffers far clock sinks on the routed parasitics, legalizes only new and resized cells, and repairs slew and hold once more after its incremental route (`runs/closure_3.rst`).
 
-Open, each in `signoff/pending`:
+After the release, the flow reads the SDC again once each stage's parasitics exist, so that the port budgets count from a register at the mean arrival. A partition rebuilt with it (trial `part-reread`, `runs/closure_3.rst`) passes hold and ends OPEN on -6.9 ps of setup, 4 slew pins and 4 late port registers on one gated word; the top was not rebuilt, and the hand-off remains release 1.0.
+
+Open in release 1.0, each in `signoff/pending`:
 
 - the partition's `cell_valid_reg`, which the tree stage's port-register buffer made later instead of earlier, and its output's setup;
 - hold at FF on the partition's input paths, because every stage read the SDC before its parasitics and so counted the input budgets from a register 29 ps after the mean at FF;
