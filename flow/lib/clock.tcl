@@ -97,82 +97,10 @@ proc upsize_clock_gates {master_name} {
   utl::info FLW 43 "$count clock gates now $master_name"
 }
 
-# The placer draws each clock gate toward the logic of its enable, since its gated net of
-# 128 registers pulls little on one cell: in the partition a word's gate stood up to 60 um
-# from the registers it clocks, in an SRAM channel, and the gated tree's root wire gave
-# 205 ps of slew and port registers 124 ps after the mean arrival. Each clock gate moves to
-# the median of its registers, or, where that lies on a macro, to the register nearest it,
-# and only the gates are legalized.
-proc place_clock_gates_at_sinks {} {
-  set block [ord::get_db_block]
-  set boxes [macro_boxes]
-  set moved {}
-  set gates {}
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set points {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend points [[$iterm getInst] getLocation]
-      }
-    }
-    if {[llength $points] < 2} {
-      continue
-    }
-    set middle [expr {[llength $points] / 2}]
-    set x [lindex [lsort -integer [lmap point $points {lindex $point 0}]] $middle]
-    set y [lindex [lsort -integer [lmap point $points {lindex $point 1}]] $middle]
-    if {[on_macro $boxes $x $y]} {
-      set best ""
-      foreach point $points {
-        lassign $point px py
-        set distance [expr {abs($px - $x) + abs($py - $y)}]
-        if {$best eq "" || $distance < $best} {
-          set best $distance
-          set target $point
-        }
-      }
-      lassign $target x y
-    }
-    lassign [$inst getLocation] old_x old_y
-    lappend moved [expr {abs($old_x - $x) + abs($old_y - $y)}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    dict set gates $inst 1
-  }
-  if {[llength $moved] == 0} {
-    return
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $gates $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  utl::info FLW 81 [format "%d clock gates moved to their registers, %.1f um on average, %.1f um at most" \
-    [llength $moved] [expr {[tcl::mathop::+ {*}$moved] / double([llength $moved]) / $dbu}] \
-    [expr {[tcl::mathfunc::max {*}$moved] / double($dbu)}]]
-}
-
 # LVT buffers keep the insertion delay short, and with it the 5% derate on the tree.
 # A reach of 0 leaves the builder's buffer locations as they are.
 proc build_clock_tree {sram_masters {reach 0}} {
   upsize_clock_gates ICGx5_ASAP7_75t_L
-  if {[info exists ::place_gates_at_sinks] && $::place_gates_at_sinks} {
-    place_clock_gates_at_sinks
-  }
   set srams [detach_sram_clocks $sram_masters]
   clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -apply_ndr none -repair_clock_nets

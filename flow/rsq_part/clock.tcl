@@ -12,7 +12,6 @@ unset_case_analysis [get_ports scan_en]
 # The platform estimates clock wires at 51 ohm/um, and the tree is routed on M5 with 19.
 set_wire_rc -clock -layer $clock_rc_layer
 
-set place_gates_at_sinks 1
 build_clock_tree fakeram_256x128 $clock_buffer_reach
 
 # The head report leaves the partition 100 ps after the mean clock arrival (doc/plan.rst,
