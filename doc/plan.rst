@@ -582,6 +582,8 @@ After the tree, ``balance_clock_groups`` (``flow/lib/clock.tcl``) measures, on p
 
 Two edits follow on placement parasitics, at both levels. Register clock pins more than 30 um from their leaf buffer get a ``BUFx4`` among them, because the registers of one gated word can lie far apart and routing took such a leaf's wire round the SRAMs (144 ps of clock slew at TT in ``final-part-3``). Port registers that the tree leaves late are not moved at the tree: a ``BUFx4`` of their own, fed from the net above their leaf and placed at the registers, made ``cell_valid_reg`` later in ``release-1.0`` (69.3 ps after the mean against 58.8 ps), because it sat at the end of a long wire.
 
+The tree builder moves each clock gate to the centre of the bounding box of the registers that it gates. The registers of a buffer word take their data from the SRAM's read-data pins, which stand along the SRAM's 84 um edge, so the first word of each cell buffer spreads from the bottom of the SRAM channels to above the SRAM row (y from 2 to 110 um in ``part-reread``), its gate lands beside an SRAM, and the word's tree spans the row: about 300 ps from the gate to the furthest registers at SS, where the other words take about 150 ps. A trial that moved each gate to the median of its registers before the tree (``gates-part``) changed nothing, because the tree builder moved the gates again, and it was taken out. The port registers of such a word that come out late are mended at the ECO stage (see Hold repair and the partition's ECO stage); keeping a word's registers together at placement, or a clock gate for each part of a word, is the structural fix and is not built.
+
 ``axi_clk`` feeds only the register file. Its tree is shallower than the ``core_clk`` register tree, and buffers at its root bring its mean arrival within 15 ps of that of ``core_clk`` at SS, so that the register file's crossings need no hold buffers on every bit.
 
 Scan chains follow the tree. After the tree, ``flow/scan/restitch.tcl`` walks each clock's tree depth first from its port, taking at each net the branch nearest the last flop and the flops of a leaf nearest first, and cuts the walk into the clock's chains. In the partition, 5,363 of 6,091 hops then join two flops on one leaf buffer, whose skew routing does not change. Hops between two leaves are given a hold margin of 30 ps after the tree and 25 ps after global routing, which covers the up to 40 ps that routing moved such hops at FF in the first pass.
@@ -599,7 +601,14 @@ The port budgets count from the register nearest the mean clock arrival, which t
 
 With chains stitched by placement, 7,346 of the 10,147 hold buffers of the partition's first routed pass served scan hops. Stitched in tree order, the partition's tree stage (run ``cts-part-3``) needed 3,501 hold buffers in all, 925 of them on scan hops, 544 at SRAM inputs, 1,054 at register data inputs and 976 in other logic, and the partition's utilization after the tree fell from 63.0% to 59.3%.
 
-A scripted ECO stage on the routed database of either level (``flow/lib/eco_stage.tcl`` with ``flow/<level>/eco.tcl``, ``make eco-rsq_part``) reads the extracted parasitics and mends what the routed database still misses: clock pins over 45 ps of slew at SS get a buffer among their far loads; in the partition, port registers clocked more than 45 ps after the mean arrival at SS move one buffer up the tree; hold is mended as above on the extracted parasitics; and slew and setup are repaired on placement parasitics. Only new and resized cells are legalized, each with a free site on either side, and only the nets that changed, with those of the cells within 2 um in the same row and the rows above and below, lose their wires and are routed again, while the neighbours' clock nets keep theirs. In the second pass the stage either stopped on pins without access points (``DRT-1231``) or routed and lost hold at FF after its clock edits (``runs/closure_part.rst``, ``runs/closure_top.rst``), so it is not part of the hand-off, and the views, the netlist and the GDS of both levels come from ``6_final``.
+A scripted ECO stage on the routed database of either level (``flow/lib/eco_stage.tcl`` with ``flow/<level>/eco.tcl``, ``make eco-rsq_part``) is the last stage of both levels, and the views, the netlist and the GDS of both levels come from its database, ``7_eco`` (``HANDOFF_rsq_part`` and ``HANDOFF_rsq`` in ``flow/pnr.mk``). It reads the extracted parasitics of ``6_final`` and mends, on those wires, what the routed database still misses:
+
+- clock pins over 45 ps of slew at SS get a ``BUFx8`` among their loads more than 12 um from the leaf buffer;
+- in the partition, port registers clocked more than 45 ps after the mean arrival at SS get a ``BUFx8`` of their own at the register, fed from the net of their clock path whose arrival, with 20 ps for the buffer and 0.3 ps/um for the wire to the register, comes nearest the mean. The walk goes up through buffers only and never past a clock gate, so no register leaves its gated tree. Moving such a register one buffer up its tree, as the stage did before, gained too little on a gated word whose tree spans the SRAM row (124 ps late) and gave the moved registers 154 ps of clock slew at SS;
+- nets with a pin over 185 ps of slew at SS get a buffer halfway between the driver and the middle of their loads (a clock buffer on a clock net). A ``repair_design`` on placement parasitics, used here before, put 380 buffers into 190 nets that the estimate, not the extraction, put over the limit, and rerouted 6,092 nets;
+- hold is mended as above, at both corners.
+
+Setup is then repaired with a margin of 10 ps, on the extracted parasitics too: with the incremental global route open, the resizer times on the parasitics read from the SPEF and counts the new nets as ideal. On placement parasitics, as the stage did before, it saw the head report's outputs meet with 15 ps to spare where the extraction gave -7 ps. Feeding the head report registers' clock buffer from one buffer further up mended their output setup on the extracted parasitics but left their output hold at FF 8 ps short (trial ``eco-part-c``, stopped before its route), and was taken out. Only new and resized cells are legalized, each with a free site on either side, and only the nets that changed, with those of the cells within 2 um in the same row and the rows above and below, lose their wires and are routed again, while the neighbours' clock nets keep theirs. If the router stops on a pin without access points (``DRT-1231``), on a net that the stage did not touch, the nets of that pin's cell lose their wires too and the route runs again, three times at most; the stage finds the pin in its log (``STAGE_LOG``, set by ``flow/pnr.mk``). In the second pass the stage, then with a slew repair on placement parasitics and clock edits that moved registers up the tree, either stopped on such a pin or lost hold at FF (``runs/closure_part.rst``, ``runs/closure_top.rst``).
 
 Partition port budgets
 ----------------------

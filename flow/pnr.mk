@@ -1,7 +1,7 @@
 PNR_THREADS := $(shell n=$(THREADS); echo $$(( n < 6 ? n : 6 )))
 # the stage that each level hands off: its views, GDS and netlist come from this database
-HANDOFF_rsq_part ?= 6_final
-HANDOFF_rsq ?= 6_final
+HANDOFF_rsq_part ?= 7_eco
+HANDOFF_rsq ?= 7_eco
 OPENROAD := timeout 3600 openroad -no_init -no_splash -exit
 OPENROAD_GUI := QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -gui -exit
 PNR_LIB := flow/lib/platform.tcl flow/lib/stage.tcl $(CELLS)/dont_use.txt
@@ -27,7 +27,7 @@ abstract-rsq_part: $(BUILD)/rsq_part/rsq_part.lef $(BUILD)/rsq_part/rsq_part_ss.
 # script, log
 define openroad_stage
 	@mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports
-	BLOCK=$* THREADS=$(PNR_THREADS) $(OPENROAD) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+	BLOCK=$* THREADS=$(PNR_THREADS) STAGE_LOG=$(2) $(OPENROAD) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 endef
 
 # stage

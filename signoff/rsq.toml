@@ -64,14 +64,14 @@ load_ff = 6
 [[macro]]
 name = "rsq_part"
 lef = "build/rsq_part/rsq_part.lef"
-gds = "build/rsq_part/6_final.gds"
+gds = "build/rsq_part/7_eco.gds"
 lib = { slow = "build/rsq_part/rsq_part_ss.lib", typical = "build/rsq_part/rsq_part_tt.lib", fast = "build/rsq_part/rsq_part_ff.lib" }
 report = "build/signoff/rsq_part/report.json"
 
 [files]
 synth = "build/rsq/1_synth.v"
-odb = "build/rsq/6_final.odb"
-gds = "build/rsq/6_final.gds"
+odb = "build/rsq/7_eco.odb"
+gds = "build/rsq/7_eco.gds"
 
 [[allow]]
 what = "unread_input"

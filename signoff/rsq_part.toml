@@ -120,5 +120,5 @@ load_ff = 4
 
 [files]
 synth = "build/rsq_part/1_synth.v"
-odb = "build/rsq_part/6_final.odb"
-gds = "build/rsq_part/6_final.gds"
+odb = "build/rsq_part/7_eco.odb"
+gds = "build/rsq_part/7_eco.gds"

@@ -8,8 +8,8 @@ proc pin_location {pin} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# A new buffer on net drives the given load pins from the middle of them.
-proc drive_pins {net pins master name} {
+# the middle of some pins, in um
+proc pins_centre {pins} {
   set sum_x 0.0
   set sum_y 0.0
   foreach pin $pins {
@@ -18,8 +18,13 @@ proc drive_pins {net pins master name} {
     set sum_y [expr {$sum_y + $y}]
   }
   set count [llength $pins]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# A new buffer on net drives the given load pins from the middle of them.
+proc drive_pins {net pins master name} {
   insert_buffer -buffer_cell $master -net $net -load_pins $pins -buffer_name $name -net_name ${name}_net \
-    -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    -location [pins_centre $pins]
 }
 
 # Load pins in groups whose members lie within reach of another member.
@@ -232,10 +237,35 @@ proc report_clock_pin_slew {file} {
   utl::info FLW 63 [format "register clock pins: worst slew %.1f ps, %d over 60 ps" $worst $over]
 }
 
-# Rerunning the route after a pin without access points (DRT-1231), with that cell's nets
-# taken up, left it stuck on hundreds of violations, so such a pin stops the stage.
+# The router can stop on a pin without access points (DRT-1231) on a net that the ECO did
+# not touch. The nets of that pin's cell then lose their wires too, and the route runs again,
+# three times at most. The pin is named only in the log, which the stage finds in STAGE_LOG.
 proc route_changed_nets {drc_report} {
-  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc_report
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc_report} message]} {
+      return
+    }
+    if {$attempt >= 3 || ![string match *DRT-1231* $message] || ![info exists ::env(STAGE_LOG)]} {
+      error $message
+    }
+    set stream [open $::env(STAGE_LOG)]
+    set log [read $stream]
+    close $stream
+    set nets {}
+    foreach {line pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+      set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+      foreach net [signal_nets [$iterm getInst]] {
+        if {[$net getSigType] ne "CLOCK"} {
+          dict set nets $net 1
+        }
+      }
+    }
+    if {[dict size $nets] == 0} {
+      error $message
+    }
+    destroy_wires [dict keys $nets]
+    utl::warn FLW 83 "routing stopped on a pin without access points, [dict size $nets] nets of its cells to route again"
+  }
 }
 
 # The registers that a port reaches through logic, either side, as signoff counts them for
@@ -289,17 +319,106 @@ proc late_port_registers {limit corner} {
   return [list $late_registers $latest [sta::time_sta_ui $mean]]
 }
 
-# Port registers clocked more than limit after the mean arrival move one buffer up the tree.
+# Port registers clocked more than limit after the mean arrival get a clock buffer of their
+# own, placed at the register and fed from the net of their clock path whose arrival, with
+# the buffer and the wire to the register, comes nearest the mean. The path is followed up
+# through buffers only, never past a clock gate. Moving a register one buffer up its tree, as
+# this stage did before, gained too little on a gated word whose tree spans the SRAM row
+# (124 ps late) and gave the moved registers 154 ps of clock slew at SS.
+set ::port_clock_count 0
 proc early_port_registers {limit corner} {
+  set buffer_delay 20.0
+  set wire_delay 0.3
+  lassign [late_port_registers $limit $corner] late_registers latest mean
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set moved 0
-  foreach pair [lindex [late_port_registers $limit $corner] 0] {
+  foreach pair $late_registers {
     lassign $pair inst late
     set clock_pin [$inst findITerm CLK]
-    set leaf [net_driver [$clock_pin getNet]]
+    lassign [$inst getLocation] x y
+    set best_error [expr {abs($late)}]
+    set best_net ""
+    set net [$clock_pin getNet]
+    while {1} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+      set arrival [get_property [get_pins "[$driver getName]/Y"] arrival_max_rise]
+      set error [expr {abs($arrival + $buffer_delay + $wire_delay * $distance - $mean)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best_net $net
+      }
+      # a gated tree's root buffer is fed by the gate, which the walk does not pass
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$best_net eq ""} {
+      utl::info FLW 66 [format "%s left %.1f ps after the mean, no net of its clock path comes nearer" [$inst getName] $late]
+      continue
+    }
+    incr ::port_clock_count
     $clock_pin disconnect
-    $clock_pin connect [[$leaf findITerm A] getNet]
+    $clock_pin connect $best_net
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins "[$inst getName]/CLK"] \
+      -buffer_name eco_port_clock_$::port_clock_count -net_name eco_port_clock_net_$::port_clock_count \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     incr moved
-    utl::info FLW 66 [format "%s clocked one buffer up, it was %.1f ps after the mean" [$inst getName] $late]
+    utl::info FLW 66 [format "%s clocked from %s by a buffer of its own, it was %.1f ps after the mean, %.1f ps expected from the mean" \
+      [$inst getName] [$best_net getName] $late $best_error]
   }
-  utl::info FLW 67 "$moved port registers clocked one buffer up the tree"
+  utl::info FLW 67 "$moved port registers on a clock buffer of their own"
 }
+
+# Slew on the extracted wires. Detailed routing lengthens some nets round the SRAMs after the
+# global route's repair has met the limit, and placement estimates don't see those nets, so
+# they are found on the extracted parasitics: every net with a pin over limit gets a buffer
+# halfway between its driver and the middle of its loads, which splits the long wire and
+# drives the far part from a stronger cell. Clock nets take a clock buffer.
+proc mend_slew {limit master clock_master} {
+  set report $::build_dir/reports/mend_slew_[pid].rpt
+  set_max_transition $limit [current_design]
+  report_check_types -max_slew -violators > $report
+  reread_constraints
+  set stream [open $report]
+  set nets {}
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+      set pins [get_pins -quiet $pin_name]
+      if {[llength $pins] == 0} {
+        continue
+      }
+      dict set nets [get_full_name [get_nets -of_objects $pins]] 1
+    }
+  }
+  close $stream
+  set added 0
+  foreach name [dict keys $nets] {
+    set net [get_nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    lassign [pin_location $driver] driver_x driver_y
+    lassign [pins_centre $loads] loads_x loads_y
+    set x [expr {($driver_x + $loads_x) / 2.0}]
+    set y [expr {($driver_y + $loads_y) / 2.0}]
+    set db_net [sta::sta_to_db_net $net]
+    set buffer $master
+    if {[$db_net getSigType] eq "CLOCK"} {
+      set buffer $clock_master
+    }
+    incr ::slew_mend_count
+    insert_buffer -buffer_cell $buffer -net $net -load_pins $loads -buffer_name slew_mend_$::slew_mend_count \
+      -net_name slew_mend_net_$::slew_mend_count -location [list $x $y]
+    incr added
+  }
+  utl::info FLW 82 [format "%d nets with a pin over %.0f ps of slew, %d buffers added" [dict size $nets] $limit $added]
+}
+set ::slew_mend_count 0

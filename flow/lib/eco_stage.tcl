@@ -30,10 +30,14 @@ if {$eco_clock_sinks} {
 
 # port registers
 # Signoff holds port registers within 5% of the period of the mean clock arrival. The
-# registers more than 45 ps late at SS, on extracted wires, move one buffer up the tree.
+# registers more than 45 ps late at SS, on extracted wires, get a clock buffer of their own.
 if {$eco_port_registers} {
   early_port_registers 45.0 ss
 }
+
+# slew
+# Nets over the slew limit less a margin on the extracted wires get a buffer halfway along.
+mend_slew $eco_slew_limit BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_L
 
 # hold
 # Hold is mended on the extracted parasitics, one buffer at a time at each endpoint, at both
@@ -41,12 +45,13 @@ if {$eco_port_registers} {
 mend_hold $eco_hold_margin extracted
 report_corners 7_eco_hold
 
-# slew and setup
-# The resizer can't build trees from the stored global routes (RSZ-0074, a route that misses
-# a pin), so these repairs run on placement parasitics, with margins for the difference.
-estimate_parasitics -placement
-repair_design -slew_margin 30 -cap_margin 10
-repair_timing -setup -setup_margin 15.0 -repair_tns 100 -max_passes 10 -skip_buffer_removal
+# setup
+# With the incremental global route open, the resizer times on the extracted parasitics, and
+# new nets count as ideal. Setup repair on placement parasitics, used before, saw the head
+# report's outputs meet with 15 ps to spare where the extraction gave -7 ps; repair_design
+# there put 380 buffers into 190 nets that only the estimate put over the slew limit, and
+# 6,092 nets were routed again.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10 -skip_buffer_removal
 report_clock_pin_slew $build_dir/reports/7_eco_buffered_clock_slew.rpt
 report_corners 7_eco_placed
 
@@ -78,9 +83,11 @@ foreach corner $corners {
 foreach corner $corners {
   read_spef -corner $corner $build_dir/7_eco_$corner.spef
 }
-set_case_analysis 0 [get_ports scan_en]
+reread_constraints 0
 report_stage 7_eco
 report_corners 7_eco
+report_clock_arrivals 7_eco
+report_hold_buffers 7_eco
 report_clock_pin_slew $build_dir/reports/7_eco_clock_slew.rpt
 report_clock_latency -include_internal_latency > $build_dir/reports/7_eco_latency.rpt
 report_design_area

@@ -10,4 +10,6 @@ source flow/lib/clock.tcl
 set eco_clock_sinks 1
 set eco_port_registers 0
 set eco_hold_margin 12.0
+set eco_slew_limit 185.0
+set eco_setup_margin 10.0
 source flow/lib/eco_stage.tcl
