@@ -8,7 +8,7 @@ RSQ is not signed off. The open items are listed at the end of these notes. The 
 Views
 -----
 
-``make views`` writes the views of both levels into ``build/views/rsq`` and ``build/views/rsq_part``, from the routed and extracted database ``6_final`` of each level, and ``make check-views`` reads them back as integration does (``runs/views.rst``). Each folder also holds ``SHA256SUMS``.
+``make views`` writes the views of both levels into ``build/views/rsq`` and ``build/views/rsq_part``, from the hand-off database ``7_eco`` of each level (the routed database after the scripted ECO stage, extracted again), and ``make check-views`` reads them back as integration does (``runs/views.rst``). Each folder also holds ``SHA256SUMS``.
 
 .. list-table::
    :header-rows: 1

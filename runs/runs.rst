@@ -424,6 +424,72 @@ Every run below was made with the scripts of the commit named and the flow's pin
      - 0
      - 4,330 hold buffers
      -
+   * - ``gates-part``
+     - b479eb9
+     - rsq_part
+     - tree, route and final from the placement of ``release-1.0``, clock gates moved to their registers' median before the tree
+     - -15.9
+     - -157.7
+     - +4.1 (FF)
+     - 0 (global route)
+     - 0
+     - 4,013 hold buffers
+     - 59.6%
+   * - ``eco-part-a``
+     - b93605f
+     - rsq_part
+     - ECO on ``part-reread``
+     - -0.8 (flow), -3.1 (sign-off, outputs)
+     - -0.8
+     - +0.7 (FF)
+     - -
+     - 0
+     - 6,092 nets routed again
+     - -
+   * - ``eco-part-b``
+     - 4663d5c, with setup repaired on placement parasitics as in b93605f
+     - rsq_part
+     - ECO on ``part-reread``
+     - +0.1 (flow), -4.6 (sign-off, outputs)
+     - 0
+     - +0.6 (FF)
+     - -
+     - 0
+     - 1,359 nets routed again
+     - -
+   * - ``eco-part-d``
+     - 4663d5c
+     - rsq_part
+     - ECO on ``part-reread``
+     - +6.2 (flow), +10.7 (sign-off)
+     - 0
+     - +0.6 (FF)
+     - -
+     - 0
+     - 1,321 nets routed again
+     - 59.9%
+   * - ``top-t1``
+     - b93605f
+     - rsq
+     - tree, route and final from the placement of ``release-1.0``, views of ``part-reread``
+     - +30.8
+     - 0
+     - -7.4 (FF)
+     - 0 (global route)
+     - 0
+     - 4,201 hold buffers
+     - 25.3%
+   * - ``eco-top-a``
+     - 4663d5c, with setup repaired on placement parasitics as in b93605f
+     - rsq
+     - ECO on ``top-t1``
+     - +44.7 (flow)
+     - 0
+     - +2.6 (FF)
+     - -
+     - 0
+     - 4,749 nets routed again
+     - 25.4%
 
 The synthesis slack of ``rsq`` leaves out every path through the partitions, whose Liberty views did not yet exist. The top's synthesis counts include 1,039 tie cells on the unused feedthrough inputs of ``u_part0`` and ``u_part3``.
 
@@ -444,3 +510,4 @@ Records
 - ``mutants.rst``: the surviving mutants of both levels and why each survives
 - ``closure_3.rst``: the clean rebuilds, the fixes of the global-route stage, and the trials after the release
 - ``release_1_0.rst``: release 1.0, its ``make signoff`` run and the release runs of both levels
+- ``closure_4.rst``: the clock gates of the buffer words, the ECO stage's trials, and the ECO stage as the hand-off of both levels

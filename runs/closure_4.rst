@@ -1,0 +1,56 @@
+ECO stage as the hand-off
+=========================
+
+After ``part-reread`` (``runs/closure_3.rst``) the partition missed sign-off by a few picoseconds and a few pins: setup -6.9 ps on one input path, output setup -4.3 ps on 7 head report outputs, slew on 4 pins up to 206.7 ps, and 4 port registers up to 124.2 ps after the mean clock arrival, on one gated word of ``g_link[1]``. This pass looked first at the cause of the late gated word, then made the ECO stage mend the remaining misses on the extracted wires, and made it the last stage of both levels.
+
+Every trial below ran stage by stage with 6 threads, from databases kept from ``part-reread`` (the partition) and from the placement of ``release-1.0`` (the top); each sign-off run named is ``signoff run`` with the configuration of the commit named, with ``--only`` where the table says so.
+
+Clock gates of the buffer words
+-------------------------------
+
+The late word's gate, ``g_link[1].u_queue.g_buffer[0].g_word[0].u_gate.u_icg``, stood at (35.0, 109.9) um after placement, among the upper part of its registers, and at (65.4, 56.4) um after the tree, in the SRAM channel. The tree builder moves each clock gate to the centre of the bounding box of the registers that it gates. The word's registers take their data from the SRAM's read-data pins along the SRAM's 84 um edge, and spread from y = 2 to 110 um, so the centre falls on the SRAM row and the gate is legalized beside it. The word's tree then spans the row: on the routed ``part-reread``, its registers' clock path runs through the gate (203 ps at SS), its root buffer (336 ps), and two more buffers 65 um apart (458 and 497 ps), against a mean arrival of 358 ps.
+
+The trial ``gates-part`` (commit b479eb9) moved each gate to the median of its registers before the tree. The tree builder moved the gates again (the same gate ended at (46.2, 56.4) um), and the partition came out no better: setup -15.9 ps at SS (TNS -157.7 ps), hold +4.1 ps at FF, and the latest register at 507.5 ps against a mean of 363.9 ps. The move was taken out (commit e4aaecb). Keeping a word's registers together, or a gate for each part of a word, remains the structural fix.
+
+ECO trials on the partition
+---------------------------
+
+Each trial ran ``flow/rsq_part/eco.tcl`` on the routed ``part-reread`` database (``6_final`` and its SPEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - stage as run
+     - nets routed again
+     - flow at SS / FF (ps)
+     - sign-off
+   * - ``eco-part-a``
+     - that of b93605f: one buffer up the tree for late port registers, ``repair_design`` and ``repair_timing`` on placement parasitics
+     - 6,092
+     - setup -0.8, hold +0.7
+     - ``--only timing``: output setup -3.1 ps on 6 head outputs; slew 218.2 ps on ``head_version[3]_reg/SE``; setup and hold pass
+   * - ``eco-part-b``
+     - slew mended on the extracted wires (nets over 185 ps get a buffer halfway); a late port register gets a ``BUFx8`` of its own, fed from the net of its clock path nearest the mean; setup still on placement parasitics
+     - 1,359
+     - setup +0.1, hold +0.6
+     - ``--only timing`` and ``--only clocks``: electrical and clocks pass; output setup -4.6 ps on 7 head outputs
+   * - ``eco-part-c``
+     - as ``eco-part-b``, and the head report registers' clock buffer fed one buffer further up
+     - stopped before its route
+     - output hold at FF -8.0 ps on the extracted parasitics
+     - not run
+   * - ``eco-part-d``
+     - as ``eco-part-b``, with setup repaired on the extracted parasitics with the incremental route open (commit 4663d5c, before a change that only moved a centroid into a procedure)
+     - 1,321
+     - setup +6.2, hold +0.6
+     - full run: every check passes except the pending rows that no longer fail and the record of ``release-1.0``
+
+In ``eco-part-a``, ``repair_design`` on placement parasitics put 380 buffers into 190 nets that only the estimate put over the slew limit, which is why 6,092 nets were routed again, and it still left one scan-enable pin at 218.2 ps. Mended on the extracted wires, 11 nets took one buffer each. The late port registers of ``eco-part-a``, moved one buffer up, gained too little on the gated word and took 154 ps of clock slew at SS; with a buffer of their own the six registers over 45 ps (``cell_valid_reg`` at 69.4 ps, ``granted_lane_reg`` at 71.3 ps and ``buffer_cell[575]``, ``buffer_cell[576]`` at 124 ps among them) were expected within 37 ps of the mean, and sign-off's port skew passed.
+
+The head report outputs missed setup by 3 to 5 ps in ``eco-part-a`` and ``eco-part-b`` although the stage's repair on placement parasitics left them 15 ps to spare. In a session with the incremental global route open, ``repair_timing`` timed on the parasitics read from the SPEF (without it, the resizer crashed in the global router's callback), resized 8 cells on those paths and ended at +10.5 ps. ``eco-part-c`` tried useful skew instead: the head registers' buffer, fed one buffer further up, would have met setup, but the outputs' hold at FF, whose budget starts at the mean arrival, fell to -8.0 ps.
+
+The top on ``part-reread``
+--------------------------
+
+``top-t1`` ran the top's tree, route and final stages from the placement of ``release-1.0``, with the views of the routed ``part-reread``: setup +16.1 ps and hold +9.5 ps after the tree, +11.6 ps and +15.0 ps after global routing, and +30.8 ps and -7.4 ps at FF (TNS -29.6 ps) after detailed routing, with 4,201 hold buffers. Its ECO (``eco-top-a``, the stage of ``eco-part-b``) mended 24 slew nets and 332 hold endpoints and routed 4,749 nets again; the flow then read +44.7 ps and +2.6 ps at FF. Sign-off (``--only timing``) passed slack, electrical, corners and parasitics.
