@@ -20,7 +20,7 @@ if {[file exists $spef]} {
 } else {
   estimate_parasitics -placement
 }
-if {[regexp {^[4-6]_} $stage]} {
+if {[regexp {^[4-7]_} $stage]} {
   set_propagated_clock [all_clocks]
 }
 
