@@ -212,10 +212,10 @@ The review was made on the plan before the top's groups were balanced one by one
      - status
    * - D1
      - ``release-1.0``: 2 port registers over 58.8 ps at SS, ``cell_valid_reg`` 69.3 ps after the mean (``signoff-part-4``: 13 registers up to 79.9 ps)
-     - open; the tree stage's buffer for late port registers made ``cell_valid_reg`` later (``runs/release_1_0.rst``)
+     - passes in ``clean-4`` for the partition (46.8 ps): the ECO stage gives late port registers a clock buffer of their own (``runs/closure_4.rst``)
    * - D2
-     - ``release-1.0``: hold -8.8 ps at FF on 121 partition input paths, -13.3 ps at FF on 50 top endpoints
-     - open
+     - ``release-1.0``: hold -8.8 ps at FF on 121 partition input paths, -13.3 ps at FF on 50 top endpoints; ``clean-4``: partition +0.6 ps at FF, top ``6_final`` -1.4 ps at FF on 2 endpoints
+     - passes in the partition, open at the top
    * - D3
      - ``release-1.0``: the sdc and port budget checks of ``rsq`` pass; the die budgets count from the mean arrival
      - passes
@@ -224,7 +224,7 @@ The review was made on the plan before the top's groups were balanced one by one
      - confirmed, open
    * - D5
      - the partition's SDC counts every budget from each corner's own mean arrival, and the insertion is written for each corner (``rsq_part_*.insertion``). In the flow's sessions, which hold both corners, the SDC was read before the parasitics, and its reference register lay 29 ps after the mean at FF in ``release-1.0``
-     - open: 121 input hold misses at FF in sign-off that the flow saw met (``runs/release_1_0.rst``)
+     - fixed: each stage reads the SDC again once its parasitics exist; the partition's hold passes in ``clean-4``
    * - D6
      - ``route-top-4``: no rebalance after routing
      - not done

@@ -54,3 +54,17 @@ The top on ``part-reread``
 --------------------------
 
 ``top-t1`` ran the top's tree, route and final stages from the placement of ``release-1.0``, with the views of the routed ``part-reread``: setup +16.1 ps and hold +9.5 ps after the tree, +11.6 ps and +15.0 ps after global routing, and +30.8 ps and -7.4 ps at FF (TNS -29.6 ps) after detailed routing, with 4,201 hold buffers. Its ECO (``eco-top-a``, the stage of ``eco-part-b``) mended 24 slew nets and 332 hold endpoints and routed 4,749 nets again; the flow then read +44.7 ps and +2.6 ps at FF. Sign-off (``--only timing``) passed slack, electrical, corners and parasitics.
+
+Clean run ``clean-4``
+---------------------
+
+``make signoff THREADS=8`` from a clean clone of commit 85d48c0 rebuilt the partition from synthesis to ``7_eco`` with the figures of ``eco-part-d`` (global route -12.5 ps and +15.0 ps as in ``part-reread``; ECO stage +10.1 ps of setup at SS and +0.6 ps of hold at FF in the flow). The top's tree stage then read -382.5 ps of setup and -74.3 ps of hold at FF: ``flow/lib/abstract.tcl`` propagated the clock only for stages 4 to 6, so the ``7_eco`` views had ideal clocks (53 ps from the partition's clock pin to ``cell_data`` at FF). The run was stopped, the view script fixed (commit b2b458b), and ``make signoff`` continued in the same build folder; the partition's stages, whose inputs did not change, were kept, and its views and the whole top ran again.
+
+The top then reached -68.5 ps and +8.9 ps after the tree, -99.6 ps and +15.0 ps after global routing, and -90.1 ps and -1.4 ps at FF after detailed routing, the setup miss on one ``scan_in`` path. Its ECO stage mended 25 slew nets and 140 hold endpoints, and its detailed route of 2,634 nets stopped on a pin without access points (``DRT-1231``, ``u_xbar.gen_lane[1].lane_data[145]_reg/SI``). The stage took up the 4 nets of that cell and routed again in the same session, which stayed at 482 violations to the end, so the stage failed and ``make signoff`` ended before any ``signoff`` run.
+
+Run by hand on that build:
+
+- ``signoff run signoff/rsq_part.toml -j 4``: SIGNOFF PASS, 29 checks pass (``runs/signoff_rsq_part.txt``): setup +10.7 ps at SS, hold +0.6 ps at FF, port registers within 46.8 ps of the mean, clock-pin slew 46.4 ps, static drop 0.62%, power 38.8 mW.
+- ``signoff run --only timing`` (with clocks and sdc) on the top's ``6_final``, with the partition's report above: setup -90.7 ps at SS in ``func`` (``scan_in[26]`` into ``u_part3/scan_in[2]``), hold -1.4 ps at FF on 2 endpoints, 4 slew pins up to 226.7 ps; clocks and sdc pass.
+
+Not run on ``clean-4``: the views, the top's sign-off on a hand-off database, and the project's own checks. The retry after ``DRT-1231`` needs a fresh session from a database saved before the route, as the tool's notes advise.

@@ -490,6 +490,28 @@ Every run below was made with the scripts of the commit named and the flow's pin
      - 0
      - 4,749 nets routed again
      - 25.4%
+   * - ``clean-4``
+     - 85d48c0 (partition), b2b458b (views and top)
+     - rsq_part
+     - clean make signoff, ECO stage, sign-off by hand
+     - +10.1 (flow), +10.7 (sign-off)
+     - 0
+     - +0.6 (FF)
+     - 0 (global route)
+     - 0
+     - SIGNOFF PASS
+     - 59.9%
+   * - ``clean-4``
+     - b2b458b
+     - rsq
+     - tree, route and final; the ECO stage stopped on DRT-1231
+     - -90.1 (flow), -90.7 (sign-off, one scan_in path)
+     - -90.1
+     - -1.4 (FF)
+     - 0 (global route)
+     - 482 after the ECO's retry
+     - -
+     - -
 
 The synthesis slack of ``rsq`` leaves out every path through the partitions, whose Liberty views did not yet exist. The top's synthesis counts include 1,039 tie cells on the unused feedthrough inputs of ``u_part0`` and ``u_part3``.
 

@@ -4,35 +4,35 @@ RSQ queues the cells of the 16 fabric links of an 800 Gb/s fabric interface chip
 
 ![top level routed, release 1.0](runs/rsq_route.png)
 
-The design is **not signed off**. Release 1.0 is the hand-off: one `make signoff` from a clean checkout of commit 85fbfd9 rebuilt both levels from synthesis to GDS, wrote the views and ran `signoff` and the project's own checks, and `signoff run --release` then ran on each level (`runs/release_1_0.rst`). The commit that enters these figures is release 1.0 (tag `release-1.0`). Every check of function, equivalence, layout, DRC, LVS, power and static IR drop passes at both levels. Neither level ends in SIGNOFF PASS; the open items are small timing, slew and port-skew misses, each in `signoff/pending` with its figure and cause.
+![partition after its ECO stage, clean-4](runs/rsq_part_eco.png)
 
-- `rsq_part`: setup -29.1 ps at SS on 8 outputs (`cell_valid`), hold -8.8 ps at FF on 121 input paths, `cell_valid_reg` 69.3 ps after the mean clock arrival against 58.8 ps, and 10 pins up to 220 ps of slew at SS against 200 ps. Clock-pin slew now passes.
-- `rsq`: hold -13.3 ps at FF on 50 endpoints (the cell pipeline's input registers into the lane registers) and 8 pins up to 249 ps of slew at SS, besides the partition's own verdict. Setup (+62.1 ps at SS), clock-pin slew and port skew pass.
-- Flat timing of both routed netlists, with the nets that cross a partition pin stitched from both levels' SPEF, meets the release loop (+140.8 ps at SS) and fails one of 28 boundary groups, hold at FF from `partition_reset_n[2]_reg` into `u_part2`, by 0.1 ps.
+The design is **not signed off as a whole**. The partition is: `rsq_part` ends in **SIGNOFF PASS** on the build of `clean-4`, a `make signoff THREADS=8` from a clean checkout of commit 85d48c0 whose partition stages, synthesis to the ECO stage, ran at that commit; the run was stopped at the top's tree stage, where the timing views of the ECO stage were found written with ideal clocks, and continued in the same build folder at commit b2b458b, which changes only the view script (`runs/closure_4.rst`). The top is open: its ECO stage, now the hand-off stage of both levels, stopped on a pin without access points (`DRT-1231`) in the top's detailed route, and its retry in the same session stayed at 482 violations, so `make signoff` ended before any `signoff` run. The partition's run was started by hand on that build (`runs/signoff_rsq_part.txt`); the top's figures below come from its routed `6_final` and are the flow's own or a `signoff --only timing` run, not a full sign-off.
 
-The table gives the figures of the release run; `runs/runs.rst` lists every run.
+- `rsq_part`: SIGNOFF PASS, 29 checks pass (frozen, antenna, rebuilt, levels and faults not applicable). Setup +10.7 ps at SS, hold +0.6 ps at FF, port registers within 46.8 ps of the mean clock arrival against 58.8 ps, clock-pin slew 46.4 ps, no slew violation, static drop 0.62%, power 38.8 mW.
+- `rsq`: open. `signoff run --only timing` (also clocks and sdc) on its routed `6_final` of `clean-4`: setup -90.7 ps at SS in `func` on one path, `scan_in[26]` into `u_part3/scan_in[2]`, since the partition's view carries the scan input's setup arc in every mode; hold -1.4 ps at FF on 2 endpoints (`u_xbar.input_data` into `lane_data`); slew over 200 ps on 4 pins up to 226.7 ps; clocks pass. The trial top `eco-top-a`, on the `part-reread` partition's views, passed sign-off's slack, electrical and clocks checks after its ECO stage.
+- Own checks (cell list, floorplan, scan shift, four-state, views, flat timing) were not run on `clean-4`; their last figures are those of release 1.0.
+
+Release 1.0 (tag `release-1.0`, `runs/release_1_0.rst`) remains the last release and the last complete run of both levels; its figures are in `runs/release_1_0.rst` and `doc/integration.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 850 MHz (1.176 ns) | rsq_part -29.1 ps (8 outputs); rsq +62.1 ps | `release-1.0` |
-| hold at SS, TT and FF | no violation | rsq_part -8.8 ps at FF (121 input paths); rsq -13.3 ps at FF (50 endpoints); flat -0.1 ps at FF | `release-1.0` |
-| clock-pin slew at TT | 60 ps | rsq_part 42.4 ps; rsq 36.4 ps | `release-1.0` |
-| port registers from the mean clock arrival | 58.8 ps | rsq_part 69.3 ps on 2 registers; rsq 49.8 ps | `release-1.0` |
-| data pin slew | 200 ps | rsq_part 220.3 ps on 10 pins; rsq 249.3 ps on 8 | `release-1.0` |
+| core clock, setup at SS | 850 MHz (1.176 ns) | rsq_part +10.7 ps; rsq +62.1 ps in release 1.0 | `clean-4`, `release-1.0` |
+| hold at SS, TT and FF | no violation | rsq_part +0.6 ps at FF; rsq -1.4 ps at FF (flow, `6_final`) | `clean-4` |
+| clock-pin slew at TT | 60 ps | rsq_part 46.4 ps; rsq 36.4 ps in release 1.0 | `clean-4`, `release-1.0` |
+| port registers from the mean clock arrival | 58.8 ps | rsq_part 46.8 ps; rsq 49.8 ps in release 1.0 | `clean-4`, `release-1.0` |
+| data pin slew | 200 ps | rsq_part passes; rsq 249.3 ps on 8 pins in release 1.0 | `clean-4`, `release-1.0` |
 | throughput | 1.99 cells a cycle | 2.00, and 2.00 at `SKID_BEATS` 2, 3, 4, 6 and 8 | bench `workload`, `make sweep-skid` |
 | dropped cells in the workload | 0 | 0 | bench `workload` |
 | last marker to first newer cell | 16 cycles | 13 | bench `versions` |
-| partition size | about 26,000 cells | 25,340 synthesized | `release-1.0` |
+| partition size | about 26,000 cells | 25,340 synthesized | `clean-4` |
 | top size | about 22,300 cells (estimate corrected, `doc/plan.rst`) | 22,273 synthesized | `release-1.0` |
-| cells off the approved list | none | none in the synthesized or routed netlists; routed SLVT share 6.2% and 5.8% | `release-1.0` |
-| partition utilization | 52% placed | 59.5% routed | `release-1.0` |
-| hold buffers | | rsq_part 3,897; rsq 8,157 | `release-1.0` |
-| outline | rsq_part 16,100 um2, rsq 97,500 um2 | 16,096 um2 and 97,489 um2 | `release-1.0` |
-| static IR drop | 1.5% a level | rsq_part 0.63%; rsq 0.83% on VDD and 0.68% on VSS (estimates: typical-only SRAM views) | `release-1.0` |
-| power on the workload at TT | | rsq_part 38.5 mW; rsq 211.7 mW with the four partitions (estimates: typical-only SRAM views) | `release-1.0` |
-| DRC, LVS | clean | both levels clean | `release-1.0` |
-| RTL coverage | 90% lines and branches | rsq_part 100% and 100%; rsq 99.5% and 98.3% | `release-1.0` |
-| mutants | 85% of 30, 70% of 20 in control logic | rsq_part 86.7% and 95%; rsq 93.3% and 95%; every survivor is recorded in `runs/mutants.rst` | `release-1.0` |
+| cells off the approved list | none | none in release 1.0's netlists; not run on `clean-4` | `release-1.0` |
+| outline | rsq_part 16,100 um2, rsq 97,500 um2 | 16,096 um2 and 97,489 um2 | `clean-4`, `release-1.0` |
+| static IR drop | 1.5% a level | rsq_part 0.62%; rsq 0.83% on VDD and 0.68% on VSS in release 1.0 (estimates: typical-only SRAM views) | `clean-4`, `release-1.0` |
+| power on the workload at TT | | rsq_part 38.8 mW; rsq 211.7 mW with the four partitions in release 1.0 (estimates: typical-only SRAM views) | `clean-4`, `release-1.0` |
+| DRC, LVS | clean | rsq_part clean; rsq clean in release 1.0 | `clean-4`, `release-1.0` |
+| RTL coverage | 90% lines and branches | rsq_part 100% and 100%; rsq 99.5% and 98.3% | `clean-4`, `release-1.0` |
+| mutants | 85% of 30, 70% of 20 in control logic | rsq_part 86.7% and 95%; rsq 93.3% and 95%; every survivor is recorded in `runs/mutants.rst` | `clean-4`, `release-1.0` |
 
 ## RTL freeze
 
@@ -40,18 +40,15 @@ The RTL is frozen at commit d86278f (`Set SKID_BEATS to 2`), the last change to 
 
 ## What is closed and what is open
 
-Closed in this pass: `make signoff` runs from a clean checkout (the first clean run stopped in the hold mender on an output port), the top's clock-pin slew and setup, the partition's clock-pin slew, and the boundary hold that flat timing had reported, which came from the check itself: it kept only one level's side of each net that crosses a partition pin (`runs/flat_stitch.rst`). Global routing now buffers far clock sinks on the routed parasitics, legalizes only new and resized cells, and repairs slew and hold once more after its incremental route (`runs/closure_3.rst`).
+Closed in this pass, on the partition: every miss of release 1.0 and of the trial `part-reread` (setup, output setup, input hold, slew and port skew). The scripted ECO stage is now the last stage of both levels and mends on the extracted wires of the routed database: slew by a buffer halfway along a net, late port registers by a clock buffer of their own fed from the net of their path nearest the mean arrival, hold one buffer at a time, and setup by `repair_timing` on the extracted parasitics, and it routes only the nets that it changed (`runs/closure_4.rst`, `doc/plan.rst`). The timing views of a `7_eco` database are written with propagated clocks (they were ideal at first, which `clean-4` showed at the top's tree stage).
 
-After the release, the flow reads the SDC again once each stage's parasitics exist, so that the port budgets count from a register at the mean arrival. A partition rebuilt with it (trial `part-reread`, `runs/closure_3.rst`) passes hold and ends OPEN on -6.9 ps of setup, 4 slew pins and 4 late port registers on one gated word; the top was not rebuilt, and the hand-off remains release 1.0.
+Open:
 
-Open in release 1.0, each in `signoff/pending`:
-
-- the partition's `cell_valid_reg`, which the tree stage's port-register buffer made later instead of earlier, and its output's setup;
-- hold at FF on the partition's input paths, because every stage read the SDC before its parasitics and so counted the input budgets from a register 29 ps after the mean at FF;
-- slew on a few partition pins that detailed routing lengthened round the SRAMs, and on a few top nets;
-- the top's hold at FF between the register tree and the gated lane trees (`doc/design_review.rst`, D4);
-- flat timing's 0.1 ps hold miss into `u_part2`;
-- the partition's gated words span the SRAMs, so some of their clock nets take long routes round the SRAMs (`runs/closure_3.rst`), which is behind the late port registers and the clock-net slew; the tree is about 380 ps deep and `axi_clk` meets `core_clk` through 21 buffers at its root.
+- `rsq`: the top's ECO stage stopped on a pin without access points (`DRT-1231`, `u_xbar.gen_lane[1].lane_data[145]_reg/SI`) on a net that it had not touched; taking up that cell's nets and routing again in the same session left 482 violations. The retry in a fresh session from a saved database, as the tool's notes advise, is not built. Until it is, the top has no hand-off database and no sign-off run on this commit (`signoff/pending`).
+- Own checks and the views were not run on `clean-4`.
+- The partition's gated buffer words span the SRAM row, because their registers follow the SRAM's read-data pins, and the tree builder moves each word's clock gate to the centre of its registers, beside the SRAMs; their late port registers are mended at the ECO stage, not by the tree's structure (`runs/closure_4.rst`).
+- The partition's hold at FF ends 0.6 ps above zero in sign-off, on a scan hop; flat timing counted hold inside a block a few picoseconds worse than the block alone.
+- The top's `scan_in[26]` path into `u_part3/scan_in[2]` misses setup by 90.7 ps at SS in `func` with the `7_eco` partition views, where release 1.0 met top setup by 62.1 ps; not analysed.
 
 ## Layout of the repository
 
@@ -81,4 +78,4 @@ It runs `signoff` on the RTL and bench of both levels (lock, design, bench), pla
 
 ## Build and hand-off
 
-`make signoff` rebuilds both levels from synthesis to the hand-off database of each (`HANDOFF_rsq_part` and `HANDOFF_rsq` in `flow/pnr.mk`, both `6_final`), in about two hours on 15 cores, writes the views that integration receives (`make views`: GDS, LEF, Liberty at SS, TT and FF, Verilog, SPEF and the SDC of each mode, under `build/views/`), and runs `signoff` on both levels and the project's own checks. The views are described in `doc/integration.rst` and checked with `make check-views`. The ECO stage (`make eco-rsq_part`, `flow/lib/eco_stage.tcl`) is not part of the hand-off in this pass.
+`make signoff` rebuilds both levels from synthesis to the hand-off database of each (`HANDOFF_rsq_part` and `HANDOFF_rsq` in `flow/pnr.mk`, both `7_eco`: the routed database after the scripted ECO stage), in about two hours and a half on 15 cores, writes the views that integration receives (`make views`: GDS, LEF, Liberty at SS, TT and FF, Verilog, SPEF and the SDC of each mode, under `build/views/`), and runs `signoff` on both levels and the project's own checks. The views are described in `doc/integration.rst` and checked with `make check-views`. The ECO stage (`flow/lib/eco_stage.tcl`, `doc/plan.rst`) mends, on the extracted wires of `6_final`, the last slew, port-clock, hold and setup misses, and routes only the nets that it changed.
