@@ -221,12 +221,12 @@ The budgets are those of the functional SDC. Each is a delay outside RSQ, counte
    * - ``scan_in[0]`` to ``scan_in[39]``, ``scan_out[0]`` to ``scan_out[39]``
      - ``core_clk``
      - in, out
-     - 500 (functional), 1,500 (shift)
+     - 200 (functional), 1,500 (shift)
      - ``BUFx4_ASAP7_75t_R``, 4 fF
    * - ``scan_in[40]``, ``scan_out[40]``
      - ``axi_clk``
      - in, out
-     - 500 (functional), 1,500 (shift)
+     - 200 (functional), 1,500 (shift)
      - ``BUFx4_ASAP7_75t_R``, 4 fF
    * - ``core_rst_n``, ``axi_rst_n``
      - asynchronous

@@ -608,7 +608,7 @@ A scripted ECO stage on the routed database of either level (``flow/lib/eco_stag
 - nets with a pin over 185 ps of slew at SS get a buffer halfway between the driver and the middle of their loads (a clock buffer on a clock net). A ``repair_design`` on placement parasitics, used here before, put 380 buffers into 190 nets that the estimate, not the extraction, put over the limit, and rerouted 6,092 nets;
 - hold is mended as above, at both corners.
 
-Setup is then repaired with a margin of 10 ps, on the extracted parasitics too: with the incremental global route open, the resizer times on the parasitics read from the SPEF and counts the new nets as ideal. On placement parasitics, as the stage did before, it saw the head report's outputs meet with 15 ps to spare where the extraction gave -7 ps. Feeding the head report registers' clock buffer from one buffer further up mended their output setup on the extracted parasitics but left their output hold at FF 8 ps short (trial ``eco-part-c``, stopped before its route), and was taken out. Only new and resized cells are legalized, each with a free site on either side, and only the nets that changed, with those of the cells within 2 um in the same row and the rows above and below, lose their wires and are routed again, while the neighbours' clock nets keep theirs. If the router stops on a pin without access points (``DRT-1231``), on a net that the stage did not touch, the nets of that pin's cell lose their wires too and the route runs again, three times at most; the stage finds the pin in its log (``STAGE_LOG``, set by ``flow/pnr.mk``). In the second pass the stage, then with a slew repair on placement parasitics and clock edits that moved registers up the tree, either stopped on such a pin or lost hold at FF (``runs/closure_part.rst``, ``runs/closure_top.rst``).
+Setup is then repaired with a margin of 10 ps, on the extracted parasitics too: with the incremental global route open, the resizer times on the parasitics read from the SPEF and counts the new nets as ideal. On placement parasitics, as the stage did before, it saw the head report's outputs meet with 15 ps to spare where the extraction gave -7 ps. Feeding the head report registers' clock buffer from one buffer further up mended their output setup on the extracted parasitics but left their output hold at FF 8 ps short (trial ``eco-part-c``, stopped before its route), and was taken out. Only new and resized cells are legalized, each with a free site on either side, and only the nets that changed, with those of the cells within 2 um in the same row and the rows above and below, lose their wires and are routed again, while the neighbours' clock nets keep theirs. If the router stops on a pin without access points (``DRT-1231``), on a net that the stage did not touch, or leaves violations, every signal wire but the kept clock nets' is destroyed and all signal nets are routed again on their global routes, so that the router finds access points for every cell. At the top, ``clean-4`` stopped so in the third pass, in the dense centre of the crossbar, and a second route of the changed nets with those of the named pin's cell, in the same session, kept 482 violations through 64 passes; the top's stage (``eco_route_scope signal`` in ``flow/rsq/eco.tcl``) therefore routes every signal net at once, which took 17 minutes in its route stage, while the partition's routes only the changed nets. In the second pass the stage, then with a slew repair on placement parasitics and clock edits that moved registers up the tree, either stopped on such a pin or lost hold at FF (``runs/closure_part.rst``, ``runs/closure_top.rst``).
 
 Partition port budgets
 ----------------------
@@ -625,7 +625,7 @@ The links come from the die pins, where the PCS leaves 470 ps. A further 30 ps c
 
 The cell bus of an outer partition runs about 250 um in one cycle, through the 12 um channel and the inner partition's feedthrough, to the top's input register. The cell register is given 200 ps from clock to pin, so its output delay is 1,176 − 35 − 200 = 941 ps. The feedthrough input arrives 220 ps after the clock (200 ps in the outer partition and 20 ps of channel). The feedthrough is given 300 ps across the partition, so its output delay is 1,176 − 35 − 220 − 300 = 621 ps, which the top spends on the wire from the inner partition's east edge to its input register. The first split gave the cell register 150 ps, which the partition's tree met with 6 ps to spare at best, while flat timing (889f3ff) found 979 ps of slack on the whole path at SS. The 50 ps moved to the partition come out of the top's wire after the feedthrough, which flat timing found far from binding.
 
-``scan_en`` is held at 0 by case analysis in functional mode and at 1 in shift mode, so it has no budget of its own in either mode. In shift mode the scan ports of the top carry 1,500 ps at the die pins, and the top's wire to a partition's scan pins is given 500 ps, so the partition sees 2,000 ps at its scan ports. In functional mode scan_in is held and scan_out is not read, and both carry a nominal 500 ps. The functional budgets are kept in shift mode.
+``scan_en`` is held at 0 by case analysis in functional mode and at 1 in shift mode, so it has no budget of its own in either mode. In shift mode the scan ports of the top carry 1,500 ps at the die pins, and the top's wire to a partition's scan pins is given 500 ps, so the partition sees 2,000 ps at its scan ports. In functional mode scan_in is held and scan_out is not read, and the partition's scan ports carry a nominal 500 ps. A partition's chain runs from the top's scan port to the partition's pin with no register between, so in functional mode the top's budget and its route share those 500 ps in the same way: the route from a south pin to the far partition takes up to 250 ps at SS and the partitions' registers sit up to 50 ps from the top's mean, which leaves the top's scan ports 200 ps. With 500 ps at the top too, the top delivered ``scan_in[26]`` to ``u_part3`` 760 ps after that partition's mean, and missed setup by 90.7 ps at SS once the partition's chain head had taken 13 hold buffers (``clean-4``). The functional budgets are kept in shift mode.
 
 .. list-table::
    :header-rows: 1

@@ -43,8 +43,8 @@ output_ns = [0.0, 1.3]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
 
 [[timing.port]]
 name = "scan_*"

@@ -210,12 +210,11 @@ proc destroy_changed_wires {start} {
   }
   destroy_wires [dict keys $changed]
   utl::info FLW 62 "[dict size $changed] nets to route again"
+  return [dict keys $changed]
 }
 
 proc check_route {drc_report} {
-  set stream [open $drc_report]
-  set violations [regexp -all {violation type} [read $stream]]
-  close $stream
+  set violations [route_violations $drc_report]
   if {$violations > 0} {
     utl::error FLW 64 "$violations routing violations are left, see $drc_report"
   }
@@ -238,34 +237,46 @@ proc report_clock_pin_slew {file} {
 }
 
 # The router can stop on a pin without access points (DRT-1231) on a net that the ECO did
-# not touch. The nets of that pin's cell then lose their wires too, and the route runs again,
-# three times at most. The pin is named only in the log, which the stage finds in STAGE_LOG.
-proc route_changed_nets {drc_report} {
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc_report} message]} {
+# not touch. At the top, where the changed cells sit in the dense centre of the crossbar, it
+# stopped so in its third pass, and a second route of the changed nets and of that pin's
+# cell in the same session kept 482 violations (M2 spacing and shorts between new and kept
+# wires) through 64 passes (clean-4). A stop, or violations left, therefore destroy every
+# signal wire but the clock nets' that the ECO kept, and all of them are routed again on
+# their global routes; the router then finds access points for every cell. With scope
+# "signal" that is the first route.
+proc route_changed_nets {drc_report changed_nets scope} {
+  if {$scope eq "changed"} {
+    set failed [catch {detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc_report} message]
+    if {$failed && ![string match *DRT-1231* $message]} {
+      error $message
+    }
+    if {!$failed && [route_violations $drc_report] == 0} {
       return
     }
-    if {$attempt >= 3 || ![string match *DRT-1231* $message] || ![info exists ::env(STAGE_LOG)]} {
-      error $message
+    if {$failed} {
+      utl::warn FLW 83 "routing of the changed nets stopped on a pin without access points"
+    } else {
+      utl::warn FLW 84 "[route_violations $drc_report] violations left after routing the changed nets"
     }
-    set stream [open $::env(STAGE_LOG)]
-    set log [read $stream]
-    close $stream
-    set nets {}
-    foreach {line pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
-      set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-      foreach net [signal_nets [$iterm getInst]] {
-        if {[$net getSigType] ne "CLOCK"} {
-          dict set nets $net 1
-        }
-      }
-    }
-    if {[dict size $nets] == 0} {
-      error $message
-    }
-    destroy_wires [dict keys $nets]
-    utl::warn FLW 83 "routing stopped on a pin without access points, [dict size $nets] nets of its cells to route again"
+  } elseif {$scope ne "signal"} {
+    utl::error FLW 85 "eco_route_scope is $scope, not changed or signal"
   }
+  set nets $changed_nets
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND CLOCK}} {
+      lappend nets $net
+    }
+  }
+  destroy_wires [lsort -unique $nets]
+  utl::info FLW 86 "every signal net routed again on its global route, [llength [lsort -unique $nets]] nets"
+  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc_report
+}
+
+proc route_violations {drc_report} {
+  set stream [open $drc_report]
+  set violations [regexp -all {violation type} [read $stream]]
+  close $stream
+  return $violations
 }
 
 # The registers that a port reaches through logic, either side, as signoff counts them for

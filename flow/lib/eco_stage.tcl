@@ -56,11 +56,11 @@ report_clock_pin_slew $build_dir/reports/7_eco_buffered_clock_slew.rpt
 report_corners 7_eco_placed
 
 legalize_changed_cells $start
-destroy_changed_wires $start
+set changed_nets [destroy_changed_wires $start]
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_eco_congestion.rpt
 
 # detailed route of the changed nets, every other wire kept
-route_changed_nets $build_dir/reports/7_eco_drc.rpt
+route_changed_nets $build_dir/reports/7_eco_drc.rpt $changed_nets $eco_route_scope
 check_route $build_dir/reports/7_eco_drc.rpt
 check_antennas -report_file $build_dir/reports/7_eco_antennas.rpt
 

@@ -12,4 +12,6 @@ set eco_port_registers 0
 set eco_hold_margin 12.0
 set eco_slew_limit 185.0
 set eco_setup_margin 10.0
+# routing only the changed nets left violations in the crossbar's dense centre (clean-4)
+set eco_route_scope signal
 source flow/lib/eco_stage.tcl

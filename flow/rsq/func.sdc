@@ -69,17 +69,23 @@ set_false_path -hold -from [get_ports axi_rst_n]
 
 # scan
 # the tester holds scan_in and ignores scan_out in functional mode, so these budgets only keep the ports timed
+# A partition's chains run from the top's scan ports to its pins without a register, so the top's
+# budget and its route to the pin share the partition's budget of 500 ps: the route from a south
+# pin to the far partition takes up to 250 ps at SS, and the partitions' registers sit up to 50 ps
+# from the top's mean, which leaves 200 ps. With 500 ps here the top delivered scan_in[26] to
+# u_part3 760 ps after the partition's mean and missed setup by 90.7 ps (clean-4). In shift mode
+# the top's 1500 ps sit within the partition's 2000 ps in the same way.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 40} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_arrival -max 500 [get_ports $core_scan_in]
+set_input_delay {*}$core_arrival -max 200 [get_ports $core_scan_in]
 set_input_delay {*}$core_arrival -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_arrival -max 500 [get_ports $core_scan_out]
+set_output_delay {*}$core_arrival -max 200 [get_ports $core_scan_out]
 set_output_delay {*}$core_arrival -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$axi_arrival -max 500 [get_ports {scan_in[40]}]
+set_input_delay {*}$axi_arrival -max 200 [get_ports {scan_in[40]}]
 set_input_delay {*}$axi_arrival -min 0 [get_ports {scan_in[40]}]
-set_output_delay {*}$axi_arrival -max 500 [get_ports {scan_out[40]}]
+set_output_delay {*}$axi_arrival -max 200 [get_ports {scan_out[40]}]
 set_output_delay {*}$axi_arrival -min 0 [get_ports {scan_out[40]}]

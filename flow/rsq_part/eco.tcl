@@ -12,4 +12,5 @@ set eco_port_registers 1
 set eco_hold_margin 12.0
 set eco_slew_limit 185.0
 set eco_setup_margin 10.0
+set eco_route_scope changed
 source flow/lib/eco_stage.tcl
