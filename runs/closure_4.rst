@@ -68,3 +68,11 @@ Run by hand on that build:
 - ``signoff run --only timing`` (with clocks and sdc) on the top's ``6_final``, with the partition's report above: setup -90.7 ps at SS in ``func`` (``scan_in[26]`` into ``u_part3/scan_in[2]``), hold -1.4 ps at FF on 2 endpoints, 4 slew pins up to 226.7 ps; clocks and sdc pass.
 
 Not run on ``clean-4``: the views, the top's sign-off on a hand-off database, and the project's own checks. The retry after ``DRT-1231`` needs a fresh session from a database saved before the route, as the tool's notes advise.
+
+Top ECO with every signal net routed again (``eco-top-b``)
+---------------------------------------------------------
+
+The top's ``scan_in[26]`` miss was read on ``clean-4``'s views. The partition's chain head for ``scan_in[2]``, ``g_link[1].u_queue.buffer_cell[576]_reg``, is a register of the late gated word; after the tree it took 2 hold buffers (hold +11.2 ps at FF on placement parasitics), and the repairs of the global-route stage added 10 more, so the input reaches the register through 13 buffers, 457 ps at SS. On the ``7_eco`` database that input has +334 ps of hold at SS; the partition's view then carries a setup arc of 139 ps at ``scan_in[2]`` (-155.5 ps in release 1.0). The top budgeted its functional scan ports at 500 ps and took 220 ps of buffered wire to ``u_part3``, so it delivered the input 760 ps after the partition's mean, where the partition's budget is 500 ps. The top's functional scan budget is now 200 ps, derived in ``doc/plan.rst`` as the shift budgets already were; the over-repaired chain head inside the partition is left as it is.
+
+``eco-top-b`` (commit f473379) ran the top's ECO stage, now routing every signal net again on its global route, on the ``6_final`` database of ``clean-4`` with the new constraints, with 6 threads, and then ``signoff run signoff/rsq.toml -j 6`` on its hand-off database, with the partition's report of ``clean-4``. The stage mended 25 slew nets and 140 hold endpoints, and its setup repair left no miss; the route of 37,042 nets ended with 0 violations in 6 passes. Sign-off: setup +42.0 ps at SS, hold +5.6 ps at FF, DRC and LVS clean, static drop 0.86%, power 212.0 mW; 28 checks pass. Two fail: slack only on its pending row, which has nothing left to cover, and electrical on one pin, ``_23887_/C``, at 202.8 ps, which was 183.1 ps on ``6_final``, under the stage's 185 ps, and rose with the new routes. The top now mends slew from 170 ps (commit 32c6b7a), 88 pins on ``clean-4``'s ``6_final`` against 28 over 185 ps.
+

@@ -512,6 +512,17 @@ Every run below was made with the scripts of the commit named and the flow's pin
      - 482 after the ECO's retry
      - -
      - -
+   * - ``eco-top-b``
+     - f473379
+     - rsq
+     - ECO on ``6_final`` of ``clean-4``, every signal net routed again; sign-off
+     - +42.0 (flow and sign-off)
+     - 0
+     - +5.6 (FF)
+     - -
+     - 0
+     - 37,042 nets routed again; slew 202.8 ps on 1 pin
+     - -
 
 The synthesis slack of ``rsq`` leaves out every path through the partitions, whose Liberty views did not yet exist. The top's synthesis counts include 1,039 tie cells on the unused feedthrough inputs of ``u_part0`` and ``u_part3``.
 
