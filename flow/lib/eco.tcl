@@ -388,7 +388,11 @@ proc early_port_registers {limit corner} {
 # they are found on the extracted parasitics: every net with a pin over limit gets a buffer
 # halfway between its driver and the middle of its loads, which splits the long wire and
 # drives the far part from a stronger cell. Clock nets take a clock buffer.
-proc mend_slew {limit master clock_master} {
+# The new buffer's net counts as ideal until the route, so its own slew is not seen here. A
+# BUFx4 drove 26 loads within the limit in the partition, and 58 loads, 8 by 27 um of AO221
+# inputs, at 210.8 ps at the top (clean-5), so a net of more than 32 loads gets the strong
+# master.
+proc mend_slew {limit master clock_master {strong_master BUFx12f_ASAP7_75t_R}} {
   set report $::build_dir/reports/mend_slew_[pid].rpt
   set_max_transition $limit [current_design]
   report_check_types -max_slew -violators > $report
@@ -424,6 +428,8 @@ proc mend_slew {limit master clock_master} {
     set buffer $master
     if {[$db_net getSigType] eq "CLOCK"} {
       set buffer $clock_master
+    } elseif {[llength $loads] > 32} {
+      set buffer $strong_master
     }
     incr ::slew_mend_count
     insert_buffer -buffer_cell $buffer -net $net -load_pins $loads -buffer_name slew_mend_$::slew_mend_count \
