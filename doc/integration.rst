@@ -183,7 +183,7 @@ The fabric must keep at most two versions live. It must not start version ``E+2`
 Port budgets
 ------------
 
-The budgets are those of the functional SDC. Each is a delay outside RSQ, counted from the mean clock arrival at the block's registers, and every minimum delay is 0 ps. In the shift mode the scan ports carry 1,500 ps and every other port keeps its functional budget. The driving cells and loads stand for the neighbour at the other end of a short wire, and the chip's wire and repeaters must fit in the budget.
+The budgets are those of the functional SDC. Each is a delay outside RSQ, counted from the mean clock arrival at the block's registers, and every minimum delay is 0 ps. In the shift mode the scan ports carry 1,500 ps and every other port keeps its functional budget. The functional scan budget of 200 ps is that of the current constraints (``clean-5``); release 1.0's SDC views carry 500 ps, which did not fit the partition's 500 ps with the top's route to it (``plan.rst``, Partition port budgets). The driving cells and loads stand for the neighbour at the other end of a short wire, and the chip's wire and repeaters must fit in the budget.
 
 .. list-table::
    :header-rows: 1

@@ -76,3 +76,19 @@ The top's ``scan_in[26]`` miss was read on ``clean-4``'s views. The partition's 
 
 ``eco-top-b`` (commit f473379) ran the top's ECO stage, now routing every signal net again on its global route, on the ``6_final`` database of ``clean-4`` with the new constraints, with 6 threads, and then ``signoff run signoff/rsq.toml -j 6`` on its hand-off database, with the partition's report of ``clean-4``. The stage mended 25 slew nets and 140 hold endpoints, and its setup repair left no miss; the route of 37,042 nets ended with 0 violations in 6 passes. Sign-off: setup +42.0 ps at SS, hold +5.6 ps at FF, DRC and LVS clean, static drop 0.86%, power 212.0 mW; 28 checks pass. Two fail: slack only on its pending row, which has nothing left to cover, and electrical on one pin, ``_23887_/C``, at 202.8 ps, which was 183.1 ps on ``6_final``, under the stage's 185 ps, and rose with the new routes. The top now mends slew from 170 ps (commit 32c6b7a), 88 pins on ``clean-4``'s ``6_final`` against 28 over 185 ps.
 
+Clean run ``clean-5``
+---------------------
+
+``make signoff THREADS=8`` from a clean checkout of commit f473379, with ``build/`` empty. The checkout was moved to 32c6b7a before the top's ECO stage (only ``flow/rsq/eco.tcl`` changed, which no earlier stage reads), and to 83cfcfe after it; each stage below names the commit of its scripts.
+
+- ``rsq_part``, synthesis to ECO stage (f473379): the same databases as ``clean-4``, compared file by file (``7_eco.def``); setup +10.1 ps at SS and hold +0.6 ps at FF in the flow. Sign-off within the make run: SIGNOFF PASS, 29 checks (``runs/signoff_rsq_part.txt``).
+- ``rsq``, synthesis to ``6_final`` (f473379, with the top's functional scan budget at 200 ps): -7.0 ps setup at SS and +8.5 ps hold at FF after the tree, +27.1 ps and +15.0 ps after global routing, +63.5 ps and -4.6 ps at FF at ``6_final``.
+- ``rsq`` ECO stage (32c6b7a): 55 slew nets over 170 ps, 178 hold buffers, every signal net (37,157) routed again with 0 violations; +53.1 ps setup at SS and +7.9 ps hold at FF. The make run's sign-off of the top failed electrical on 29 pins of one net up to 210.8 ps at SS: the mend's ``BUFx4`` drove 58 ``AO221`` inputs within 8 by 27 um, a net that counted as ideal until the route, and slack failed only on its pending row. The make run was stopped there.
+- ``rsq`` ECO stage again on the same ``6_final`` (83cfcfe, by hand, 6 threads, as the make run gives it): the mend gave that net a ``BUFx12f``; 0 routing violations; +52.9 ps setup at SS and +7.6 ps hold at FF. The partition's ECO stage at 83cfcfe, run on a copy of its ``6_final``, gave the same ``7_eco.def`` and parasitics.
+- The top's GDS (the make rule's command, by hand), ``make views``, ``signoff run signoff/rsq.toml -j 8`` and the own checks (``make -k`` of the six) ran on that build at 83cfcfe, with the date of ``flow/lib/eco.tcl`` set back so that make took the partition's databases as they were.
+
+Results:
+
+- ``rsq``: SIGNOFF PASS, 30 checks (``runs/signoff_rsq.txt``): setup +52.9 ps at SS, hold +7.6 ps at FF, port registers within 27.0 ps of the mean, clock-pin slew 28.1 ps, no slew miss, DRC and LVS clean, static drop 0.82%, power 212.1 mW, record within 2% of ``runs/signoff.csv``.
+- Own checks: cell list (SLVT 11.4% and 6.2% for the partition, 12.4% and 6.6% for the top, synthesized and routed), floorplan targets, scan shift (8 partition chains of up to 763 flops, 9 top chains of up to 792), four-state, and ``check-views`` (12 sessions and the top's netlist) pass. ``check-flat-timing`` passes in shift mode (28 group checks) and fails 2 of 28 in functional mode: hold from ``u_part1/cell_data[471]_reg`` into ``u_xbar.input_data[1][471]_reg``, -12.6 ps at SS and -3.9 ps at FF. The partition's register is clocked at 560.6 ps at SS and the top's at 660.8 ps, on a leaf of the top's register tree about 60 ps after the top's mean, and the data path is an inverter and the partition's output buffer. The top's sign-off, on the partition's views, passes hold on every endpoint; the 25 ps between the two is not analysed.
+

@@ -523,6 +523,39 @@ Every run below was made with the scripts of the commit named and the flow's pin
      - 0
      - 37,042 nets routed again; slew 202.8 ps on 1 pin
      - -
+   * - ``clean-5``
+     - f473379
+     - rsq_part
+     - clean make signoff, ECO stage, sign-off
+     - +10.1 (flow), +10.7 (sign-off)
+     - 0
+     - +0.6 (FF)
+     - 0 (global route)
+     - 0
+     - SIGNOFF PASS
+     - 59.9%
+   * - ``clean-5``
+     - f473379 to ``6_final``, 32c6b7a (ECO stage)
+     - rsq
+     - clean make signoff; sign-off electrical failed on one mended net
+     - +53.1 (flow)
+     - 0
+     - +7.9 (FF)
+     - 0 (global route)
+     - 0
+     - 29 slew pins up to 210.8 ps
+     - -
+   * - ``clean-5``
+     - 83cfcfe (ECO stage again, views, sign-off, own checks)
+     - rsq
+     - ECO stage on the same ``6_final``, sign-off
+     - +52.9 (flow and sign-off)
+     - 0
+     - +7.6 (FF)
+     - -
+     - 0
+     - SIGNOFF PASS; flat timing -12.6 ps hold at SS on one path
+     - -
 
 The synthesis slack of ``rsq`` leaves out every path through the partitions, whose Liberty views did not yet exist. The top's synthesis counts include 1,039 tie cells on the unused feedthrough inputs of ``u_part0`` and ``u_part3``.
 
