@@ -43,7 +43,7 @@ Closed in this pass: the top. Its ECO stage routes every signal net again on its
 
 Open:
 
-- Flat timing, functional mode: hold from `u_part1/cell_data[471]_reg` to `u_xbar.input_data[1][471]_reg` misses by 12.6 ps at SS and 3.9 ps at FF, where the top's sign-off on the partition's views passes hold. The top's register is clocked 100 ps after the partition's (660.8 against 560.6 ps at SS), on a leaf of the top's register tree 60 ps after the top's mean, and the data path is two cells. The other 26 functional and all 28 shift group checks pass (`signoff/pending`, row `flat_timing`).
+- Flat timing, functional mode: hold from `u_part1/cell_data[471]_reg` to `u_xbar.input_data[1][471]_reg` misses by 12.6 ps at SS and 3.9 ps at FF, where the top's sign-off on the partition's views passes hold. The top's register is clocked 100 ps after the partition's (660.8 against 560.6 ps at SS), on a leaf of the top's register tree 60 ps after the top's mean, and the data path is two cells. On the top's hand-off database the views give that endpoint +10.3 ps at SS and +11.0 ps at FF, so flat timing reads it 22.9 and 14.9 ps worse, about 5% of the partition's clock and data path (383 ps at SS): the views appear to carry no on-chip variation inside the partition, which is not confirmed. A hold margin of 30 ps on every endpoint that a partition drives would take 371 endpoints at SS and 959 at FF. The other 26 functional and all 28 shift group checks pass (`signoff/pending`, row `flat_timing`).
 - The partition's hold at FF ends 0.6 ps above zero in sign-off, on a scan hop; flat timing counted hold inside a block a few picoseconds worse than the block alone.
 - The partition's gated buffer words span the SRAM row, because their registers follow the SRAM's read-data pins, and the tree builder moves each word's clock gate to the centre of its registers, beside the SRAMs; their late port registers are mended at the ECO stage, not by the tree's structure (`runs/closure_4.rst`). The chain head of `scan_in[2]`, a register of such a word, took 12 hold buffers in the flow and keeps 334 ps of hold at SS on the hand-off database; the over-repair is not removed.
 - `axi_clk` still meets `core_clk` through a chain of 21 buffers at its root, not by the structure of its tree.
