@@ -89,6 +89,6 @@ Clean run ``clean-5``
 
 Results:
 
-- ``rsq``: SIGNOFF PASS, 30 checks (``runs/signoff_rsq.txt``): setup +52.9 ps at SS, hold +7.6 ps at FF, port registers within 27.0 ps of the mean, clock-pin slew 28.1 ps, no slew miss, DRC and LVS clean, static drop 0.82%, power 212.1 mW, record within 2% of ``runs/signoff.csv``.
+- ``rsq``: SIGNOFF PASS, 30 checks (``runs/signoff_rsq.txt``): setup +52.9 ps at SS, hold +7.6 ps at FF, port registers within 27.0 ps of the mean, clock-pin slew 28.1 ps, no slew miss, DRC and LVS clean, static drop 0.82%, power 212.1 mW, record within 2% of ``runs/signoff.csv`` (whose top rows came from ``eco-top-a``). ``signoff run signoff/rsq.toml -j 12 --record`` on the same build then passed the same checks (SIGNOFF PASS, record not compared) and rewrote the top's rows of ``runs/signoff.csv``, committed with these records; the partition's rows already held ``clean-5``'s figures, since its databases are those of ``eco-part-d`` and ``clean-4``.
 - Own checks: cell list (SLVT 11.4% and 6.2% for the partition, 12.4% and 6.6% for the top, synthesized and routed), floorplan targets, scan shift (8 partition chains of up to 763 flops, 9 top chains of up to 792), four-state, and ``check-views`` (12 sessions and the top's netlist) pass. ``check-flat-timing`` passes in shift mode (28 group checks) and fails 2 of 28 in functional mode: hold from ``u_part1/cell_data[471]_reg`` into ``u_xbar.input_data[1][471]_reg``, -12.6 ps at SS and -3.9 ps at FF. The partition's register is clocked at 560.6 ps at SS and the top's at 660.8 ps, on a leaf of the top's register tree about 60 ps after the top's mean, and the data path is an inverter and the partition's output buffer. The top's sign-off, on the partition's views, passes hold on every endpoint. A timing session on the top's ``7_eco`` with both corners gives that endpoint +10.3 ps at SS and +11.0 ps at FF through the views, 22.9 and 14.9 ps more than flat timing, about 5% of the partition's clock path and data path (383 ps at SS); this suggests that the views carry no on-chip variation inside the partition, which was not checked further. In that session, 371 endpoints at SS and 959 at FF whose worst hold path starts at a partition pin are within 30 ps, so a hold margin on all of them in the top's ECO stage would add on the order of a thousand buffers; it was not tried.
 
