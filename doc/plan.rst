@@ -673,6 +673,11 @@ The cell bus of an outer partition runs about 250 um in one cycle, through the 1
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R``, and every output drives 4 fF, which stand for the top's repeater and a short wire. The timing views of the partition are written without the driving cells, so that the clock port's driver is not counted into every arc.
 
+Partition views at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+OpenSTA's ``write_timing_model`` writes one delay table an arc, taken from the late analysis and without the derate: the clock-to-output of a partition pin is the longest path to it, over the larger of each cell pin's capacitance range. The top's 5% early derate then shortens that late figure, where flat timing shortens the early one. On a register, an inverter and a BUFx4 under four BUFx4 clock stages, the early path at SS is 241.0 ps and the view's arc 248.5 ps at the same load, 3% apart; on the partition's boundary path ``cell_data[471]`` of ``clean-5`` the two lay 24 ps apart on 403 ps, 5.6%, and the top on the views read that hold path 22.9 ps better at SS and 14.9 ps better at FF than flat timing (``runs/closure_4.rst``). The top's SDC of both modes therefore gives the partition views an early cell derate of 0.88 in place of 0.95. A view arc then reads at most 0.88/0.95 = 0.926 of its late figure, and 0.95 x 0.944 = 0.897 is needed to reach flat timing's early figure on that path, which leaves 1.7% (7 ps at SS). The setup side needs no change: late against late, both with 5%. The views' setup and hold checks at the partition's inputs also carry no derate of the partition's own tree; at the top they are left as written and flat timing (``make check-flat-timing``) is the check of those paths.
+
 Model checking of the release order
 -----------------------------------
 

@@ -18,6 +18,14 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x64]
 
+# The partition's views come from write_timing_model, which writes one table an arc from the
+# late analysis and without derate: the cells' larger pin capacitances, so a partition's
+# clock-to-output reads up to 6% longer than its early path (doc/plan.rst, "Partition views
+# at the top"). With the 5% early derate on top, hold from a partition pin would read up to
+# 23 ps better than flat timing; 0.88 on the views' delays covers 0.95 x 0.944 with 1.7% to
+# spare. Flat timing has no view, and -quiet keeps the line silent there.
+set_timing_derate -early -cell_delay 0.88 [get_lib_cells -quiet */rsq_part]
+
 # shift mode holds the scan enable high
 set_case_analysis 1 [get_ports scan_en]
 
