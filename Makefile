@@ -107,7 +107,7 @@ ci-early: place-rsq_part synth-rsq
 	signoff run signoff/rsq.toml --early $(BUILD)/rsq/1_synth.v --out $(CI_OUT)/early_rsq -j $(THREADS)
 
 # whole rebuild and sign-off, outside CI
-OWN_CHECKS := check-cells check-floorplan check-scan-shift check-flat-timing check-four-state check-views
+OWN_CHECKS := check-cells check-floorplan check-scan-shift check-flat-timing check-view-derate check-four-state check-views
 
 .PHONY: signoff
 signoff:

@@ -163,3 +163,32 @@ check-flat-timing-bad: check/flat_timing.tcl check/flat_timing_views.tcl check/s
 	@grep -q "^FLAT-TIMING FAIL func $(STAGE)" $(FLAT_DIR)/bad/slow.log
 	@grep -q "^func  ss setup release loop *FAIL slack *-" $(FLAT_DIR)/bad/slow.log
 	@echo "check-flat-timing-bad: missing parasitics, a missing port net and a slow partition rejected"
+
+# partition views against flat timing's early figure (doc/plan.rst, Partition views at the top)
+.PHONY: check-view-derate check-view-derate-bad
+VIEW_DERATE_DIR := $(CHECKS)/view_derate
+
+# corner, output folder, extra settings
+define view_derate_run
+	@rm -rf $(2) && mkdir -p $(2)
+	BLOCK=rsq_part CORNER=$(1) DATABASE=$(BUILD)/rsq_part/$(call level_stage,rsq_part).odb \
+		SPEF=$(BUILD)/rsq_part/$(call level_stage,rsq_part)_$(1).spef OUT_DIR=$(2) THREADS=4 $(3) \
+		$(CHECK_OPENROAD) check/view_derate.tcl > $(2)/check.log 2>&1; echo "exit $$?" >> $(2)/check.log
+	@grep "^VIEW-DERATE " $(2)/check.log || echo "VIEW-DERATE FAIL rsq_part $(1): no verdict in $(2)/check.log"
+endef
+
+check-view-derate: check/view_derate.tcl flow/rsq/func.sdc
+	$(call view_derate_run,ss,$(VIEW_DERATE_DIR)/ss)
+	$(call view_derate_run,ff,$(VIEW_DERATE_DIR)/ff)
+	@for corner in ss ff; do tail -n 1 $(VIEW_DERATE_DIR)/$$corner/check.log | grep -qx "exit 0" \
+		&& grep -q "^VIEW-DERATE PASS" $(VIEW_DERATE_DIR)/$$corner/check.log || exit 1; done
+
+# the plain 5% early derate must fail at SS, and a missing extraction must not pass
+check-view-derate-bad: check/view_derate.tcl
+	$(call view_derate_run,ss,$(VIEW_DERATE_DIR)/bad_derate,DERATE=0.95)
+	@! tail -n 1 $(VIEW_DERATE_DIR)/bad_derate/check.log | grep -qx "exit 0"
+	@grep -q "^VIEW-DERATE FAIL rsq_part .* against the views' early derate 0.950" $(VIEW_DERATE_DIR)/bad_derate/check.log
+	$(call view_derate_run,ss,$(VIEW_DERATE_DIR)/bad_stage,DATABASE=$(BUILD)/rsq_part/2_floorplan.odb SPEF=$(BUILD)/rsq_part/2_floorplan_ss.spef)
+	@! tail -n 1 $(VIEW_DERATE_DIR)/bad_stage/check.log | grep -qx "exit 0"
+	@grep -q "^VIEW-DERATE FAIL rsq_part ss: .*2_floorplan_ss.spef is missing" $(VIEW_DERATE_DIR)/bad_stage/check.log
+	@echo "check-view-derate-bad: the plain early derate and a database without extraction rejected"

@@ -3,7 +3,7 @@ RSQ integration notes
 
 RSQ is delivered as one hard block, ``rsq``, of 565.056 x 172.53 um. It contains four copies of the hardened partition ``rsq_part`` and eight group-table SRAMs, and is routed on M1 to M7 with its power grid on M8 and M9. The ports and registers are specified in ``interface.rst`` and the structure in ``plan.rst``. These notes give what the chip must provide at the block's pins and what the hand-off views contain.
 
-RSQ is not signed off. The open items are listed at the end of these notes. The views come from release 1.0, one ``make signoff`` from a clean checkout of commit 85fbfd9 (run ``release-1.0``, ``runs/release_1_0.rst``). Figures that rest on a partition abstract or on the typical-only SRAM views are marked as estimates.
+Both levels are signed off: ``signoff`` gives SIGNOFF PASS for ``rsq_part`` and for ``rsq`` (levels included), and the project's own checks pass, on the build of ``clean-6``, one ``make signoff`` from a clean checkout of commit dbad795 (``runs/closure_5.rst``). The views and every figure below come from that build unless a figure names another run. Figures that rest on a partition abstract or on the typical-only SRAM views are marked as estimates. The points that the chip team should weigh are listed at the end of these notes.
 
 Views
 -----
@@ -39,16 +39,17 @@ Each Liberty file is written in an OpenROAD session with its corner alone, becau
 
 The ASAP7 platform has one set of extraction rules, so the slow and fast SPEF files hold the same parasitics, and the typical Liberty view is timed on the slow extraction. There is no separate typical SPEF.
 
-Integration tools must note three properties of the views:
+Integration tools must note four properties of the views:
 
 - The Liberty files give ``VDD`` and ``VSS`` as plain input pins, not as ``pg_pin`` groups, because OpenROAD's ``write_timing_model`` writes no supply groups. They must be tied to the supply nets, not treated as signals.
 - The SRAMs (``fakeram_256x128`` in each partition, ``fakeram_256x64`` at the top) have no layout in the kit, so they are empty cells in both GDS files. The chip's SRAM layouts must be merged in their place before DRC and LVS of the chip.
 - The SDC files source the sign-off tool's procedures (``/opt/signoff/sdc.tcl``), which set every port budget from the mean clock arrival at the block's registers (``-reference_pin``). A tool without that file must set the budgets itself, from the mean arrivals given under Clocks.
+- Each Liberty arc holds the block's late figure without derate: OpenSTA's ``write_timing_model`` takes no derate and times every arc with the larger end of each cell pin's capacitance range. A chip's early derate on the view therefore reads hold from the block's outputs better than the flat netlist gives it. RSQ's own top derates its partition views early by 0.88 in place of 0.95 for that reason (``plan.rst``, Partition views at the top). The chip should give ``rsq``'s views the same: at ``rsq``'s outputs the smallest ratio of the early derated arrival to the view's figure is 0.8995 at SS and 0.9008 at FF (``scan_out``, whose paths run through a partition), and 0.92 or more on the lane outputs (``check/view_derate.tcl`` on ``clean-6``). The setup and hold checks at the inputs carry no derate of the block's own clock tree either.
 
 Pins
 ----
 
-Every signal pin is on the north or the south edge, 0.24 um deep from the die edge and as wide as its layer's wire. Pins on two layers alternate between them, starting with M5, so each layer carries every second pin at twice the step given. Positions are the pin centres from the west edge of the die, in the placed and routed database of ``release-1.0`` (the same as in ``route-top-1`` and ``route-top-4``). They are set by ``flow/rsq/floorplan.tcl`` from the partition outlines, which the flow sizes from the synthesized netlist, so they move only if the partition's size changes.
+Every signal pin is on the north or the south edge, 0.24 um deep from the die edge and as wide as its layer's wire. Pins on two layers alternate between them, starting with M5, so each layer carries every second pin at twice the step given. Positions are the pin centres from the west edge of the die, in the abstract of ``clean-6``, whose first and last pin of each group lie where release 1.0's table gave them. They are set by ``flow/rsq/floorplan.tcl`` from the partition outlines, which the flow sizes from the synthesized netlist, so they move only if the partition's size changes.
 
 .. list-table:: North edge, west to east
    :header-rows: 1
@@ -115,7 +116,7 @@ Every signal pin is on the north or the south edge, 0.24 um deep from the die ed
    * - ``s_axi_*`` in alphabetical order: ``araddr``, ``arready``, ``arvalid``, ``awaddr``, ``awready``, ``awvalid``, ``bready``, ``bresp``, ``bvalid``, ``rdata``, ``rready``, ``rresp``, ``rvalid``, ``wdata``, ``wready``, ``wstrb``, ``wvalid``, bits from 0
      - 275.280
      - 338.172
-     - M5, M7
+     - M7, M5
      - 0.556
 
 The steps are those of the routing tracks nearest an even spread, so single steps differ from the mean by up to one track. The link pins over P2 and P3 keep the link order of the PCS, and the bits cross to the mirrored partitions inside the block. The east and west edges have no pins.
@@ -130,7 +131,7 @@ Clocks
 
 ``core_clk`` runs at 850 MHz (1.176 ns). ``axi_clk`` runs at 425 MHz and must be made from ``core_clk`` by a divide-by-two outside RSQ, with its rising edges on every second rising edge of ``core_clk``. Both SDC files declare the two clocks on their own ports with their rising edges at time 0, and every crossing between them is timed as an ordinary single-cycle path with no synchronizer. The phase of ``axi_clk`` is therefore part of the timing contract: the rising edges of the two clocks must reach RSQ's pins at the same time, and any skew between the two pins is taken directly from the 8 ps of hold uncertainty between the domains. Inside RSQ the ``axi_clk`` root is buffered so that its mean arrival matches that of the ``core_clk`` registers.
 
-Each clock has an insertion delay inside RSQ. The port budgets count from the mean arrival of the clock at the block's registers, so the chip's clock tree must reach each RSQ clock pin earlier, by that mean arrival, than it reaches the PCS and traffic manager flops at the other end of the ports. The mean arrivals at the registers of the routed top (``release-1.0``, ``reports/6_final_clock_arrivals.rpt``, on ``6_final`` with its extracted parasitics) are:
+Each clock has an insertion delay inside RSQ. The port budgets count from the mean arrival of the clock at the block's registers, so the chip's clock tree must reach each RSQ clock pin earlier, by that mean arrival, than it reaches the PCS and traffic manager flops at the other end of the ports. The mean arrivals at the registers of the routed top (``clean-6``, ``reports/7_eco_clock_arrivals.rpt``, on the hand-off database ``7_eco`` with its extracted parasitics) are:
 
 .. list-table::
    :header-rows: 1
@@ -139,13 +140,13 @@ Each clock has an insertion delay inside RSQ. The port budgets count from the me
      - late at SS (ps)
      - early at FF (ps)
    * - ``core_clk``
-     - 654.9 (615.9 to 728.0)
-     - 345.1 (318.5 to 396.8)
+     - 649.3 (601.9 to 705.3)
+     - 341.6 (320.1 to 385.2)
    * - ``axi_clk``
-     - 632.0 (629.8 to 634.6)
-     - 326.1 (324.4 to 328.0)
+     - 632.8 (628.4 to 636.0)
+     - 326.4 (322.8 to 328.8)
 
-The mean counts the top's own registers, and the top's register groups are balanced against the partitions' registers (``plan.rst``, Clock distribution). Inside a partition the registers lie 329.4 ps after its clock pin at SS, 254.2 ps at TT and 210.4 ps at FF on average (``release-1.0``, written with each view as ``rsq_part_*.insertion``); at the top these figures rest on the partition's abstract and are estimates. The typical corner was not measured for the top in this run.
+The mean counts the top's own registers, and the top's register groups are balanced against the partitions' registers (``plan.rst``, Clock distribution). This report is taken in a session with both corners loaded. The sign-off run, one corner a session, measures the mean arrival from which the SDC counts the port budgets as 611.4 ps at SS, 452.6 ps at TT and 363.7 ps at FF for ``core_clk``, and 596.5, 440.0 and 346.7 ps for ``axi_clk`` (``report.json`` of ``signoff run signoff/rsq.toml``, ``clock_arrival_*``). Inside a partition the registers lie 331.9 ps after its clock pin at SS, 256.9 ps at TT and 213.1 ps at FF on average (``clean-6``, written with each view as ``rsq_part_*.insertion``); at the top these figures rest on the partition's abstract and are estimates.
 
 The clock source must give both clocks a slew within the 200 ps design rule at the pins, and the 35 ps of setup and 8 ps of hold uncertainty of the SDC must cover the source's jitter and the chip's skew to RSQ.
 
@@ -183,7 +184,7 @@ The fabric must keep at most two versions live. It must not start version ``E+2`
 Port budgets
 ------------
 
-The budgets are those of the functional SDC. Each is a delay outside RSQ, counted from the mean clock arrival at the block's registers, and every minimum delay is 0 ps. In the shift mode the scan ports carry 1,500 ps and every other port keeps its functional budget. The functional scan budget of 200 ps is that of the current constraints (``clean-5``); release 1.0's SDC views carry 500 ps, which did not fit the partition's 500 ps with the top's route to it (``plan.rst``, Partition port budgets). The driving cells and loads stand for the neighbour at the other end of a short wire, and the chip's wire and repeaters must fit in the budget.
+The budgets are those of the functional SDC. Each is a delay outside RSQ, counted from the mean clock arrival at the block's registers, and every minimum delay is 0 ps. In the shift mode the scan ports carry 1,500 ps and every other port keeps its functional budget. The functional scan budget is 200 ps (``clean-5`` and later); release 1.0's SDC views carried 500 ps, which did not fit the partition's 500 ps with the top's route to it (``plan.rst``, Partition port budgets). The driving cells and loads stand for the neighbour at the other end of a short wire, and the chip's wire and repeaters must fit in the budget.
 
 .. list-table::
    :header-rows: 1
@@ -256,25 +257,25 @@ RSQ has one supply, ``VDD``, and ground, ``VSS``. The specification's static dro
      - drop on VSS
      - run
    * - one ``rsq_part``
-     - 38.49, of which 26.68 in its four SRAMs
-     - 55.0
-     - 0.62% (4.33 mV)
-     - 0.63% (4.39 mV)
-     - ``release-1.0``
+     - 38.76, of which 26.69 in its four SRAMs
+     - 55.4
+     - 0.61% (4.24 mV)
+     - 0.62% (4.31 mV)
+     - ``clean-6``
    * - ``rsq`` without the partitions
-     - 57.8
-     - 82.5
-     - 0.83% (5.78 mV at a table SRAM's clock buffer)
-     - 0.68% (4.77 mV)
-     - ``release-1.0``
+     - 57.2
+     - 81.8
+     - 0.86% (6.00 mV at a clock buffer of the top's register tree)
+     - 0.68% (4.73 mV)
+     - ``clean-6``
    * - all of RSQ
-     - 211.7
-     - 302.5
+     - 212.3
+     - 303.2
      -
      -
-     - ``release-1.0``
+     - ``clean-6``
 
-Every figure in this table is an estimate, because the SRAM views are typical only. The SRAMs draw 6.67 mW per 256x128 and 4.42 mW per 256x64 in this run, above the 4 mW and 2 mW that the specification assumes. Both levels meet their 1.5% share. The run is described in ``runs/release_1_0.rst``.
+Every figure in this table is an estimate, because the SRAM views are typical only. The SRAMs draw 6.67 mW per 256x128 and 4.43 mW per 256x64 in this run, above the 4 mW and 2 mW that the specification assumes. Both levels meet their 1.5% share. The run is described in ``runs/closure_5.rst``.
 
 SRAM models
 -----------
@@ -302,7 +303,7 @@ The following rest on the typical-only views and are estimates: every setup and 
 Open items
 ----------
 
-RSQ is handed off from release 1.0, not from a signed-off run. Each item below stands in ``signoff/pending`` with its figure and cause, from the release run and the project's flat timing (``runs/release_1_0.rst``, ``runs/signoff_rsq_part.txt``, ``runs/signoff_rsq.txt``).
+Nothing is open in ``signoff`` or in the project's own checks on ``clean-6`` (``signoff/pending`` is empty). The chip team should weigh these points, which ``README.md`` also lists:
 
 .. list-table::
    :header-rows: 1
@@ -310,28 +311,15 @@ RSQ is handed off from release 1.0, not from a signed-off run. Each item below s
    * - level
      - item
      - figure
-   * - ``rsq_part``
-     - slack
-     - setup -29.1 ps at SS on 8 outputs (``cell_valid``), and hold -8.8 ps at FF on 121 input paths (``link_data`` into the link registers)
-   * - ``rsq_part``
-     - clocks
-     - ``cell_valid_reg`` 69.3 ps after the mean clock arrival at SS against 58.8 ps
-   * - ``rsq_part``
-     - electrical
-     - slew over 200 ps on 10 pins at SS, worst 220.3 ps
-   * - ``rsq``
-     - slack
-     - hold -13.3 ps at FF on 50 endpoints (the cell pipeline's input registers into the lane registers)
-   * - ``rsq``
-     - electrical
-     - slew over 200 ps on 8 pins at SS, worst 249.3 ps
-   * - ``rsq``
-     - levels
-     - the partition's own verdict
    * - both
-     - flat timing
-     - hold at FF from ``partition_reset_n[2]_reg`` into ``u_part2`` misses by 0.1 ps; the other 27 boundary groups pass in both modes
-
-The hold misses at the partition's link inputs count from the mean clock arrival at FF. With the chip's clock reaching RSQ's ``core_clk`` pin by that mean ahead of the PCS flops, the ``link_*`` inputs need their 0 ps minimum at the pins to be met by about 9 ps more at the fast corner until the partition is rebuilt.
-
-Flat timing meets hold from ``axi_clk`` to ``core_clk`` at FF by 6.3 ps in ``release-1.0``, which is all the skew that the two clock pins may have in that direction.
+     - timing views
+     - The Liberty arcs are late figures without derate (see Views). The top derates its partition views early by 0.88; the views' setup and hold checks at a block's inputs carry no derate of the block's own tree, and flat timing gives the top-to-partition setup paths +3.9 ps at SS where the top's sign-off on the views reads +45.7 ps as its worst setup.
+   * - ``rsq_part``
+     - hold margin
+     - +0.6 ps at FF in sign-off, on a scan hop; flat timing, which counts hold inside a block a few picoseconds worse than the block alone, passes.
+   * - ``rsq``
+     - crossings
+     - flat timing meets hold from ``axi_clk`` to ``core_clk`` at FF by 8.9 ps, which is all the skew that the two clock pins may have in that direction. ``axi_clk`` meets ``core_clk`` through 21 buffers at its root.
+   * - both
+     - SRAM views
+     - every SRAM figure rests on the kit's typical-only view with a 10% derate (see SRAM models).

@@ -676,7 +676,7 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R``, and every output drives 4 fF, 
 Partition views at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-OpenSTA's ``write_timing_model`` writes one delay table an arc, taken from the late analysis and without the derate: the clock-to-output of a partition pin is the longest path to it, over the larger of each cell pin's capacitance range. The top's 5% early derate then shortens that late figure, where flat timing shortens the early one. On a register, an inverter and a BUFx4 under four BUFx4 clock stages, the early path at SS is 241.0 ps and the view's arc 248.5 ps at the same load, 3% apart; on the partition's boundary path ``cell_data[471]`` of ``clean-5`` the two lay 24 ps apart on 403 ps, 5.6%, and the top on the views read that hold path 22.9 ps better at SS and 14.9 ps better at FF than flat timing (``runs/closure_4.rst``). The top's SDC of both modes therefore gives the partition views an early cell derate of 0.88 in place of 0.95. A view arc then reads at most 0.88/0.95 = 0.926 of its late figure, and 0.95 x 0.944 = 0.897 is needed to reach flat timing's early figure on that path, which leaves 1.7% (7 ps at SS). The setup side needs no change: late against late, both with 5%. The views' setup and hold checks at the partition's inputs also carry no derate of the partition's own tree; at the top they are left as written and flat timing (``make check-flat-timing``) is the check of those paths.
+OpenSTA's ``write_timing_model`` writes one delay table an arc, taken from the late analysis and without the derate: the clock-to-output of a partition pin is the longest path to it, over the larger of each cell pin's capacitance range. The top's 5% early derate then shortens that late figure, where flat timing shortens the early one. On a register, an inverter and a BUFx4 under four BUFx4 clock stages, the early path at SS is 241.0 ps and the view's arc 248.5 ps at the same load, 3% apart. On the boundary path ``cell_data[471]`` of ``clean-5``, the top read hold through the views 22.9 ps better at SS and 14.9 ps better at FF than flat timing (``runs/closure_4.rst``). That gap, about 24 ps on an early path of about 400 ps without derate, asked for at most 0.95 x 0.944 = 0.897, and the top's SDC of both modes gives the partition views an early cell derate of 0.88 in place of 0.95, 1.7% below it. ``check/view_derate.tcl`` (``make check-view-derate``) measures the bound on the routed partition, in the view's own session with every input at 0 ps outside: for each output, rise and fall apart, the early derated arrival over the late arrival without derate. A derate at or below the smallest ratio reads no hold path from a partition output better than flat timing does. The check ends in ``VIEW-DERATE PASS`` or ``VIEW-DERATE FAIL`` for each corner, exits with 1 when the SDC's derate lies above the smallest ratio and with 2 when the SDC gives no derate, the extraction is missing or no output has a driver or an arrival, and is seen to fail by ``make check-view-derate-bad``. On the hand-off partition of ``clean-6`` the smallest ratio is 0.9130 at SS (``cell_data[511]``, 372.5 against 408.0 ps) and 0.9184 at FF, so 0.88 leaves 13.5 ps at SS and 9.4 ps at FF on those outputs for what the view session leaves out, such as the real clock slew at the pin (``runs/view_derate.rst``). The setup side needs no change: late against late, both with 5%. The views' setup and hold checks at the partition's inputs also carry no derate of the partition's own tree; at the top they are left as written and flat timing (``make check-flat-timing``) is the check of those paths.
 
 Model checking of the release order
 -----------------------------------

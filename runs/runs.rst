@@ -556,6 +556,28 @@ Every run below was made with the scripts of the commit named and the flow's pin
      - 0
      - SIGNOFF PASS; flat timing -12.6 ps hold at SS on one path
      - -
+   * - ``clean-6``
+     - dbad795
+     - rsq_part
+     - clean make signoff, ECO stage, sign-off
+     - +10.1 (flow), +10.7 (sign-off)
+     - 0
+     - +0.6 (FF)
+     - 0 (global route)
+     - 0
+     - SIGNOFF PASS
+     - 59.9%
+   * - ``clean-6``
+     - dbad795
+     - rsq
+     - clean make signoff, ECO stage, sign-off, own checks
+     - +45.7 (flow and sign-off)
+     - 0
+     - +7.5 (FF)
+     - 0 (global route)
+     - 0
+     - SIGNOFF PASS; flat timing passes in both modes
+     - 26.2%
 
 The synthesis slack of ``rsq`` leaves out every path through the partitions, whose Liberty views did not yet exist. The top's synthesis counts include 1,039 tie cells on the unused feedthrough inputs of ``u_part0`` and ``u_part3``.
 
@@ -572,8 +594,10 @@ Records
 - ``route_top.rst`` also holds the top's first routed pass
 - ``ir_top.rst``: the top's static drop and the grid that followed, judged by estimate
 - ``closure_part.rst`` and ``closure_top.rst``: the second pass of both levels, their ECO stages and sign-off runs
-- ``signoff_rsq_part.txt`` and ``signoff_rsq.txt``: excerpts of the release runs of both levels
+- ``signoff_rsq_part.txt`` and ``signoff_rsq.txt``: excerpts of the sign-off runs of both levels in the latest clean run (``clean-6``)
 - ``mutants.rst``: the surviving mutants of both levels and why each survives
 - ``closure_3.rst``: the clean rebuilds, the fixes of the global-route stage, and the trials after the release
 - ``release_1_0.rst``: release 1.0, its ``make signoff`` run and the release runs of both levels
 - ``closure_4.rst``: the clock gates of the buffer words, the ECO stage's trials, and the ECO stage as the hand-off of both levels
+- ``view_derate.rst``: the partition views against flat timing, the views' early derate at the top and its check
+- ``closure_5.rst``: the clean run ``clean-6`` of both levels, with its sign-off runs and own checks

@@ -2,36 +2,36 @@
 
 RSQ queues the cells of the 16 fabric links of an 800 Gb/s fabric interface chip in arrival order and releases up to two cells a cycle to the traffic manager, so that no cell of a newer configuration version leaves while an older one is still queued or in flight on any link. It is built on ASAP7 with an approved cell list at 850 MHz, from four copies of one hardened partition (`rsq_part`, four links and four 256x128 SRAMs each) and a top level (`rsq`, the epoch unit, the release scheduler, the group table in eight 256x64 SRAMs, the crossbar and the AXI4-Lite registers).
 
-![top level after its ECO stage, clean-5](runs/rsq_route.png)
+![top level after its ECO stage, clean-6](runs/rsq_route.png)
 
-![partition after its ECO stage, clean-4 and clean-5](runs/rsq_part_eco.png)
+![partition after its ECO stage, clean-6](runs/rsq_part_eco.png)
 
-Both levels are at **SIGNOFF PASS** on the build of `clean-5`: `rsq_part` with 29 checks passed and `rsq` with 30 (levels included). `clean-5` is a `make signoff THREADS=8` from a clean checkout of commit f473379. Two later commits came into that checkout before the stage that reads them, and no stage that had run reads either: 32c6b7a (the top's ECO stage mends slew from 170 ps) before the top's ECO stage, and 83cfcfe (a net of more than 32 loads gets a `BUFx12f` in the slew mend) after the top's first ECO stage, which then ran again by hand on the same `6_final`; the top's views, both sign-off runs and the project's own checks then ran on that build at 83cfcfe (`runs/closure_4.rst`). The partition's ECO stage at 83cfcfe gives the same database, compared file by file. The project's own checks pass but one: flat timing misses hold on one boundary path (below).
+Both levels are at **SIGNOFF PASS**, and the project's own checks pass, on the build of `clean-6`: one `make signoff THREADS=8` from a clean checkout of commit dbad795 with an empty `build/`, which ran uninterrupted in 152 minutes and ended with exit code 0 (`runs/closure_5.rst`). `rsq_part` passed 29 checks and `rsq` 30 (levels included). The later commits change only documents, records and the project's checks (`check-view-derate`, run by hand on that build); no stage of the flow reads them.
 
 - `rsq_part`: SIGNOFF PASS, 29 checks pass (frozen, antenna, rebuilt, levels and faults not applicable). Setup +10.7 ps at SS, hold +0.6 ps at FF, port registers within 46.8 ps of the mean clock arrival against 58.8 ps, clock-pin slew 46.4 ps, no slew violation, static drop 0.62%, power 38.8 mW (`runs/signoff_rsq_part.txt`).
-- `rsq`: SIGNOFF PASS, 30 checks pass (frozen, antenna, rebuilt and faults not applicable). Setup +52.9 ps at SS, hold +7.6 ps at FF, port registers within 27.0 ps of the mean, clock-pin slew 28.1 ps, no slew violation, DRC and LVS clean, static drop 0.82%, power 212.1 mW with the four partitions (`runs/signoff_rsq.txt`).
-- Own checks on `clean-5`: cell list and SLVT share (6.2% and 6.6% routed), floorplan targets, scan shift through every chain of both levels, four-state and the 13 view sessions pass; flat timing passes in shift mode and fails in functional mode on one path (`signoff/pending`, row `flat_timing`).
+- `rsq`: SIGNOFF PASS, 30 checks pass (frozen, antenna, rebuilt and faults not applicable). Setup +45.7 ps at SS, hold +7.5 ps at FF, port registers within 20.9 ps of the mean, clock-pin slew 28.7 ps, no slew violation, DRC and LVS clean, static drop 0.86%, power 212.3 mW with the four partitions (`runs/signoff_rsq.txt`).
+- Own checks on `clean-6`, within the make run: cell list and SLVT share (6.2% and 6.3% routed), floorplan targets, scan shift through every chain of both levels, flat timing in both modes at SS and FF (28 group checks each), four-state and the 13 view sessions pass. `check-view-derate` (the partition views' early derate against flat timing's early figure) passes at SS and FF, run by hand on the same build.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 850 MHz (1.176 ns) | rsq_part +10.7 ps; rsq +52.9 ps | `clean-5` |
-| hold at SS, TT and FF | no violation | rsq_part +0.6 ps at FF; rsq +7.6 ps at FF; flat timing -12.6 ps at SS and -3.9 ps at FF on one boundary path | `clean-5` |
-| clock-pin slew at TT | 60 ps | rsq_part 46.4 ps; rsq 28.1 ps | `clean-5` |
-| port registers from the mean clock arrival | 58.8 ps | rsq_part 46.8 ps; rsq 27.0 ps | `clean-5` |
-| data pin slew | 200 ps | both levels pass | `clean-5` |
+| core clock, setup at SS | 850 MHz (1.176 ns) | rsq_part +10.7 ps; rsq +45.7 ps; flat timing +3.9 ps (top into the partitions) | `clean-6` |
+| hold at SS, TT and FF | no violation | rsq_part +0.6 ps at FF; rsq +7.5 ps at FF; flat timing +8.9 ps at FF (`axi_clk` to `core_clk`) | `clean-6` |
+| clock-pin slew at TT | 60 ps | rsq_part 46.4 ps; rsq 28.7 ps | `clean-6` |
+| port registers from the mean clock arrival | 58.8 ps | rsq_part 46.8 ps; rsq 20.9 ps | `clean-6` |
+| data pin slew | 200 ps | both levels pass | `clean-6` |
 | throughput | 1.99 cells a cycle | 2.00, and 2.00 at `SKID_BEATS` 2, 3, 4, 6 and 8 | bench `workload`, `make sweep-skid` |
 | dropped cells in the workload | 0 | 0 | bench `workload` |
 | last marker to first newer cell | 16 cycles | 13 | bench `versions` |
-| partition size | about 26,000 cells | 25,340 synthesized | `clean-5` |
-| top size | about 22,300 cells (estimate corrected, `doc/plan.rst`) | 22,273 synthesized | `clean-5` |
-| cells off the approved list | none | none | `clean-5` |
-| SLVT share | 28% | rsq_part 11.4% synthesized, 6.2% routed; rsq 12.4% and 6.6% | `clean-5` |
-| outline | rsq_part 16,100 um2, rsq 97,500 um2 | 16,096 um2 and 97,489 um2 | `clean-5` |
-| static IR drop | 1.5% a level | rsq_part 0.62%; rsq 0.82% (estimates: typical-only SRAM views) | `clean-5` |
-| power on the workload at TT | | rsq_part 38.8 mW; rsq 212.1 mW with the four partitions (estimates: typical-only SRAM views) | `clean-5` |
-| DRC, LVS | clean | both levels clean | `clean-5` |
-| RTL coverage | 90% lines and branches | rsq_part 100% and 100%; rsq 99.5% and 98.3% | `clean-5` |
-| mutants | 85% of 30, 70% of 20 in control logic | rsq_part 86.7% and 95%; rsq 93.3% and 95%; every survivor is recorded in `runs/mutants.rst` | `clean-5` |
+| partition size | about 26,000 cells | 25,340 synthesized | `clean-6` |
+| top size | about 22,300 cells (estimate corrected, `doc/plan.rst`) | 22,273 synthesized | `clean-6` |
+| cells off the approved list | none | none | `clean-6` |
+| SLVT share | 28% | rsq_part 11.4% synthesized, 6.2% routed; rsq 12.4% and 6.3% | `clean-6` |
+| outline | rsq_part 16,100 um2, rsq 97,500 um2 | 16,096 um2 and 97,489 um2 | `clean-6` |
+| static IR drop | 1.5% a level | rsq_part 0.62%; rsq 0.86% (estimates: typical-only SRAM views) | `clean-6` |
+| power on the workload at TT | | rsq_part 38.8 mW; rsq 212.3 mW with the four partitions (estimates: typical-only SRAM views) | `clean-6` |
+| DRC, LVS | clean | both levels clean | `clean-6` |
+| RTL coverage | 90% lines and branches | rsq_part 100% and 100%; rsq 99.5% and 98.3% | `clean-6` |
+| mutants | 85% of 30, 70% of 20 in control logic | rsq_part 86.7% and 95%; rsq 93.3% and 95%; every survivor is recorded in `runs/mutants.rst` | `clean-6` |
 
 ## RTL freeze
 
@@ -39,15 +39,15 @@ The RTL is frozen at commit d86278f (`Set SKID_BEATS to 2`), the last change to 
 
 ## What is closed and what is open
 
-Closed in this pass: the top. Its ECO stage routes every signal net again on its global route (`eco_route_scope signal`), since routing only the changed nets stopped on a pin without access points (`DRT-1231`) in the crossbar's dense centre and a second route in the same session kept 482 violations (`clean-4`); the partition's stage routes only the nets that it changed, and falls back to the same full route on such a stop. The top's functional scan budget is 200 ps, within the partition's 500 ps with the top's route to the far partition, as the shift budgets already were (`scan_in[26]` missed setup into `u_part3` by 90.7 ps with 500 ps). The slew mend gives a net of more than 32 loads a `BUFx12f`, since the mend's own buffer drives a net that is ideal until the route, and the top mends from 170 ps, since the full route moved a pin from 183.1 to 202.8 ps (`runs/closure_4.rst`, `doc/plan.rst`).
+Closed in this pass: flat timing across the hierarchy. The partition's Liberty views, written by OpenSTA's `write_timing_model`, hold each arc's late figure without derate, so the top's 5% early derate read hold from a partition output up to 23 ps better than flat timing (`clean-5`: -12.6 ps at SS and -3.9 ps at FF on one boundary path). Both top SDC files now derate the views early by 0.88, and `make check-view-derate` measures the bound on the routed partition (smallest ratio 0.913 at SS and 0.918 at FF) and fails when the SDC's derate lies above it (`runs/view_derate.rst`, `doc/plan.rst`). `signoff/pending` is empty.
 
-Open:
+Open, with nothing of sign-off or of the project's checks failing:
 
-- Flat timing, functional mode: hold from `u_part1/cell_data[471]_reg` to `u_xbar.input_data[1][471]_reg` misses by 12.6 ps at SS and 3.9 ps at FF, where the top's sign-off on the partition's views passes hold. The top's register is clocked 100 ps after the partition's (660.8 against 560.6 ps at SS), on a leaf of the top's register tree 60 ps after the top's mean, and the data path is two cells. On the top's hand-off database the views give that endpoint +10.3 ps at SS and +11.0 ps at FF, so flat timing reads it 22.9 and 14.9 ps worse, about 5% of the partition's clock and data path (383 ps at SS): the views appear to carry no on-chip variation inside the partition, which is not confirmed. A hold margin of 30 ps on every endpoint that a partition drives would take 371 endpoints at SS and 959 at FF. The other 26 functional and all 28 shift group checks pass (`signoff/pending`, row `flat_timing`).
-- The partition's hold at FF ends 0.6 ps above zero in sign-off, on a scan hop; flat timing counted hold inside a block a few picoseconds worse than the block alone.
+- The views' setup and hold checks at the partition's inputs also carry no derate of the partition's own clock tree. Flat timing gives the top-to-partition setup paths +3.9 ps at SS, where the top's sign-off on the views gives +45.7 ps as its worst setup; flat timing (`make check-flat-timing`) is the check of those paths, and a derate of the views' checks was not tried. The chip's views of `rsq` have the same property (`doc/integration.rst`).
+- The partition's hold at FF ends 0.6 ps above zero in sign-off, on a scan hop; flat timing counted hold inside a block a few picoseconds worse than the block alone, and passes on this build.
 - The partition's gated buffer words span the SRAM row, because their registers follow the SRAM's read-data pins, and the tree builder moves each word's clock gate to the centre of its registers, beside the SRAMs; their late port registers are mended at the ECO stage, not by the tree's structure (`runs/closure_4.rst`). The chain head of `scan_in[2]`, a register of such a word, took 12 hold buffers in the flow and keeps 334 ps of hold at SS on the hand-off database; the over-repair is not removed.
-- `axi_clk` still meets `core_clk` through a chain of 21 buffers at its root, not by the structure of its tree.
-- No release run (`--release`) was made of `clean-5`; release 1.0 (tag `release-1.0`, `runs/release_1_0.rst`) remains the last release. `doc/integration.rst` still gives release 1.0's clock arrivals.
+- `axi_clk` still meets `core_clk` through a chain of 21 buffers at its root (`clean-6`), not by the structure of its tree.
+- The top's ECO stage routes every signal net again on its global route, since routing only the changed nets stopped on a pin without access points (`DRT-1231`) in the crossbar's dense centre (`clean-4`); only the partition's stage is incremental.
 
 ## Layout of the repository
 
@@ -57,7 +57,7 @@ Open:
 | `tb/` | testbench, reference model and SRAM models |
 | `model/` | Murphi models of the release order (`make model`) |
 | `flow/` | cell list, synthesis, constraints by mode, scan, floorplan, power grid, placement, clock tree and routing scripts per block |
-| `check/` | the project's own checks: cell list compliance, floorplan targets, four-state simulation, scan shift and flat timing |
+| `check/` | the project's own checks: cell list compliance, floorplan targets, four-state simulation, scan shift, flat timing and the partition views' derate |
 | `signoff/` | sign-off configuration of each level, with the locked limits |
 | `doc/` | specification (`plan.rst`, `interface.rst`), design review, integration notes |
 | `runs/` | run table, run records and layout pictures |
