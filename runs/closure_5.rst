@@ -51,6 +51,6 @@ Run by hand on the same build afterwards, with later commits whose changes no st
 
 - ``make check-view-derate`` and ``make check-view-derate-bad`` (``runs/view_derate.rst``).
 - ``check/view_derate.tcl`` on the top's ``7_eco`` with ``DERATE=0.88``, for the integration notes: the smallest ratio of flat early arrival to the view's figure at ``rsq``'s outputs is 0.8995 at SS (``scan_out[21]``, whose path runs through a partition view) and 0.9008 at FF; the lane outputs lie at 0.92 and above.
-- ``signoff run signoff/rsq_part.toml -j 4 --record`` and ``--release``, and ``signoff run signoff/rsq.toml -j 6 --record`` and ``--release``, each with its own ``--out``; their verdicts are given in ``README.md``.
+- ``signoff run signoff/rsq_part.toml -j 4 --record`` and ``--release``, and ``signoff run signoff/rsq.toml -j 6 --record`` and ``--release``, each with its own ``--out``: all four gave SIGNOFF PASS (``runs/release_2_0.rst``).
 
 The setup margin from the top into the partitions reads +3.9 ps in flat timing, where the top's sign-off on the views has +45.7 ps as its worst setup. The views' setup checks at the partition's inputs carry no derate of the partition's own clock tree either (``doc/plan.rst``, Partition views at the top); a derate of those checks was not tried, and flat timing remains the check of those paths.

@@ -601,3 +601,4 @@ Records
 - ``closure_4.rst``: the clock gates of the buffer words, the ECO stage's trials, and the ECO stage as the hand-off of both levels
 - ``view_derate.rst``: the partition views against flat timing, the views' early derate at the top and its check
 - ``closure_5.rst``: the clean run ``clean-6`` of both levels, with its sign-off runs and own checks
+- ``release_2_0.rst``: release 2.0, the build of ``clean-6`` and the record and release runs of both levels
