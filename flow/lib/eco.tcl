@@ -243,7 +243,7 @@ proc report_clock_pin_slew {file} {
 # wires) through 64 passes (clean-4). A stop, or violations left, therefore destroy every
 # signal wire but the clock nets' that the ECO kept, and all of them are routed again on
 # their global routes; the router then finds access points for every cell. With scope
-# "signal" that is the first route.
+# "signal" that is the first route. Both levels now use scope "changed".
 proc route_changed_nets {drc_report changed_nets scope} {
   if {$scope eq "changed"} {
     set failed [catch {detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc_report} message]

@@ -10,10 +10,14 @@ source flow/lib/clock.tcl
 set eco_clock_sinks 1
 set eco_port_registers 0
 set eco_hold_margin 12.0
-# Every signal net is routed again here, which took a pin from 183.1 to 202.8 ps of slew
-# (eco-top-b), so the top mends from 170 ps.
-set eco_slew_limit 170.0
+# Only the changed nets are routed again, so the top mends from 185 ps as the partition does.
+# With every signal net routed again (clean-6), it mended from 170 ps, since that route took
+# a pin from 183.1 to 202.8 ps of slew (eco-top-b).
+set eco_slew_limit 185.0
 set eco_setup_margin 10.0
-# routing only the changed nets left violations in the crossbar's dense centre (clean-4)
-set eco_route_scope signal
+# Only the changed nets and their neighbours' are routed again. On the routed database of
+# clean-6 that routed 5,053 nets clean in 8.5 minutes with no DRT-1231 (eco-top-inc-a);
+# in clean-4, whose stage then changed more cells in the crossbar's centre, it had stopped on
+# a pin without access points, and the stage falls back to every signal net if it does.
+set eco_route_scope changed
 source flow/lib/eco_stage.tcl
