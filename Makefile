@@ -126,4 +126,4 @@ signoff:
 .PHONY: pictures
 pictures:
 	convert $(BUILD)/rsq/reports/$(HANDOFF_rsq).png -resize 1000x -colors 64 runs/rsq_route.png
-	convert $(BUILD)/rsq_part/reports/$(HANDOFF_rsq_part).png -resize 500x -colors 64 runs/rsq_part_route.png
+	convert $(BUILD)/rsq_part/reports/$(HANDOFF_rsq_part).png -resize 500x -colors 64 runs/rsq_part_eco.png

@@ -44,12 +44,12 @@ Integration tools must note four properties of the views:
 - The Liberty files give ``VDD`` and ``VSS`` as plain input pins, not as ``pg_pin`` groups, because OpenROAD's ``write_timing_model`` writes no supply groups. They must be tied to the supply nets, not treated as signals.
 - The SRAMs (``fakeram_256x128`` in each partition, ``fakeram_256x64`` at the top) have no layout in the kit, so they are empty cells in both GDS files. The chip's SRAM layouts must be merged in their place before DRC and LVS of the chip.
 - The SDC files source the sign-off tool's procedures (``/opt/signoff/sdc.tcl``), which set every port budget from the mean clock arrival at the block's registers (``-reference_pin``). A tool without that file must set the budgets itself, from the mean arrivals given under Clocks.
-- Each Liberty arc holds the block's late figure without derate: OpenSTA's ``write_timing_model`` takes no derate and times every arc with the larger end of each cell pin's capacitance range. A chip's early derate on the view therefore reads hold from the block's outputs better than the flat netlist gives it. RSQ's own top derates its partition views early by 0.88 in place of 0.95 for that reason (``plan.rst``, Partition views at the top). The chip should give ``rsq``'s views the same: at ``rsq``'s outputs the smallest ratio of the early derated arrival to the view's figure is 0.8995 at SS and 0.9008 at FF (``scan_out``, whose paths run through a partition), and 0.92 or more on the lane outputs (``check/view_derate.tcl`` on ``clean-6``). The setup and hold checks at the inputs carry no derate of the block's own clock tree either.
+- Each Liberty arc holds the block's late figure without derate: OpenSTA's ``write_timing_model`` takes no derate and times every arc with the larger end of each cell pin's capacitance range. A chip's early derate on the view therefore reads hold from the block's outputs better than the flat netlist gives it. RSQ's own top derates its partition views early by 0.88 in place of 0.95 for that reason (``plan.rst``, Partition views at the top). The chip should give ``rsq``'s views the same: at ``rsq``'s outputs the smallest ratio of the early derated arrival to the view's figure is 0.8996 at SS and 0.9007 at FF (``scan_out``, whose paths run through a partition), and 0.92 or more on the lane outputs (``check/view_derate.tcl`` on ``clean-7``; 0.8995 and 0.9008 on ``clean-6``). The setup and hold checks at the inputs carry no derate of the block's own clock tree either.
 
 Pins
 ----
 
-Every signal pin is on the north or the south edge, 0.24 um deep from the die edge and as wide as its layer's wire. Pins on two layers alternate between them, starting with M5, so each layer carries every second pin at twice the step given. Positions are the pin centres from the west edge of the die, in the abstract of ``clean-6``, whose first and last pin of each group lie where release 1.0's table gave them. They are set by ``flow/rsq/floorplan.tcl`` from the partition outlines, which the flow sizes from the synthesized netlist, so they move only if the partition's size changes.
+Every signal pin is on the north or the south edge, 0.24 um deep from the die edge and as wide as its layer's wire. Pins on two layers alternate between them, starting with M5, so each layer carries every second pin at twice the step given. Positions are the pin centres from the west edge of the die, in the abstract of ``clean-6``, which ``clean-7`` wrote again byte for byte, and whose first and last pin of each group lie where release 1.0's table gave them. They are set by ``flow/rsq/floorplan.tcl`` from the partition outlines, which the flow sizes from the synthesized netlist, so they move only if the partition's size changes.
 
 .. list-table:: North edge, west to east
    :header-rows: 1
@@ -131,7 +131,7 @@ Clocks
 
 ``core_clk`` runs at 850 MHz (1.176 ns). ``axi_clk`` runs at 425 MHz and must be made from ``core_clk`` by a divide-by-two outside RSQ, with its rising edges on every second rising edge of ``core_clk``. Both SDC files declare the two clocks on their own ports with their rising edges at time 0, and every crossing between them is timed as an ordinary single-cycle path with no synchronizer. The phase of ``axi_clk`` is therefore part of the timing contract: the rising edges of the two clocks must reach RSQ's pins at the same time, and any skew between the two pins is taken directly from the 8 ps of hold uncertainty between the domains. Inside RSQ the ``axi_clk`` root is buffered so that its mean arrival matches that of the ``core_clk`` registers.
 
-Each clock has an insertion delay inside RSQ. The port budgets count from the mean arrival of the clock at the block's registers, so the chip's clock tree must reach each RSQ clock pin earlier, by that mean arrival, than it reaches the PCS and traffic manager flops at the other end of the ports. The mean arrivals at the registers of the routed top (``clean-6``, ``reports/7_eco_clock_arrivals.rpt``, on the hand-off database ``7_eco`` with its extracted parasitics) are:
+Each clock has an insertion delay inside RSQ. The port budgets count from the mean arrival of the clock at the block's registers, so the chip's clock tree must reach each RSQ clock pin earlier, by that mean arrival, than it reaches the PCS and traffic manager flops at the other end of the ports. The mean arrivals at the registers of the routed top (``clean-7``, ``reports/7_eco_clock_arrivals.rpt``, on the hand-off database ``7_eco`` with its extracted parasitics) are:
 
 .. list-table::
    :header-rows: 1
@@ -140,13 +140,13 @@ Each clock has an insertion delay inside RSQ. The port budgets count from the me
      - late at SS (ps)
      - early at FF (ps)
    * - ``core_clk``
-     - 649.3 (601.9 to 705.3)
-     - 341.6 (320.1 to 385.2)
+     - 649.5 (603.0 to 703.7)
+     - 341.8 (319.7 to 376.1)
    * - ``axi_clk``
-     - 632.8 (628.4 to 636.0)
-     - 326.4 (322.8 to 328.8)
+     - 632.4 (628.3 to 635.6)
+     - 326.2 (322.7 to 328.5)
 
-The mean counts the top's own registers, and the top's register groups are balanced against the partitions' registers (``plan.rst``, Clock distribution). This report is taken in a session with both corners loaded. The sign-off run, one corner a session, measures the mean arrival from which the SDC counts the port budgets as 611.4 ps at SS, 452.6 ps at TT and 363.7 ps at FF for ``core_clk``, and 596.5, 440.0 and 346.7 ps for ``axi_clk`` (``report.json`` of ``signoff run signoff/rsq.toml``, ``clock_arrival_*``). Inside a partition the registers lie 331.9 ps after its clock pin at SS, 256.9 ps at TT and 213.1 ps at FF on average (``clean-6``, written with each view as ``rsq_part_*.insertion``); at the top these figures rest on the partition's abstract and are estimates.
+The mean counts the top's own registers, and the top's register groups are balanced against the partitions' registers (``plan.rst``, Clock distribution). This report is taken in a session with both corners loaded. The sign-off run, one corner a session, measures the mean arrival from which the SDC counts the port budgets as 611.6 ps at SS, 452.7 ps at TT and 363.9 ps at FF for ``core_clk``, and 596.2, 439.7 and 346.5 ps for ``axi_clk`` (``report.json`` of ``signoff run signoff/rsq.toml``, ``clock_arrival_*``). Inside a partition the registers lie 331.9 ps after its clock pin at SS, 256.9 ps at TT and 213.1 ps at FF on average (``clean-6`` and ``clean-7``, written with each view as ``rsq_part_*.insertion``); at the top these figures rest on the partition's abstract and are estimates.
 
 The clock source must give both clocks a slew within the 200 ps design rule at the pins, and the 35 ps of setup and 8 ps of hold uncertainty of the SDC must cover the source's jitter and the chip's skew to RSQ.
 
@@ -261,21 +261,21 @@ RSQ has one supply, ``VDD``, and ground, ``VSS``. The specification's static dro
      - 55.4
      - 0.61% (4.24 mV)
      - 0.62% (4.31 mV)
-     - ``clean-6``
+     - ``clean-7``
    * - ``rsq`` without the partitions
      - 57.2
      - 81.8
-     - 0.86% (6.00 mV at a clock buffer of the top's register tree)
+     - 0.86% (6.03 mV at a clock buffer of the top's register tree)
      - 0.68% (4.73 mV)
-     - ``clean-6``
+     - ``clean-7``
    * - all of RSQ
      - 212.3
      - 303.2
      -
      -
-     - ``clean-6``
+     - ``clean-7``
 
-Every figure in this table is an estimate, because the SRAM views are typical only. The SRAMs draw 6.67 mW per 256x128 and 4.43 mW per 256x64 in this run, above the 4 mW and 2 mW that the specification assumes. Both levels meet their 1.5% share. The run is described in ``runs/closure_5.rst``.
+Every figure in this table is an estimate, because the SRAM views are typical only. The SRAMs draw 6.67 mW per 256x128 and 4.43 mW per 256x64 in this run, above the 4 mW and 2 mW that the specification assumes. Both levels meet their 1.5% share. The partition's figures are those of ``clean-6`` and ``clean-7``, whose partition results are the same; the runs are described in ``runs/closure_5.rst`` and ``runs/closure_6.rst``.
 
 SRAM models
 -----------
@@ -303,7 +303,7 @@ The following rest on the typical-only views and are estimates: every setup and 
 Open items
 ----------
 
-Nothing is open in ``signoff`` or in the project's own checks on ``clean-6`` (``signoff/pending`` is empty). The chip team should weigh these points, which ``README.md`` also lists:
+Nothing is open in ``signoff`` or in the project's own checks on ``clean-7`` (``signoff/pending`` is empty). The chip team should weigh these points, which ``README.md`` also lists:
 
 .. list-table::
    :header-rows: 1
@@ -313,13 +313,13 @@ Nothing is open in ``signoff`` or in the project's own checks on ``clean-6`` (``
      - figure
    * - both
      - timing views
-     - The Liberty arcs are late figures without derate (see Views). The top derates its partition views early by 0.88; the views' setup and hold checks at a block's inputs carry no derate of the block's own tree, and flat timing gives the top-to-partition setup paths +3.9 ps at SS where the top's sign-off on the views reads +45.7 ps as its worst setup.
+     - The Liberty arcs are late figures without derate (see Views). The top derates its partition views early by 0.88; the views' setup and hold checks at a block's inputs carry no derate of the block's own tree, and flat timing gives the top-to-partition setup paths +2.3 ps at SS (``clean-7``) where the top's sign-off on the views reads +44.0 ps as its worst setup.
    * - ``rsq_part``
      - hold margin
-     - +0.6 ps at FF in sign-off, on a scan hop; flat timing, which counts hold inside a block a few picoseconds worse than the block alone, passes.
+     - +0.6 ps at FF in sign-off, on a scan hop whose capture register the ECO stage put on a clock buffer of its own after the hold mend had counted that buffer's wires as ideal; flat timing, which counts hold inside a block a few picoseconds worse than the block alone, passes.
    * - ``rsq``
      - crossings
-     - flat timing meets hold from ``axi_clk`` to ``core_clk`` at FF by 8.9 ps, which is all the skew that the two clock pins may have in that direction. ``axi_clk`` meets ``core_clk`` through 21 buffers at its root.
+     - flat timing meets hold from ``axi_clk`` to ``core_clk`` at FF by 11.1 ps (``clean-7``), which is all the skew that the two clock pins may have in that direction. ``axi_clk`` meets ``core_clk`` through 21 buffers at its root.
    * - both
      - SRAM views
      - every SRAM figure rests on the kit's typical-only view with a 10% derate (see SRAM models).

@@ -584,7 +584,7 @@ Two edits follow on placement parasitics, at both levels. Register clock pins mo
 
 The tree builder moves each clock gate to the centre of the bounding box of the registers that it gates. The registers of a buffer word take their data from the SRAM's read-data pins, which stand along the SRAM's 84 um edge, so the first word of each cell buffer spreads from the bottom of the SRAM channels to above the SRAM row (y from 2 to 110 um in ``part-reread``), its gate lands beside an SRAM, and the word's tree spans the row: about 300 ps from the gate to the furthest registers at SS, where the other words take about 150 ps. A trial that moved each gate to the median of its registers before the tree (``gates-part``) changed nothing, because the tree builder moved the gates again, and it was taken out. The port registers of such a word that come out late are mended at the ECO stage (see Hold repair and the partition's ECO stage); keeping a word's registers together at placement, or a clock gate for each part of a word, is the structural fix and is not built.
 
-``axi_clk`` feeds only the register file. Its tree is shallower than the ``core_clk`` register tree, and buffers at its root bring its mean arrival within 15 ps of that of ``core_clk`` at SS, so that the register file's crossings need no hold buffers on every bit.
+``axi_clk`` feeds only the register file. Its tree is shallower than the ``core_clk`` register tree, and buffers at its root bring its mean arrival within 15 ps of that of ``core_clk`` at SS, so that the register file's crossings need no hold buffers on every bit. The two clocks enter at separate pins and share no net inside RSQ, so no part of the ``axi_clk`` tree can be common with the ``core_clk`` tree: the about 500 ps that ``axi_clk`` needs beyond its own tree of 116 registers at SS, because the top's ``core_clk`` registers sit about 610 ps into their tree behind the partitions' insertion, is uncommon path whether it stands as a chain at the root or is spread along a trunk. What the crossings rely on is that the chain follows ``core_clk`` from corner to corner: in ``clean-6`` the mean arrivals of ``axi_clk`` and ``core_clk`` at their registers were 632.3 and 648.3 ps late at SS and 326.2 and 341.1 ps early at FF (``reports/6_final_clock_arrivals.rpt``), and flat timing gave the crossings from ``axi_clk`` to ``core_clk`` +8.9 ps of hold at FF. A shorter chain needs a shorter ``core_clk`` insertion, that is a partition tree of about 150 ps from its pin (see above), which is not built.
 
 Scan chains follow the tree. After the tree, ``flow/scan/restitch.tcl`` walks each clock's tree depth first from its port, taking at each net the branch nearest the last flop and the flops of a leaf nearest first, and cuts the walk into the clock's chains. In the partition, 5,363 of 6,091 hops then join two flops on one leaf buffer, whose skew routing does not change. Hops between two leaves are given a hold margin of 30 ps after the tree and 25 ps after global routing, which covers the up to 40 ps that routing moved such hops at FF in the first pass.
 
@@ -605,10 +605,10 @@ A scripted ECO stage on the routed database of either level (``flow/lib/eco_stag
 
 - clock pins over 45 ps of slew at SS get a ``BUFx8`` among their loads more than 12 um from the leaf buffer;
 - in the partition, port registers clocked more than 45 ps after the mean arrival at SS get a ``BUFx8`` of their own at the register, fed from the net of their clock path whose arrival, with 20 ps for the buffer and 0.3 ps/um for the wire to the register, comes nearest the mean. The walk goes up through buffers only and never past a clock gate, so no register leaves its gated tree. Moving such a register one buffer up its tree, as the stage did before, gained too little on a gated word whose tree spans the SRAM row (124 ps late) and gave the moved registers 154 ps of clock slew at SS;
-- nets with a pin over 185 ps of slew at SS (170 ps at the top, whose route moves every signal net) get a buffer halfway between the driver and the middle of their loads (a clock buffer on a clock net, and a ``BUFx12f`` on a net of more than 32 loads, since the new buffer's net counts as ideal until the route and a ``BUFx4`` on 58 loads came out at 210.8 ps in ``clean-5``). A ``repair_design`` on placement parasitics, used here before, put 380 buffers into 190 nets that the estimate, not the extraction, put over the limit, and rerouted 6,092 nets;
+- nets with a pin over 185 ps of slew at SS get a buffer halfway between the driver and the middle of their loads (a clock buffer on a clock net, and a ``BUFx12f`` on a net of more than 32 loads, since the new buffer's net counts as ideal until the route and a ``BUFx4`` on 58 loads came out at 210.8 ps in ``clean-5``). A ``repair_design`` on placement parasitics, used here before, put 380 buffers into 190 nets that the estimate, not the extraction, put over the limit, and rerouted 6,092 nets;
 - hold is mended as above, at both corners.
 
-Setup is then repaired with a margin of 10 ps, on the extracted parasitics too: with the incremental global route open, the resizer times on the parasitics read from the SPEF and counts the new nets as ideal. On placement parasitics, as the stage did before, it saw the head report's outputs meet with 15 ps to spare where the extraction gave -7 ps. Feeding the head report registers' clock buffer from one buffer further up mended their output setup on the extracted parasitics but left their output hold at FF 8 ps short (trial ``eco-part-c``, stopped before its route), and was taken out. Only new and resized cells are legalized, each with a free site on either side, and only the nets that changed, with those of the cells within 2 um in the same row and the rows above and below, lose their wires and are routed again, while the neighbours' clock nets keep theirs. If the router stops on a pin without access points (``DRT-1231``), on a net that the stage did not touch, or leaves violations, every signal wire but the kept clock nets' is destroyed and all signal nets are routed again on their global routes, so that the router finds access points for every cell. At the top, ``clean-4`` stopped so in the third pass, in the dense centre of the crossbar, and a second route of the changed nets with those of the named pin's cell, in the same session, kept 482 violations through 64 passes; the top's stage (``eco_route_scope signal`` in ``flow/rsq/eco.tcl``) therefore routes every signal net at once, which took 17 minutes in its route stage, while the partition's routes only the changed nets. In the second pass the stage, then with a slew repair on placement parasitics and clock edits that moved registers up the tree, either stopped on such a pin or lost hold at FF (``runs/closure_part.rst``, ``runs/closure_top.rst``).
+Setup is then repaired with a margin of 10 ps, on the extracted parasitics too: with the incremental global route open, the resizer times on the parasitics read from the SPEF and counts the new nets as ideal. On placement parasitics, as the stage did before, it saw the head report's outputs meet with 15 ps to spare where the extraction gave -7 ps. Feeding the head report registers' clock buffer from one buffer further up mended their output setup on the extracted parasitics but left their output hold at FF 8 ps short (trial ``eco-part-c``, stopped before its route), and was taken out. Only new and resized cells are legalized, each with a free site on either side, and only the nets that changed, with those of the cells within 2 um in the same row and the rows above and below, lose their wires and are routed again, while the neighbours' clock nets keep theirs. If the router stops on a pin without access points (``DRT-1231``), on a net that the stage did not touch, or leaves violations, every signal wire but the kept clock nets' is destroyed and all signal nets are routed again on their global routes, so that the router finds access points for every cell. At the top, ``clean-4`` stopped so in the third pass, in the dense centre of the crossbar, and a second route of the changed nets with those of the named pin's cell, in the same session, kept 482 violations through 64 passes; the top's stage (``eco_route_scope signal`` in ``flow/rsq/eco.tcl``) therefore routed every signal net at once up to ``clean-6`` (38,487 nets, 14 minutes of detailed routing), and mended slew from 170 ps, since that route took a pin from 183.1 to 202.8 ps. Both levels now route only the changed nets (``eco_route_scope changed``) and mend slew from 185 ps: on the routed top of ``clean-6``, where the stage changes fewer cells in the crossbar's centre than in ``clean-4`` (13 slew buffers, 343 hold buffers), the route took 5,053 nets to no violation in 8.5 minutes without a stop (trial ``eco-top-inc-a``, ``runs/closure_6.rst``). The fall-back to every signal net stays in the stage for a stop. In the second pass the stage, then with a slew repair on placement parasitics and clock edits that moved registers up the tree, either stopped on such a pin or lost hold at FF (``runs/closure_part.rst``, ``runs/closure_top.rst``).
 
 Partition port budgets
 ----------------------

@@ -578,6 +578,50 @@ Every run below was made with the scripts of the commit named and the flow's pin
      - 0
      - SIGNOFF PASS; flat timing passes in both modes
      - 26.2%
+   * - ``eco-top-inc-a``
+     - 0f146a6, with the ECO settings of 55d0329
+     - rsq
+     - ECO on ``6_final`` of ``clean-6``, only the changed nets routed again; sign-off
+     - +44.0 (flow and sign-off)
+     - 0
+     - +9.2 (FF)
+     - -
+     - 0
+     - 5,053 nets routed again, no DRT-1231; SIGNOFF PASS
+     - -
+   * - ``eco-top-inc-b``
+     - 0f146a6, as ``eco-top-inc-a`` with a hold margin of 8 ps
+     - rsq
+     - ECO on ``6_final`` of ``clean-6``, only the changed nets routed again
+     - +43.9 (flow)
+     - 0
+     - +6.4 (FF)
+     - -
+     - 0
+     - 1,979 nets routed again, 85 hold buffers; not used
+     - -
+   * - ``clean-7``
+     - 55d0329
+     - rsq_part
+     - clean make signoff, ECO stage, sign-off
+     - +10.1 (flow), +10.7 (sign-off)
+     - 0
+     - +0.6 (FF)
+     - 0 (global route)
+     - 0
+     - SIGNOFF PASS; results those of ``clean-6``
+     - 59.9%
+   * - ``clean-7``
+     - 55d0329
+     - rsq
+     - clean make signoff, incremental ECO route, sign-off, own checks
+     - +44.0 (flow and sign-off)
+     - 0
+     - +10.3 (FF)
+     - 0 (global route)
+     - 0
+     - SIGNOFF PASS; flat timing passes in both modes
+     - 26.2%
 
 The synthesis slack of ``rsq`` leaves out every path through the partitions, whose Liberty views did not yet exist. The top's synthesis counts include 1,039 tie cells on the unused feedthrough inputs of ``u_part0`` and ``u_part3``.
 
@@ -594,7 +638,7 @@ Records
 - ``route_top.rst`` also holds the top's first routed pass
 - ``ir_top.rst``: the top's static drop and the grid that followed, judged by estimate
 - ``closure_part.rst`` and ``closure_top.rst``: the second pass of both levels, their ECO stages and sign-off runs
-- ``signoff_rsq_part.txt`` and ``signoff_rsq.txt``: excerpts of the sign-off runs of both levels in the latest clean run (``clean-6``)
+- ``signoff_rsq_part.txt`` and ``signoff_rsq.txt``: excerpts of the sign-off runs of both levels in the latest clean run (``clean-7``)
 - ``mutants.rst``: the surviving mutants of both levels and why each survives
 - ``closure_3.rst``: the clean rebuilds, the fixes of the global-route stage, and the trials after the release
 - ``release_1_0.rst``: release 1.0, its ``make signoff`` run and the release runs of both levels
@@ -602,3 +646,4 @@ Records
 - ``view_derate.rst``: the partition views against flat timing, the views' early derate at the top and its check
 - ``closure_5.rst``: the clean run ``clean-6`` of both levels, with its sign-off runs and own checks
 - ``release_2_0.rst``: release 2.0, the build of ``clean-6`` and the record and release runs of both levels
+- ``closure_6.rst``: the top's ECO stage with an incremental route, its trials, and the clean run ``clean-7``
