@@ -2,19 +2,19 @@ name,figure,value
 rsq,bench_cells_out_per_cycle,2
 rsq,bench_dropped_cells,0
 rsq,bench_marker_latency_cycles,13
-rsq,cell_area_um2,4891.17
+rsq,cell_area_um2,4890.07
 rsq,core_area_um2,95900.6
 rsq,die_area_um2,97489.1
 rsq,excepted_endpoints,8
 rsq,exceptions,8
-rsq,hold_slack_ns,0.007536
+rsq,hold_slack_ns,0.010258
 rsq,max_delays_ns,8.528
 rsq,period_ns,1.176
-rsq,power_mw,212.268
-rsq,setup_slack_ns,0.045666
+rsq,power_mw,212.269
+rsq,setup_slack_ns,0.043994
 rsq,synth_cells,22273
 rsq,timed_endpoints,31770
-rsq,wire_length_um,464980
+rsq,wire_length_um,465423
 rsq_part,bench_cells_out_per_cycle,2
 rsq_part,bench_dropped_cells,0
 rsq_part,bench_marker_latency_cycles,13
