@@ -3,7 +3,7 @@ RSQ integration notes
 
 RSQ is delivered as one hard block, ``rsq``, of 565.056 x 172.53 um. It contains four copies of the hardened partition ``rsq_part`` and eight group-table SRAMs, and is routed on M1 to M7 with its power grid on M8 and M9. The ports and registers are specified in ``interface.rst`` and the structure in ``plan.rst``. These notes give what the chip must provide at the block's pins and what the hand-off views contain.
 
-Both levels are signed off: ``signoff`` gives SIGNOFF PASS for ``rsq_part`` and for ``rsq`` (levels included), and the project's own checks pass, on the build of ``clean-6``, one ``make signoff`` from a clean checkout of commit dbad795 (``runs/closure_5.rst``), which is release 2.0 (``runs/release_2_0.rst``: ``signoff --release`` passes at both levels). The views and every figure below come from that build unless a figure names another run. Figures that rest on a partition abstract or on the typical-only SRAM views are marked as estimates. The points that the chip team should weigh are listed at the end of these notes.
+Both levels are signed off: ``signoff`` gives SIGNOFF PASS for ``rsq_part`` and for ``rsq`` (levels included), and the project's own checks pass, on the build of ``clean-7``, one ``make signoff`` from a clean checkout of commit 55d0329 (``runs/closure_6.rst``), which is release 2.1 (``runs/release_2_1.rst``: ``signoff --release`` passes at both levels). Its partition is that of release 2.0 (``clean-6``) byte for byte, so figures of the partition that name ``clean-6`` hold for it. The views and every figure below come from that build unless a figure names another run. Figures that rest on a partition abstract or on the typical-only SRAM views are marked as estimates. The points that the chip team should weigh are listed at the end of these notes.
 
 Views
 -----

@@ -647,3 +647,4 @@ Records
 - ``closure_5.rst``: the clean run ``clean-6`` of both levels, with its sign-off runs and own checks
 - ``release_2_0.rst``: release 2.0, the build of ``clean-6`` and the record and release runs of both levels
 - ``closure_6.rst``: the top's ECO stage with an incremental route, its trials, and the clean run ``clean-7``
+- ``release_2_1.rst``: release 2.1, the build of ``clean-7`` and the record and release runs of both levels

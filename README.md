@@ -10,7 +10,7 @@ Both levels are at **SIGNOFF PASS**, and the project's own checks pass, on the b
 
 - `rsq_part`: SIGNOFF PASS, 29 checks pass (frozen, antenna, rebuilt, levels and faults not applicable). Setup +10.7 ps at SS, hold +0.6 ps at FF, port registers within 46.8 ps of the mean clock arrival against 58.8 ps, clock-pin slew 46.4 ps, no slew violation, static drop 0.62%, power 38.8 mW (`runs/signoff_rsq_part.txt`).
 - `rsq`: SIGNOFF PASS, 30 checks pass (frozen, antenna, rebuilt and faults not applicable). Setup +44.0 ps at SS, hold +10.3 ps at FF, port registers within 23.5 ps of the mean, clock-pin slew 28.8 ps, no slew violation, DRC and LVS clean, static drop 0.86%, power 212.3 mW with the four partitions (`runs/signoff_rsq.txt`).
-- Release 2.0 is the build of `clean-6`, whose partition `clean-7` rebuilt the same: `signoff --release` on both levels gave SIGNOFF PASS with nothing open (`runs/release_2_0.rst`).
+- Release 2.1 is this build: `signoff --release` on both levels gave SIGNOFF PASS with nothing open, and `signoff --record` wrote `runs/signoff.csv` (`runs/release_2_1.rst`). Release 2.0 was the build of `clean-6`, whose partition is the same (`runs/release_2_0.rst`).
 - Own checks on `clean-7`, within the make run: cell list and SLVT share (6.2% and 6.3% routed), floorplan targets, scan shift through every chain of both levels, flat timing in both modes at SS and FF (28 group checks each), the partition views' early derate against flat timing's early figure (`check-view-derate`), four-state and the 13 view sessions pass.
 
 | target | limit | measured | run |
