@@ -45,7 +45,7 @@ Closed in this pass: the top's ECO stage routes only the nets that it changed, w
 Open, with nothing of sign-off or of the project's checks failing:
 
 - The views' setup and hold checks at the partition's inputs carry no derate of the partition's own clock tree. Flat timing gives the setup paths from the top's `epoch` registers into the partitions +2.3 ps at SS (`clean-7`; +3.9 ps in `clean-6`), the smallest margin of the design, where the top's sign-off on the views gives +44.0 ps as its worst setup; flat timing (`make check-flat-timing`) is the check of those paths, and a derate of the views' checks was not tried. The chip's views of `rsq` have the same property (`doc/integration.rst`).
-- The partition's hold at FF ends 0.6 ps above zero in sign-off, on a scan hop from `g_link[0].u_queue.buffer_cell[546]_reg` to `buffer_cell[527]_reg`. The ECO stage put the capture register on a clock buffer of its own (slow far sinks of a leaf), and it mends hold on the extracted parasitics, in which the new buffer's nets count as ideal until they are routed, so the hop came out under the 12 ps margin. Mending hold on estimated wires for the new nets was not tried. Flat timing counted hold inside a block a few picoseconds worse than the block alone, and passes on this build.
+- The partition's hold at FF ends 0.6 ps above zero in sign-off, on a scan hop from `g_link[0].u_queue.buffer_cell[546]_reg` to `buffer_cell[527]_reg`. The ECO stage put the capture register on a clock buffer of its own (slow far sinks of a leaf), and it mends hold on the extracted parasitics, in which the new buffer's nets count as ideal until they are routed; once they were routed the hop kept 0.6 ps, under the stage's 12 ps margin. Mending hold on estimated wires for the new nets was not tried. Flat timing counted hold inside a block a few picoseconds worse than the block alone, and passes on this build.
 - The partition's gated buffer words span the SRAM row, because their registers follow the SRAM's read-data pins, and the tree builder moves each word's clock gate to the centre of its registers, beside the SRAMs; their late port registers are mended at the ECO stage, not by the tree's structure (`runs/closure_4.rst`). The chain head of `scan_in[2]`, a register of such a word, took 12 hold buffers in the flow and keeps 334 ps of hold at SS on the hand-off database; the over-repair is not removed.
 - `axi_clk` meets `core_clk` through a chain of 21 buffers at its root (`clean-7`), not by the structure of its tree. The two clocks enter at separate pins and share no net inside RSQ, so the about 500 ps that `axi_clk` needs beyond its own tree is uncommon path however it is built; its mean arrival lies 15.4 ps before that of `core_clk` at SS and 17.4 ps at FF in sign-off, and a shorter chain needs a shorter partition tree (`doc/plan.rst`, Clock distribution).
 - The top's stages do not repeat exactly from one clean run to the next at the same thread count: `clean-7` and `clean-6` gave the same figures after the clock tree, but not the same database, and figures a few picoseconds apart from global routing on. The partition's do.
