@@ -88,6 +88,8 @@ puts "parasitics $parasitics, clocks $clocks"
 puts $stitch_note
 
 # path groups
+# Each level's sign-off times its own register-to-register paths alone. They are timed here
+# too, with the clock that the top delivers to the partitions and the loads of both levels.
 set release_loop [list -through [get_pins {u_part*/head_valid[*] u_part*/head_version[*]}] \
                        -through [get_pins {u_part*/grant_valid u_part*/grant_link[*] u_part*/grant_lane}]]
 set groups [dict create \
@@ -97,7 +99,9 @@ set groups [dict create \
   "top to partitions" [list -from $top_registers -to $part_registers] \
   "partitions to top" [list -from $part_registers -to $top_registers] \
   "axi_clk to core_clk" [list -from [get_clocks axi_clk] -to [get_clocks core_clk]] \
-  "core_clk to axi_clk" [list -from [get_clocks core_clk] -to [get_clocks axi_clk]]]
+  "core_clk to axi_clk" [list -from [get_clocks core_clk] -to [get_clocks axi_clk]] \
+  "inside partitions" [list -from $part_registers -to $part_registers] \
+  "inside top" [list -from $top_registers -to $top_registers]]
 
 # worst path of each group, corner and check
 set failures 0

@@ -27,7 +27,7 @@ abstract-rsq_part: $(BUILD)/rsq_part/rsq_part.lef $(BUILD)/rsq_part/rsq_part_ss.
 # script, log
 define openroad_stage
 	@mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports
-	BLOCK=$* THREADS=$(PNR_THREADS) $(OPENROAD) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+	BLOCK=$* THREADS=$(PNR_THREADS) $(3) $(OPENROAD) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 endef
 
 # stage
