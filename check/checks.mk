@@ -145,7 +145,7 @@ check-flat-timing: check/flat_timing.tcl check/flat_timing_views.tcl check/spef_
 	@grep -q "^FLAT-TIMING PASS" $(FLAT_DIR)/shift.log && tail -n 1 $(FLAT_DIR)/shift.log | grep -qx "exit 0"
 
 # Every input must fail: a missing SPEF, a missing stitched SPEF, a partition SPEF without the
-# net of its clock port, and a partition and a top unit slow enough to miss the release loop
+# net of its clock port, and a partition and top cells slow enough to miss the release loop
 # and the paths inside each level.
 check-flat-timing-bad: check/flat_timing.tcl check/flat_timing_views.tcl check/spef_stitch.py \
 		tests/cases/flat_timing_slow_partition.sdc tests/cases/spef_drop_port_net.awk
@@ -165,7 +165,7 @@ check-flat-timing-bad: check/flat_timing.tcl check/flat_timing_views.tcl check/s
 	@grep -q "^func  ss setup release loop *FAIL slack *-" $(FLAT_DIR)/bad/slow.log
 	@grep -q "^func  ss setup inside partitions *FAIL slack *-" $(FLAT_DIR)/bad/slow.log
 	@grep -q "^func  ss setup inside top *FAIL slack *-" $(FLAT_DIR)/bad/slow.log
-	@echo "check-flat-timing-bad: missing parasitics, a missing port net, a slow partition and a slow top unit rejected"
+	@echo "check-flat-timing-bad: missing parasitics, a missing port net, a slow partition and slow top cells rejected"
 
 # partition views against flat timing's early figure (doc/plan.rst, Partition views at the top)
 .PHONY: check-view-derate check-view-derate-bad

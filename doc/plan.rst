@@ -601,7 +601,7 @@ The port budgets count from the register nearest the mean clock arrival, which t
 
 With chains stitched by placement, 7,346 of the 10,147 hold buffers of the partition's first routed pass served scan hops. Stitched in tree order, the partition's tree stage (run ``cts-part-3``) needed 3,501 hold buffers in all, 925 of them on scan hops, 544 at SRAM inputs, 1,054 at register data inputs and 976 in other logic, and the partition's utilization after the tree fell from 63.0% to 59.3%.
 
-A scripted ECO stage on the routed database of either level (``flow/lib/eco_stage.tcl`` with ``flow/<level>/eco.tcl``, ``make eco-rsq_part``) is the last stage of both levels, and the views, the netlist and the GDS of both levels come from its database, ``7_eco`` (``HANDOFF_rsq_part`` and ``HANDOFF_rsq`` in ``flow/pnr.mk``). It reads the extracted parasitics of ``6_final`` and mends, on those wires, what the routed database still misses:
+A scripted ECO stage on the routed database of either level (``flow/lib/eco_stage.tcl`` with ``flow/<level>/eco.tcl``, ``make eco-rsq_part``) is the last stage of both levels, and the views, the netlist and the GDS of both levels come from its database, ``7_eco`` (``HANDOFF_rsq_part`` and ``HANDOFF_rsq`` in ``flow/pnr.mk``). It runs as two rounds, each a session of its own. The clock round reads the extracted parasitics of ``6_final``, makes the first two edits below, routes the changed nets and extracts them (``7_eco_clock``); the data round makes the other two on the extracted wires of that database. A net that an edit changes has no extracted wires until it is routed and counts as ideal, so hold mended in the same session as a clock edit is read with the new clock buffer's wires missing: in ``clean-7``, where one session made all four edits, the scan hop into ``g_link[0].u_queue.buffer_cell[527]_reg``, whose register had moved to a new clock buffer, showed 13.8 ps of hold at FF there, above the 12 ps margin, and kept 0.6 ps once routed (``runs/closure_7.rst``). A hold buffer's own new nets also count as ideal in the data round, which makes its data arrive early, so hold reads low there rather than high. The stage mends, on those wires, what the routed database still misses:
 
 - clock pins over 45 ps of slew at SS get a ``BUFx8`` among their loads more than 12 um from the leaf buffer;
 - in the partition, port registers clocked more than 45 ps after the mean arrival at SS get a ``BUFx8`` of their own at the register, fed from the net of their clock path whose arrival, with 20 ps for the buffer and 0.3 ps/um for the wire to the register, comes nearest the mean. The walk goes up through buffers only and never past a clock gate, so no register leaves its gated tree. Moving such a register one buffer up its tree, as the stage did before, gained too little on a gated word whose tree spans the SRAM row (124 ps late) and gave the moved registers 154 ps of clock slew at SS;

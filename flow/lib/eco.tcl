@@ -383,6 +383,14 @@ proc early_port_registers {limit corner} {
   utl::info FLW 67 "$moved port registers on a clock buffer of their own"
 }
 
+# drive strength of a buffer master, from its name (BUFx4_ASAP7_75t_R: 4)
+proc buffer_drive {master} {
+  if {![regexp {^BUFx(\d+)} $master -> drive]} {
+    utl::error FLW 89 "$master is not a buffer"
+  }
+  return $drive
+}
+
 # Slew on the extracted wires. Detailed routing lengthens some nets round the SRAMs after the
 # global route's repair has met the limit, and placement estimates don't see those nets, so
 # they are found on the extracted parasitics: every net with a pin over limit gets a buffer
@@ -391,7 +399,9 @@ proc early_port_registers {limit corner} {
 # The new buffer's net counts as ideal until the route, so its own slew is not seen here. A
 # BUFx4 drove 26 loads within the limit in the partition, and 58 loads, 8 by 27 um of AO221
 # inputs, at 210.8 ps at the top (clean-5), so a net of more than 32 loads gets the strong
-# master.
+# master. The new buffer drives every load of the net, so it is never weaker than a buffer
+# that drove the net before it: a BUFx4 put after a BUFx16f on 17 scan-enable pins gave them
+# 216.5 ps once routed (eco-part-2r).
 proc mend_slew {limit master clock_master {strong_master BUFx12f_ASAP7_75t_R}} {
   set report $::build_dir/reports/mend_slew_[pid].rpt
   set_max_transition $limit [current_design]
@@ -426,10 +436,13 @@ proc mend_slew {limit master clock_master {strong_master BUFx12f_ASAP7_75t_R}} {
     set y [expr {($driver_y + $loads_y) / 2.0}]
     set db_net [sta::sta_to_db_net $net]
     set buffer $master
+    set driver_master [get_property [get_cells -of_objects $driver] ref_name]
     if {[$db_net getSigType] eq "CLOCK"} {
       set buffer $clock_master
     } elseif {[llength $loads] > 32} {
       set buffer $strong_master
+    } elseif {[regexp {^BUFx(\d+)} $driver_master -> drive] && $drive > [buffer_drive $master]} {
+      set buffer $driver_master
     }
     incr ::slew_mend_count
     insert_buffer -buffer_cell $buffer -net $net -load_pins $loads -buffer_name slew_mend_$::slew_mend_count \
