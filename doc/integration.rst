@@ -313,7 +313,7 @@ Nothing is open in ``signoff`` or in the project's own checks on ``clean-7`` (``
      - figure
    * - both
      - timing views
-     - The Liberty arcs are late figures without derate (see Views). The top derates its partition views early by 0.88; the views' setup and hold checks at a block's inputs carry no derate of the block's own tree, and flat timing gives the top-to-partition setup paths +2.3 ps at SS (``clean-7``) where the top's sign-off on the views reads +44.0 ps as its worst setup.
+     - The Liberty arcs are late figures without derate (see Views). The top derates its partition views early by 0.88; the views' setup and hold checks at a block's inputs carry no derate of the block's own tree and data path. On the build of ``clean-7`` the partition's inputs with a register behind them read 31 to 77 ps better at SS through the views than in flat timing, and the top's worst setup in sign-off, +44.0 ps into ``u_part3/grant_valid``, is +2.3 ps flat (``runs/closure_7.rst``). The views of ``rsq`` are written the same way, so the chip's setup checks at RSQ's inputs carry the same kind of optimism, whose size there was not measured: the chip should time those paths flat or with a setup margin at RSQ's inputs.
    * - ``rsq_part``
      - hold margin
      - +0.6 ps at FF in sign-off, on a scan hop whose capture register the ECO stage put on a clock buffer of its own after the hold mend had counted that buffer's wires as ideal; flat timing, which counts hold inside a block a few picoseconds worse than the block alone, passes.
