@@ -214,7 +214,7 @@ The review was made on the plan before the top's groups were balanced one by one
      - ``release-1.0``: 2 port registers over 58.8 ps at SS, ``cell_valid_reg`` 69.3 ps after the mean (``signoff-part-4``: 13 registers up to 79.9 ps)
      - passes in ``clean-4`` for the partition (46.8 ps): the ECO stage gives late port registers a clock buffer of their own (``runs/closure_4.rst``)
    * - D2
-     - ``release-1.0``: hold -8.8 ps at FF on 121 partition input paths, -13.3 ps at FF on 50 top endpoints; ``clean-5``: sign-off +0.6 ps at FF in the partition and +7.6 ps at FF at the top; flat timing -12.6 ps at SS and -3.9 ps at FF on one partition-to-top path, which the top read through views that hold late arcs without derate (``runs/view_derate.rst``); ``clean-6``, with the views derated early by 0.88 at the top: sign-off +0.6 ps and +7.5 ps at FF, flat timing partitions to top +23.8 ps at SS and +12.4 ps at FF; ``clean-7``, with the top's incremental ECO route: sign-off +0.6 ps and +10.3 ps at FF, flat timing partitions to top +23.3 ps at SS and +13.4 ps at FF
+     - ``release-1.0``: hold -8.8 ps at FF on 121 partition input paths, -13.3 ps at FF on 50 top endpoints; ``clean-5``: sign-off +0.6 ps at FF in the partition and +7.6 ps at FF at the top; flat timing -12.6 ps at SS and -3.9 ps at FF on one partition-to-top path, which the top read through views that hold late arcs without derate (``runs/view_derate.rst``); ``clean-6``, with the views derated early by 0.88 at the top: sign-off +0.6 ps and +7.5 ps at FF, flat timing partitions to top +23.8 ps at SS and +12.4 ps at FF; ``clean-7``, with the top's incremental ECO route: sign-off +0.6 ps and +10.3 ps at FF, flat timing partitions to top +23.3 ps at SS and +13.4 ps at FF, inside the partitions +0.1 ps at FF; ``clean-8``, with the ECO stage in two rounds: sign-off +12.3 ps and +7.6 ps at FF, flat timing partitions to top +21.4 ps at SS and +15.9 ps at FF, inside the partitions +9.1 ps at FF (``runs/closure_7.rst``)
      - passes in sign-off at both levels and in flat timing
    * - D3
      - ``release-1.0``: the sdc and port budget checks of ``rsq`` pass; the die budgets count from the mean arrival
@@ -259,8 +259,8 @@ The review was made on the plan before the top's groups were balanced one by one
      - ``build/<level>/scan_chains.txt`` is written with each netlist and read by scan shift; it is not among the hand-off views
      - open
    * - D17
-     - the plan now states the partition's 341 ps after the grant; the top-to-partition share is unchanged
-     - fixed in the plan
+     - the plan now states the partition's 341 ps after the grant; the top-to-partition share is unchanged. Flat timing at SS, top to partitions (the grant into the partitions): +2.3 ps in ``clean-7``, -39.1 ps in ``clean-8``, where the top's sign-off on the views reads +31.8 ps; the views read these inputs 31 to 77 ps better than flat timing (``runs/closure_7.rst``)
+     - fixed in the plan; the grant path fails flat timing in ``clean-8``, open
    * - D18
      - flat timing on ``release-1.0`` with the boundary nets stitched from both levels' SPEF: hold on the cell bus passes (+22.7 ps at SS, +10.3 ps at FF); the 78.3 ps miss on ``final-part-3`` came from the check, which had dropped one level's side of each boundary net (``runs/flat_stitch.rst``)
      - passes

@@ -316,7 +316,7 @@ Nothing is open in ``signoff`` or in the project's own checks on ``clean-7`` (``
      - The Liberty arcs are late figures without derate (see Views). The top derates its partition views early by 0.88; the views' setup and hold checks at a block's inputs carry no derate of the block's own tree and data path. On the build of ``clean-7`` the partition's inputs with a register behind them read 31 to 77 ps better at SS through the views than in flat timing, and the top's worst setup in sign-off, +44.0 ps into ``u_part3/grant_valid``, is +2.3 ps flat (``runs/closure_7.rst``). The views of ``rsq`` are written the same way, so the chip's setup checks at RSQ's inputs carry the same kind of optimism, whose size there was not measured: the chip should time those paths flat or with a setup margin at RSQ's inputs.
    * - ``rsq_part``
      - hold margin
-     - +0.6 ps at FF in sign-off, on a scan hop whose capture register the ECO stage put on a clock buffer of its own after the hold mend had counted that buffer's wires as ideal; flat timing, which counts hold inside a block a few picoseconds worse than the block alone, passes.
+     - +0.6 ps at FF in sign-off, on a scan hop whose capture register the ECO stage put on a clock buffer of its own after the hold mend had counted that buffer's wires as ideal; flat timing inside the partitions gives the same hop +0.1 ps at FF (the check of commit 68e9110 run on this build, ``runs/closure_7.rst``). The flow from commit 68e9110 on routes the clock edits before it mends hold, and its partition keeps 12.3 ps (``clean-8``, not released).
    * - ``rsq``
      - crossings
      - flat timing meets hold from ``axi_clk`` to ``core_clk`` at FF by 11.1 ps (``clean-7``), which is all the skew that the two clock pins may have in that direction. ``axi_clk`` meets ``core_clk`` through 21 buffers at its root.

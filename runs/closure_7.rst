@@ -110,4 +110,42 @@ The top's worst setup in sign-off, +44.0 ps, is the path into ``u_part3/grant_va
 Clean run ``clean-8``
 ---------------------
 
-CLEAN8
+``make signoff THREADS=8`` from a clean clone of commit 6cec4df with an empty ``build/``, started 07:42:46 UTC and ended 10:29:32 UTC with exit code 2 (167 minutes; place-and-route stages at 6 threads). A first start from commit 68e9110 was stopped in the partition's routing once ``eco-part-2r`` had shown the slew miss. Nothing in the checkout or the build was changed while it ran. Both levels passed ``signoff``, and every own check passed but one: flat timing in functional mode failed 1 of its 36 group checks.
+
+The partition's inputs up to ``6_final`` are those of ``clean-7``, and its ``7_eco`` netlist and DEF are byte for byte those of ``eco-part-2s``. The top read the new partition views and came out different from ``clean-7`` from its clock tree on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (flow's report)
+     - ``rsq_part``: SS setup / FF hold (ps)
+     - ``rsq``: SS setup / FF hold (ps)
+   * - ``6_final``
+     - -9.0 / +4.5
+     - +36.1 / -1.8
+   * - ``7_eco_clock`` (extracted)
+     - -65.5 / -26.0
+     - +36.1 / -1.9
+   * - ``7_eco`` (extracted)
+     - +10.8 / +12.3
+     - +31.8 / +7.6
+
+The top's clock round added 2 buffers for far clock sinks and routed 63 nets (6.9 minutes of detailed routing); its data round added 23 slew buffers and 661 hold buffers (2 rounds, none left under 12 ps) and routed 7,941 nets in 10.8 minutes, with no violation and no stop on a pin without access points. The top's hold at FF came out 4.4 ps under the margin once routed.
+
+Sign-off within the make run:
+
+- ``rsq_part``: SIGNOFF PASS, 29 checks. Setup +12.1 ps at SS, hold +12.3 ps at FF, port registers within 49.3 ps of the mean, clock-pin slew 44.7 ps, static drop 0.61%, power 38.8 mW.
+- ``rsq``: SIGNOFF PASS, 30 checks (levels included). Setup +31.8 ps at SS, hold +7.6 ps at FF, port registers within 24.0 ps of the mean, clock-pin slew 23.6 ps, DRC and LVS clean, static drop 0.85%, power 212.2 mW.
+
+Own checks: cell list and SLVT share (6.2% and 6.3% routed), floorplan targets, scan shift (8 and 9 chains), the views' derate (0.9129 at SS, 0.9183 at FF), four-state and the 13 view sessions pass. Flat timing passes in shift mode (36 group checks) and fails in functional mode on one:
+
+::
+
+    func  ss setup top to partitions      FAIL slack    -39.1 ps  epoch[3]_reg/QN to u_part0/g_link[2].u_queue.pop_reg/D
+    func  ff hold  inside partitions      ok   slack      9.1 ps  u_part0/g_link[3].u_queue.loading_reg/QN to u_part0/g_link[3].u_queue.u_sram.u_macro/addr_in[1]
+    func  ff hold  inside top             ok   slack      6.2 ps  u_xbar.input_data[2][73]_reg/QN to u_xbar.gen_lane[0].lane_data[73]_reg/D
+    FLAT-TIMING FAIL func handoff: 1 of 36 group checks fail (extracted parasitics, clocks propagated)
+
+The failing path is the release loop's grant into ``u_part0``: the top's ``epoch[3]_reg`` launches at 640.3 ps, the path enters the partition through its input buffer and three of the partition's hold buffers and ends at ``pop_reg`` at 1,737.2 ps, against 1,698.1 ps required. The top's sign-off reads these inputs through the views, which are 31 to 77 ps optimistic there (see above), and passes them; in ``clean-7`` the same group met by 2.3 ps. With the new partition views the top's worst setup in sign-off fell from +44.0 to +31.8 ps, and flat timing of this group from +2.3 ps (into ``u_part3``) to -39.1 ps (into ``u_part0``); the view reading of the failing path itself was not taken apart further. The partition's hold inside the flat netlist is now +9.1 ps at FF, where ``clean-7`` gave +0.1 ps.
+
+``clean-8`` is therefore not released. Its flat miss is the open item of the views' input checks: the top's flow and sign-off time the release-loop inputs through views that read them up to 77 ps better than flat timing, so a fix belongs in the top's constraints for the flow (a setup margin at the partition inputs derived from the measured gap), which was not tried in this pass. Release 2.1, the build of ``clean-7``, passes every check and stays the build to hand off.

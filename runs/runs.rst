@@ -622,6 +622,61 @@ Every run below was made with the scripts of the commit named and the flow's pin
      - 0
      - SIGNOFF PASS; flat timing passes in both modes
      - 26.2%
+   * - ``eco-part-2r``
+     - 68e9110
+     - rsq_part
+     - ECO in two rounds on ``6_final`` of ``clean-7``; sign-off
+     - +11.2 (flow)
+     - 0
+     - +12.3 (FF, flow)
+     - -
+     - 0
+     - sign-off fails electrical: 10 scan-enable pins at 216.5 ps behind a ``BUFx4`` slew buffer; stopped
+     - -
+   * - ``eco-top-2r``
+     - 68e9110
+     - rsq
+     - ECO in two rounds on ``6_final`` of ``clean-7``, views of ``clean-7``
+     - +44.0 (flow)
+     - 0
+     - +10.3 (FF)
+     - -
+     - 0
+     - clock round changed nothing; figures those of ``clean-7``
+     - -
+   * - ``eco-part-2s``
+     - 6cec4df
+     - rsq_part
+     - data round again on ``7_eco_clock`` of ``eco-part-2r``; sign-off
+     - +10.8 (flow), +12.1 (sign-off)
+     - 0
+     - +12.3 (FF)
+     - -
+     - 0
+     - SIGNOFF PASS
+     - -
+   * - ``clean-8``
+     - 6cec4df
+     - rsq_part
+     - clean make signoff, two-round ECO stage, sign-off
+     - +10.8 (flow), +12.1 (sign-off)
+     - 0
+     - +12.3 (FF)
+     - 0 (global route)
+     - 0
+     - SIGNOFF PASS; ``7_eco`` that of ``eco-part-2s``
+     - 59.9%
+   * - ``clean-8``
+     - 6cec4df
+     - rsq
+     - clean make signoff, two-round ECO stage, sign-off, own checks
+     - +31.8 (flow and sign-off)
+     - 0
+     - +7.6 (FF)
+     - 0 (global route)
+     - 0
+     - SIGNOFF PASS; flat timing fails top to partitions at SS by 39.1 ps (``runs/closure_7.rst``); not released
+     - 26.2%
 
 The synthesis slack of ``rsq`` leaves out every path through the partitions, whose Liberty views did not yet exist. The top's synthesis counts include 1,039 tie cells on the unused feedthrough inputs of ``u_part0`` and ``u_part3``.
 
@@ -638,7 +693,7 @@ Records
 - ``route_top.rst`` also holds the top's first routed pass
 - ``ir_top.rst``: the top's static drop and the grid that followed, judged by estimate
 - ``closure_part.rst`` and ``closure_top.rst``: the second pass of both levels, their ECO stages and sign-off runs
-- ``signoff_rsq_part.txt`` and ``signoff_rsq.txt``: excerpts of the sign-off runs of both levels in the latest clean run (``clean-7``)
+- ``signoff_rsq_part.txt`` and ``signoff_rsq.txt``: excerpts of the sign-off runs of both levels in the latest clean run (``clean-8``)
 - ``mutants.rst``: the surviving mutants of both levels and why each survives
 - ``closure_3.rst``: the clean rebuilds, the fixes of the global-route stage, and the trials after the release
 - ``release_1_0.rst``: release 1.0, its ``make signoff`` run and the release runs of both levels
@@ -648,3 +703,5 @@ Records
 - ``release_2_0.rst``: release 2.0, the build of ``clean-6`` and the record and release runs of both levels
 - ``closure_6.rst``: the top's ECO stage with an incremental route, its trials, and the clean run ``clean-7``
 - ``release_2_1.rst``: release 2.1, the build of ``clean-7`` and the record and release runs of both levels
+- ``closure_7.rst``: flat timing inside each level, the ECO stage in two rounds, the views' input setup against flat timing, and the clean run ``clean-8``
+- ``probes/``: the probe scripts that ``closure_7.rst`` cites

@@ -2,37 +2,43 @@
 
 RSQ queues the cells of the 16 fabric links of an 800 Gb/s fabric interface chip in arrival order and releases up to two cells a cycle to the traffic manager, so that no cell of a newer configuration version leaves while an older one is still queued or in flight on any link. It is built on ASAP7 with an approved cell list at 850 MHz, from four copies of one hardened partition (`rsq_part`, four links and four 256x128 SRAMs each) and a top level (`rsq`, the epoch unit, the release scheduler, the group table in eight 256x64 SRAMs, the crossbar and the AXI4-Lite registers).
 
-![top level after its ECO stage, clean-7](runs/rsq_route.png)
+![top level after its ECO stage, clean-8](runs/rsq_route.png)
 
-![partition after its ECO stage, clean-7](runs/rsq_part_eco.png)
+![partition after its ECO stage, clean-8](runs/rsq_part_eco.png)
 
-Both levels are at **SIGNOFF PASS**, and the project's own checks pass, on the build of `clean-7`: one `make signoff THREADS=8` from a clean checkout of commit 55d0329 with an empty `build/`, which ran uninterrupted in 157 minutes and ended with exit code 0 (`runs/closure_6.rst`). `rsq_part` passed 29 checks and `rsq` 30 (levels included). The later commits change only documents, records and the `pictures` target; no stage of the flow reads them.
+**The build to hand off is release 2.1, the build of `clean-7`** (commit 55d0329): both levels at SIGNOFF PASS, `signoff --release` passed with nothing open, and every project check passed (`runs/closure_6.rst`, `runs/release_2_1.rst`).
 
-- `rsq_part`: SIGNOFF PASS, 29 checks pass (frozen, antenna, rebuilt, levels and faults not applicable). Setup +10.7 ps at SS, hold +0.6 ps at FF, port registers within 46.8 ps of the mean clock arrival against 58.8 ps, clock-pin slew 46.4 ps, no slew violation, static drop 0.62%, power 38.8 mW (`runs/signoff_rsq_part.txt`).
-- `rsq`: SIGNOFF PASS, 30 checks pass (frozen, antenna, rebuilt and faults not applicable). Setup +44.0 ps at SS, hold +10.3 ps at FF, port registers within 23.5 ps of the mean, clock-pin slew 28.8 ps, no slew violation, DRC and LVS clean, static drop 0.86%, power 212.3 mW with the four partitions (`runs/signoff_rsq.txt`).
-- Release 2.1 is this build: `signoff --release` on both levels gave SIGNOFF PASS with nothing open, and `signoff --record` wrote `runs/signoff.csv` (`runs/release_2_1.rst`). Release 2.0 was the build of `clean-6`, whose partition is the same (`runs/release_2_0.rst`).
-- Own checks on `clean-7`, within the make run: cell list and SLVT share (6.2% and 6.3% routed), floorplan targets, scan shift through every chain of both levels, flat timing in both modes at SS and FF (28 group checks each), the partition views' early derate against flat timing's early figure (`check-view-derate`), four-state and the 13 view sessions pass.
+**The flow on this branch does not yet reproduce a build that passes every check.** Its latest clean run, `clean-8` (one `make signoff THREADS=8` from a clean checkout of commit 6cec4df with an empty `build/`, 167 minutes, exit code 2, `runs/closure_7.rst`), gives SIGNOFF PASS at both levels, but the project's flat timing check fails one group: setup from the top's registers into the partitions, -39.1 ps at SS (`epoch[3]_reg` to `u_part0/g_link[2].u_queue.pop_reg`). `clean-8` is therefore not released. The later commits change only documents and records.
+
+- `rsq_part` in `clean-8`: SIGNOFF PASS, 29 checks pass (frozen, antenna, rebuilt, levels and faults not applicable). Setup +12.1 ps at SS, hold +12.3 ps at FF, port registers within 49.3 ps of the mean clock arrival against 58.8 ps, clock-pin slew 44.7 ps, no slew violation, static drop 0.61%, power 38.8 mW (`runs/signoff_rsq_part.txt`).
+- `rsq` in `clean-8`: SIGNOFF PASS, 30 checks pass (frozen, antenna, rebuilt and faults not applicable). Setup +31.8 ps at SS, hold +7.6 ps at FF, port registers within 24.0 ps of the mean, clock-pin slew 23.6 ps, no slew violation, DRC and LVS clean, static drop 0.85%, power 212.2 mW with the four partitions (`runs/signoff_rsq.txt`).
+- Own checks on `clean-8`, within the make run: cell list and SLVT share (6.2% and 6.3% routed), floorplan targets, scan shift through every chain of both levels, the partition views' early derate, four-state and the 13 view sessions pass; flat timing passes its 36 group checks in shift mode and fails 1 of 36 in functional mode (above). `runs/signoff.csv` holds the figures of the record runs of `clean-8`.
+
+| target | limit | `clean-8` (flow of 6cec4df) | `clean-7` (release 2.1, 55d0329) |
+|---|---|---|---|
+| core clock, setup at SS | 850 MHz (1.176 ns) | rsq_part +12.1 ps; rsq +31.8 ps; **flat timing -39.1 ps** (top into the partitions) | rsq_part +10.7 ps; rsq +44.0 ps; flat timing +2.3 ps |
+| hold at SS, TT and FF | no violation | rsq_part +12.3 ps at FF; rsq +7.6 ps at FF; flat timing +6.2 ps at FF (inside the top) | rsq_part +0.6 ps at FF; rsq +10.3 ps at FF; flat timing +0.1 ps at FF (inside the partitions) |
+| clock-pin slew at TT | 60 ps | rsq_part 44.7 ps; rsq 23.6 ps | rsq_part 46.4 ps; rsq 28.8 ps |
+| port registers from the mean clock arrival | 58.8 ps | rsq_part 49.3 ps; rsq 24.0 ps | rsq_part 46.8 ps; rsq 23.5 ps |
+| data pin slew | 200 ps | both levels pass | both levels pass |
+| static IR drop | 1.5% a level | rsq_part 0.61%; rsq 0.85% (estimates: typical-only SRAM views) | rsq_part 0.62%; rsq 0.86% |
+| power on the workload at TT | | rsq_part 38.8 mW; rsq 212.2 mW with the four partitions (estimates: typical-only SRAM views) | 38.8 mW; 212.3 mW |
+| DRC, LVS | clean | both levels clean | both levels clean |
+
+The flat timing figures of `clean-7` inside each level come from the later check (commit 68e9110) run on that build (`runs/closure_7.rst`). The targets below are the same in both builds, whose netlists come from the same RTL and synthesis.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 850 MHz (1.176 ns) | rsq_part +10.7 ps; rsq +44.0 ps; flat timing +2.3 ps (top into the partitions) | `clean-7` |
-| hold at SS, TT and FF | no violation | rsq_part +0.6 ps at FF; rsq +10.3 ps at FF; flat timing +11.1 ps at FF (`axi_clk` to `core_clk`) | `clean-7` |
-| clock-pin slew at TT | 60 ps | rsq_part 46.4 ps; rsq 28.8 ps | `clean-7` |
-| port registers from the mean clock arrival | 58.8 ps | rsq_part 46.8 ps; rsq 23.5 ps | `clean-7` |
-| data pin slew | 200 ps | both levels pass | `clean-7` |
 | throughput | 1.99 cells a cycle | 2.00, and 2.00 at `SKID_BEATS` 2, 3, 4, 6 and 8 | bench `workload`, `make sweep-skid` |
 | dropped cells in the workload | 0 | 0 | bench `workload` |
 | last marker to first newer cell | 16 cycles | 13 | bench `versions` |
-| partition size | about 26,000 cells | 25,340 synthesized | `clean-7` |
-| top size | about 22,300 cells (estimate corrected, `doc/plan.rst`) | 22,273 synthesized | `clean-7` |
-| cells off the approved list | none | none | `clean-7` |
-| SLVT share | 28% | rsq_part 11.4% synthesized, 6.2% routed; rsq 12.4% and 6.3% | `clean-7` |
-| outline | rsq_part 16,100 um2, rsq 97,500 um2 | 16,096 um2 and 97,489 um2 | `clean-7` |
-| static IR drop | 1.5% a level | rsq_part 0.62%; rsq 0.86% (estimates: typical-only SRAM views) | `clean-7` |
-| power on the workload at TT | | rsq_part 38.8 mW; rsq 212.3 mW with the four partitions (estimates: typical-only SRAM views) | `clean-7` |
-| DRC, LVS | clean | both levels clean | `clean-7` |
-| RTL coverage | 90% lines and branches | rsq_part 100% and 100%; rsq 99.5% and 98.3% | `clean-7` |
-| mutants | 85% of 30, 70% of 20 in control logic | rsq_part 86.7% and 95%; rsq 93.3% and 95%; every survivor is recorded in `runs/mutants.rst` | `clean-7` |
+| partition size | about 26,000 cells | 25,340 synthesized | `clean-7` and `clean-8` |
+| top size | about 22,300 cells (estimate corrected, `doc/plan.rst`) | 22,273 synthesized | `clean-7` and `clean-8` |
+| cells off the approved list | none | none | `clean-7` and `clean-8` |
+| SLVT share | 28% | rsq_part 11.4% synthesized, 6.2% routed; rsq 12.4% and 6.3% | `clean-7` and `clean-8` |
+| outline | rsq_part 16,100 um2, rsq 97,500 um2 | 16,096 um2 and 97,489 um2 | `clean-7` and `clean-8` |
+| RTL coverage | 90% lines and branches | rsq_part 100% and 100%; rsq 99.5% and 98.3% | `clean-7` and `clean-8` |
+| mutants | 85% of 30, 70% of 20 in control logic | rsq_part 86.7% and 95%; rsq 93.3% and 95%; every survivor is recorded in `runs/mutants.rst` | `clean-7` and `clean-8` |
 
 ## RTL freeze
 
@@ -40,14 +46,20 @@ The RTL is frozen at commit d86278f (`Set SKID_BEATS to 2`), the last change to 
 
 ## What is closed and what is open
 
-Closed in this pass: the top's ECO stage routes only the nets that it changed, with those of the cells next to each changed cell, and keeps every other wire, as the partition's does. On the routed top of `clean-7` it routed 4,622 nets with no violation and no stop, mended slew from 185 ps instead of 170 ps, and ended with 10.3 ps of hold at FF, against 7.5 ps in `clean-6`, where it routed all 38,487 signal nets again (`runs/closure_6.rst`). Flat timing across the hierarchy was closed in the pass before: both top SDC files derate the partition views early by 0.88, and `make check-view-derate` measures that bound on the routed partition (`runs/view_derate.rst`, `doc/plan.rst`). `signoff/pending` is empty.
+Closed in this pass, in the flow of `clean-8`:
 
-Open, with nothing of sign-off or of the project's checks failing:
+- The ECO stage runs as two rounds: the clock round routes and extracts its clock edits before the data round mends slew, hold and setup on the extracted wires (`flow/lib/eco_stage.tcl`, `doc/plan.rst`). In one session the new clock nets counted as ideal while hold was mended, and a scan hop of the partition read 13.8 ps at FF there and kept 0.6 ps routed (`clean-7`). The partition now ends with 12.3 ps of hold at FF in sign-off, and 9.1 ps inside the partitions in flat timing.
+- A slew buffer of the ECO stage is never weaker than the buffer that drove the net; a `BUFx4` after a `BUFx16f` had left 10 scan-enable pins at 216.5 ps (trial `eco-part-2r`).
+- Flat timing also times the paths inside the partitions and inside the top (36 group checks a mode), and is seen to fail on slowed cells of either level (`make check-flat-timing-bad`).
 
-- The views' setup and hold checks at the partition's inputs carry no derate of the partition's own clock tree. Flat timing gives the setup paths from the top's `epoch` registers into the partitions +2.3 ps at SS (`clean-7`; +3.9 ps in `clean-6`), the smallest margin of the design, where the top's sign-off on the views gives +44.0 ps as its worst setup; flat timing (`make check-flat-timing`) is the check of those paths, and a derate of the views' checks was not tried. The chip's views of `rsq` have the same property (`doc/integration.rst`).
-- The partition's hold at FF ends 0.6 ps above zero in sign-off, on a scan hop from `g_link[0].u_queue.buffer_cell[546]_reg` to `buffer_cell[527]_reg`. The ECO stage put the capture register on a clock buffer of its own (slow far sinks of a leaf), and it mends hold on the extracted parasitics, in which the new buffer's nets count as ideal until they are routed; once they were routed the hop kept 0.6 ps, under the stage's 12 ps margin. Mending hold on estimated wires for the new nets was not tried. Flat timing counted hold inside a block a few picoseconds worse than the block alone, and passes on this build.
-- The partition's gated buffer words span the SRAM row, because their registers follow the SRAM's read-data pins, and the tree builder moves each word's clock gate to the centre of its registers, beside the SRAMs; their late port registers are mended at the ECO stage, not by the tree's structure (`runs/closure_4.rst`). The chain head of `scan_in[2]`, a register of such a word, took 12 hold buffers in the flow and keeps 334 ps of hold at SS on the hand-off database; the over-repair is not removed.
-- `axi_clk` meets `core_clk` through a chain of 21 buffers at its root (`clean-7`), not by the structure of its tree. The two clocks enter at separate pins and share no net inside RSQ, so the about 500 ps that `axi_clk` needs beyond its own tree is uncommon path however it is built; its mean arrival lies 15.4 ps before that of `core_clk` at SS and 17.4 ps at FF in sign-off, and a shorter chain needs a shorter partition tree (`doc/plan.rst`, Clock distribution).
+`signoff/pending` is empty: both levels pass `signoff` in `clean-8` and in `clean-7`.
+
+Open:
+
+- **Flat timing fails in `clean-8`**: setup from the top's registers into the partitions, -39.1 ps at SS, on the release loop's grant into `u_part0` (`runs/closure_7.rst`). The cause is the open item below: the top's flow and sign-off read the partitions' inputs through views that are up to 77 ps optimistic there, so nothing in the top's flow sees the miss; in `clean-7` the same group met by 2.3 ps. A setup margin at the partition inputs in the top's flow constraints, derived from the measured gap, is the fix in view; it was not tried.
+- The views' setup and hold checks at a partition's inputs carry no derate of the partition's own tree and data path. On the build of `clean-7`, the inputs with a register behind them read 31 to 77 ps better at SS through the views than in flat timing, and the feedthrough inputs up to 20 ps worse (`runs/closure_7.rst`). Flat timing (`make check-flat-timing`) is the check of those paths. The chip's views of `rsq` are written the same way (`doc/integration.rst`).
+- The partition's gated buffer words span the SRAM row, because their registers follow the SRAM's read-data pins, and the tree builder moves each word's clock gate to the centre of its registers, beside the SRAMs; their late port registers are mended at the ECO stage, not by the tree's structure (`runs/closure_4.rst`). The chain head of `scan_in[2]`, a register of such a word, took 12 hold buffers in the flow and keeps 334 ps of hold at SS on the hand-off database of `clean-7`; the over-repair is not removed.
+- `axi_clk` meets `core_clk` through a chain of 21 buffers at its root (`clean-7`), not by the structure of its tree. The two clocks enter at separate pins and share no net inside RSQ, so the about 500 ps that `axi_clk` needs beyond its own tree is uncommon path however it is built; its mean arrival lies 15.4 ps before that of `core_clk` at SS and 17.4 ps at FF in sign-off of `clean-7`, and a shorter chain needs a shorter partition tree (`doc/plan.rst`, Clock distribution).
 - The top's stages do not repeat exactly from one clean run to the next at the same thread count: `clean-7` and `clean-6` gave the same figures after the clock tree, but not the same database, and figures a few picoseconds apart from global routing on. The partition's do.
 
 ## Layout of the repository
@@ -78,4 +90,4 @@ It runs `signoff` on the RTL and bench of both levels (lock, design, bench), pla
 
 ## Build and hand-off
 
-`make signoff` rebuilds both levels from synthesis to the hand-off database of each (`HANDOFF_rsq_part` and `HANDOFF_rsq` in `flow/pnr.mk`, both `7_eco`: the routed database after the scripted ECO stage), in about two hours and a half on 15 cores, writes the views that integration receives (`make views`: GDS, LEF, Liberty at SS, TT and FF, Verilog, SPEF and the SDC of each mode, under `build/views/`), and runs `signoff` on both levels and the project's own checks. The views are described in `doc/integration.rst` and checked with `make check-views`. The ECO stage (`flow/lib/eco_stage.tcl`, `doc/plan.rst`) mends, on the extracted wires of `6_final`, the last slew, port-clock, hold and setup misses; at both levels it routes only the nets that it changed and those of the cells next to them, and falls back to routing every signal net again if the router stops on a pin without access points or leaves violations.
+`make signoff` rebuilds both levels from synthesis to the hand-off database of each (`HANDOFF_rsq_part` and `HANDOFF_rsq` in `flow/pnr.mk`, both `7_eco`: the routed database after the scripted ECO stage), in about two hours and a half on 15 cores, writes the views that integration receives (`make views`: GDS, LEF, Liberty at SS, TT and FF, Verilog, SPEF and the SDC of each mode, under `build/views/`), and runs `signoff` on both levels and the project's own checks. The views are described in `doc/integration.rst` and checked with `make check-views`. The ECO stage (`flow/lib/eco_stage.tcl`, `doc/plan.rst`) mends the last misses in two rounds: the clock round buffers far clock sinks and late port registers on the extracted wires of `6_final` and routes and extracts them (`7_eco_clock`), and the data round mends slew, hold and setup on those wires (`7_eco`); at both levels it routes only the nets that it changed and those of the cells next to them, and falls back to routing every signal net again if the router stops on a pin without access points or leaves violations.
