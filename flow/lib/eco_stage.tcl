@@ -55,6 +55,13 @@ if {$eco_round eq "clock"} {
   }
   report_clock_pin_slew $build_dir/reports/${eco_output}_buffered_clock_slew.rpt
 } else {
+  # Setup at the partitions' inputs is read through their views, which leave out the
+  # partition's own on-chip variation (runs/closure_7.rst); a level may give those checks a
+  # larger setup uncertainty in the flow than the SDC's.
+  if {[info exists eco_partition_setup_uncertainty]} {
+    set_clock_uncertainty -setup $eco_partition_setup_uncertainty [get_pins $eco_partition_clock_pins]
+    report_corners ${eco_output}_margin
+  }
   # slew
   # Nets over the slew limit less a margin on the extracted wires get a buffer halfway along.
   mend_slew $eco_slew_limit BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_L
