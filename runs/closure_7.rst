@@ -148,4 +148,21 @@ Own checks: cell list and SLVT share (6.2% and 6.3% routed), floorplan targets, 
 
 The failing path is the release loop's grant into ``u_part0``: the top's ``epoch[3]_reg`` launches at 640.3 ps, the path enters the partition through its input buffer and three of the partition's hold buffers and ends at ``pop_reg`` at 1,737.2 ps, against 1,698.1 ps required. The top's sign-off reads these inputs through the views, which are 31 to 77 ps optimistic there (see above), and passes them; in ``clean-7`` the same group met by 2.3 ps. With the new partition views the top's worst setup in sign-off fell from +44.0 to +31.8 ps, and flat timing of this group from +2.3 ps (into ``u_part3``) to -39.1 ps (into ``u_part0``); the view reading of the failing path itself was not taken apart further. The partition's hold inside the flat netlist is now +9.1 ps at FF, where ``clean-7`` gave +0.1 ps.
 
-``clean-8`` is therefore not released. Its flat miss is the open item of the views' input checks: the top's flow and sign-off time the release-loop inputs through views that read them up to 77 ps better than flat timing, so a fix belongs in the top's constraints for the flow (a setup margin at the partition inputs derived from the measured gap), which was not tried in this pass. Release 2.1, the build of ``clean-7``, passes every check and stays the build to hand off.
+``clean-8`` is therefore not released. Its flat miss is the open item of the views' input checks: the top's flow and sign-off time the release-loop inputs through views that read them up to 77 ps better than flat timing, so a fix belongs in the top's constraints for the flow: a setup margin at the partition inputs derived from the measured gap, tried at the ECO stage below. Release 2.1, the build of ``clean-7``, passes every check and stays the build to hand off.
+
+Record runs of ``clean-8``
+--------------------------
+
+On the build of ``clean-8``, from a clean clone of commit 6cec4df whose ``runs/signoff.csv`` the runs rewrote, each with its own ``--out`` and with the partition's report of the make run:
+
+- ``record-part-8``: ``signoff run signoff/rsq_part.toml -j 4 --record``, 08:44 to 08:57 UTC, SIGNOFF PASS, 28 checks (record not compared); the partition's rows of ``runs/signoff.csv`` now hold hold 0.012256 ns and setup 0.01208 ns.
+- ``record-top-8``: ``signoff run signoff/rsq.toml -j 6 --record``, 10:20 to 10:54 UTC, SIGNOFF PASS, 29 checks (record not compared); the top's rows hold hold 0.00762 ns and setup 0.031815 ns.
+
+No ``--release`` run was made on ``clean-8``, since its flat timing fails.
+
+A setup margin at the partition inputs in the top's ECO stage
+-------------------------------------------------------------
+
+A session on the views of ``clean-8`` showed that ``set_clock_uncertainty -setup`` on the partitions' ``core_clk`` pins replaces the SDC's 35 ps on the checks at the partitions' inputs: with 100 ps there, the slack at ``u_part0/grant_valid`` fell from +31.8 to -33.2 ps. The views read these inputs up to 77 ps better than flat timing, so trial ``eco-top-margin`` ran the top's data round again on the ``7_eco_clock`` of ``clean-8`` (6 threads) with a setup uncertainty of 35 + 80 = 115 ps on those pins in the flow's session alone; the sign-off SDC is unchanged. The margin put the top at -43.9 ps of setup at SS in the flow; setup repair brought it to +9.5 ps (10 ps margin), the stage routed 8,311 nets with no violation, and the extracted database read -17.7 ps with the margin, so the route took about 27 ps from the release loop's inputs. Flat timing on that database (``make check-flat-timing``, own ``CHECKS`` folder) gave top to partitions -9.3 ps at SS, against -39.1 ps in ``clean-8``, on the same path; every other group of both modes passed. ``signoff run signoff/rsq.toml -j 8`` on it (GDS streamed as ``flow/eco.mk`` does, the partition's files and report those of ``clean-8``, own ``--out``) gave SIGNOFF PASS, 30 checks: setup +62.3 ps at SS, hold +7.9 ps at FF, port registers within 24.0 ps of the mean, clock-pin slew 23.6 ps, DRC and LVS clean, static drop 0.85%, power 212.2 mW. The flow change is commit 8b118f7.
+
+The margin closes 30 of the 39 ps but not the whole miss, because the route after the stage's repair takes back about a third of what the repair gains on these paths. A margin from the tree stage on, where the flow's own repairs and routes see it, and a margin that covers the route's loss at the ECO stage, are the next steps; neither was run in this pass.

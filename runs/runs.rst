@@ -677,6 +677,17 @@ Every run below was made with the scripts of the commit named and the flow's pin
      - 0
      - SIGNOFF PASS; flat timing fails top to partitions at SS by 39.1 ps (``runs/closure_7.rst``); not released
      - 26.2%
+   * - ``eco-top-margin``
+     - 8b118f7 (the stage's margin), on the build of ``clean-8``
+     - rsq
+     - data round again on ``7_eco_clock`` of ``clean-8``, 115 ps setup uncertainty at the partition inputs in the flow
+     - -17.7 (flow, with the margin)
+     - -17.7
+     - +7.9 (FF)
+     - -
+     - 0
+     - 8,311 nets routed again; flat timing top to partitions -9.3 ps at SS; SIGNOFF PASS, setup +62.3 ps in sign-off; not released
+     - 26.2%
 
 The synthesis slack of ``rsq`` leaves out every path through the partitions, whose Liberty views did not yet exist. The top's synthesis counts include 1,039 tie cells on the unused feedthrough inputs of ``u_part0`` and ``u_part3``.
 

@@ -2,31 +2,31 @@ name,figure,value
 rsq,bench_cells_out_per_cycle,2
 rsq,bench_dropped_cells,0
 rsq,bench_marker_latency_cycles,13
-rsq,cell_area_um2,4890.07
+rsq,cell_area_um2,4886.85
 rsq,core_area_um2,95900.6
 rsq,die_area_um2,97489.1
 rsq,excepted_endpoints,8
 rsq,exceptions,8
-rsq,hold_slack_ns,0.010258
+rsq,hold_slack_ns,0.00762
 rsq,max_delays_ns,8.528
 rsq,period_ns,1.176
-rsq,power_mw,212.269
-rsq,setup_slack_ns,0.043994
+rsq,power_mw,212.204
+rsq,setup_slack_ns,0.031815
 rsq,synth_cells,22273
 rsq,timed_endpoints,31770
-rsq,wire_length_um,465423
+rsq,wire_length_um,463633
 rsq_part,bench_cells_out_per_cycle,2
 rsq_part,bench_dropped_cells,0
 rsq_part,bench_marker_latency_cycles,13
-rsq_part,cell_area_um2,5059.6
+rsq_part,cell_area_um2,5059.76
 rsq_part,core_area_um2,15541.7
 rsq_part,die_area_um2,16096.3
 rsq_part,excepted_endpoints,0
 rsq_part,exceptions,2
-rsq_part,hold_slack_ns,0.000621
+rsq_part,hold_slack_ns,0.012256
 rsq_part,period_ns,1.176
-rsq_part,power_mw,38.7555
-rsq_part,setup_slack_ns,0.010657
+rsq_part,power_mw,38.7557
+rsq_part,setup_slack_ns,0.01208
 rsq_part,synth_cells,25340
 rsq_part,timed_endpoints,27802
-rsq_part,wire_length_um,367124
+rsq_part,wire_length_um,367168
