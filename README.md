@@ -56,7 +56,7 @@ Closed in this pass, in the flow of `clean-8`:
 
 Open:
 
-- **Flat timing fails in `clean-8`**: setup from the top's registers into the partitions, -39.1 ps at SS, on the release loop's grant into `u_part0` (`runs/closure_7.rst`). The cause is the open item below: the top's flow and sign-off read the partitions' inputs through views that are up to 77 ps optimistic there, so nothing in the top's flow sees the miss; in `clean-7` the same group met by 2.3 ps. A setup margin of 80 ps at the partition inputs in the top's ECO stage, derived from the measured gap, took the figure to -9.3 ps on the build of `clean-8` (trial `eco-top-margin`, `runs/closure_7.rst`), since the route after the repair took back about 27 ps; the margin from the tree stage on, where the flow's own repairs see it, was not tried. The miss stays open after this one attempt at its cause.
+- **Flat timing fails in `clean-8`**: setup from the top's registers into the partitions, -39.1 ps at SS, on the release loop's grant into `u_part0` (`runs/closure_7.rst`). The cause is the open item below: the top's flow and sign-off read the partitions' inputs through views that are up to 77 ps optimistic there, so nothing in the top's flow sees the miss; in `clean-7` the same group met by 2.3 ps. A setup margin of 80 ps at the partition inputs in the top's ECO stage, derived from the measured gap, took the figure to -9.3 ps on the build of `clean-8`, with sign-off still passing at +62.3 ps of setup and +7.9 ps of hold (trial `eco-top-margin`, `runs/closure_7.rst`), since the route after the repair took back about 27 ps; the margin from the tree stage on, where the flow's own repairs see it, was not tried. The miss stays open after this one attempt at its cause.
 - The views' setup and hold checks at a partition's inputs carry no derate of the partition's own tree and data path. On the build of `clean-7`, the inputs with a register behind them read 31 to 77 ps better at SS through the views than in flat timing, and the feedthrough inputs up to 20 ps worse (`runs/closure_7.rst`). Flat timing (`make check-flat-timing`) is the check of those paths. The chip's views of `rsq` are written the same way (`doc/integration.rst`).
 - The partition's gated buffer words span the SRAM row, because their registers follow the SRAM's read-data pins, and the tree builder moves each word's clock gate to the centre of its registers, beside the SRAMs; their late port registers are mended at the ECO stage, not by the tree's structure (`runs/closure_4.rst`). The chain head of `scan_in[2]`, a register of such a word, took 12 hold buffers in the flow and keeps 334 ps of hold at SS on the hand-off database of `clean-7`; the over-repair is not removed.
 - `axi_clk` meets `core_clk` through a chain of 21 buffers at its root (`clean-7`), not by the structure of its tree. The two clocks enter at separate pins and share no net inside RSQ, so the about 500 ps that `axi_clk` needs beyond its own tree is uncommon path however it is built; its mean arrival lies 15.4 ps before that of `core_clk` at SS and 17.4 ps at FF in sign-off of `clean-7`, and a shorter chain needs a shorter partition tree (`doc/plan.rst`, Clock distribution).
