@@ -16,6 +16,7 @@ global_route -congestion_iterations 30 -verbose -congestion_report_file $build_d
 set routed_layout [layout_state]
 estimate_parasitics -global_routing
 reread_constraints
+apply_flow_margins
 
 # Routing round the SRAMs gave some clock leaves far longer wires than the tree had assumed
 # (222 ps of slew at SS on a gated word's register), so clock pins over 45 ps at SS get a

@@ -1,5 +1,6 @@
 open_block $build_dir/2_floorplan.odb
 check_constraints
+apply_flow_margins
 
 # The placement session leaves scan_en free, because repair skips a constant net and the
 # enable reaches every scan flop. The modes fix it again at sign-off.

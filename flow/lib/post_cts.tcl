@@ -13,6 +13,7 @@ estimate_parasitics -placement
 split_far_clock_sinks $clock_sink_reach BUFx4_ASAP7_75t_L
 estimate_parasitics -placement
 reread_constraints
+apply_flow_margins
 report_clock_latency -include_internal_latency > $build_dir/reports/4_cts_latency.rpt
 report_clock_skew > $build_dir/reports/4_cts_skew.rpt
 

@@ -46,6 +46,23 @@ proc reread_constraints {{free_scan_enable 1}} {
   set_propagated_clock [all_clocks]
 }
 
+# A level may time the checks at its partitions' inputs with a larger setup uncertainty in
+# its flow sessions than the SDC gives (flow/rsq/setup.tcl). A pin's uncertainty replaces the
+# clock's on the checks at that pin, and it stays set when the SDC is read again in the same
+# session. The sign-off SDC and the final reports keep the SDC's figure.
+proc apply_flow_margins {} {
+  global partition_setup_uncertainty partition_clock_pins
+  if {[info exists partition_setup_uncertainty]} {
+    set pins [get_pins $partition_clock_pins]
+    if {[llength $pins] == 0} {
+      utl::error FLW 13 "no partition clock pin matches $partition_clock_pins"
+    }
+    set_clock_uncertainty -setup $partition_setup_uncertainty $pins
+    utl::info FLW 14 [format "setup uncertainty of %.1f ps at %d partition clock pins" \
+      $partition_setup_uncertainty [llength $pins]]
+  }
+}
+
 # An input bounded only by set_max_delay, as an asynchronous reset is, has no input delay,
 # so that check is left out and its endpoints are judged instead.
 proc check_constraints {} {

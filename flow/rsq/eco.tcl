@@ -20,12 +20,10 @@ set eco_setup_margin 10.0
 # in clean-4, whose stage then changed more cells in the crossbar's centre, it had stopped on
 # a pin without access points, and the stage falls back to every signal net if it does.
 set eco_route_scope changed
-# The partitions' views read setup at their inputs up to 77 ps better than flat timing, since
-# they leave out the partition's own on-chip variation (runs/closure_7.rst), so the data
-# round times those checks with 80 ps more than the SDC's 35 ps. On the routed top of
-# clean-8 that took flat timing into the partitions from -39.1 to -9.3 ps at SS
-# (eco-top-margin); the route after the repair took back about 27 ps. The sign-off SDC is
-# unchanged.
-set eco_partition_setup_uncertainty 115.0
-set eco_partition_clock_pins {u_part*/core_clk}
+# The data round times the checks at the partitions' inputs with the flow's margin
+# (flow/rsq/setup.tcl) and with the 27 ps more that the route after the round's repair took
+# back from those paths on the routed top of clean-8 (eco-top-margin: +9.5 ps with the margin
+# after the repair, -17.7 ps once routed and extracted). The sign-off SDC is unchanged.
+set eco_partition_setup_uncertainty [expr {$partition_setup_uncertainty + 27.0}]
+set eco_partition_clock_pins $partition_clock_pins
 source flow/lib/eco_stage.tcl

@@ -37,3 +37,11 @@ set scan_chains {core_clk {32 33 34 35 36 37 38 39} axi_clk {40}}
 # placement
 set place_density 0.60
 set setup_margin 10.0
+# The partitions' views read setup at their inputs up to 77 ps better than flat timing, since
+# they leave out the partition's own on-chip variation (runs/closure_7.rst). The placement,
+# clock tree and global route sessions therefore time those checks with 80 ps more than the
+# SDC's 35 ps, so that their repairs see the paths that flat timing judges. With the margin
+# at the ECO stage alone, flat timing into the partitions went from -39.1 to -9.3 ps at SS
+# (eco-top-margin). The sign-off SDC is unchanged.
+set partition_setup_uncertainty 115.0
+set partition_clock_pins {u_part*/core_clk}
