@@ -397,31 +397,47 @@ proc buffer_drive {master} {
 # halfway between its driver and the middle of its loads, which splits the long wire and
 # drives the far part from a stronger cell. Clock nets take a clock buffer.
 # The new buffer's net counts as ideal until the route, so its own slew is not seen here. A
+# The pins over a slew limit at any corner, read from the checker's report with the limit
+# set for the design; the SDC is then read again to restore its own limit.
+proc slew_violator_pins {limit} {
+  set report $::build_dir/reports/slew_violators_[pid].rpt
+  set_max_transition $limit [current_design]
+  report_check_types -max_slew -violators > $report
+  reread_constraints
+  set stream [open $report]
+  set pins {}
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+      set pin [get_pins -quiet $pin_name]
+      if {[llength $pin] == 1} {
+        lappend pins $pin
+      }
+    }
+  }
+  close $stream
+  return $pins
+}
+
 # BUFx4 drove 26 loads within the limit in the partition, and 58 loads, 8 by 27 um of AO221
 # inputs, at 210.8 ps at the top (clean-5), so a net of more than 32 loads gets the strong
 # master. The new buffer drives every load of the net, so it is never weaker than a buffer
 # that drove the net before it: a BUFx4 put after a BUFx16f on 17 scan-enable pins gave them
 # 216.5 ps once routed (eco-part-2r).
-proc mend_slew {limit master clock_master {strong_master BUFx12f_ASAP7_75t_R}} {
-  set report $::build_dir/reports/mend_slew_[pid].rpt
-  set_max_transition $limit [current_design]
-  report_check_types -max_slew -violators > $report
-  reread_constraints
-  set stream [open $report]
+# With skip_clock set, clock nets are left to the clock round (split_slow_clock_nets) and
+# only counted here.
+proc mend_slew {limit master clock_master {strong_master BUFx12f_ASAP7_75t_R} {skip_clock 0}} {
   set nets {}
-  foreach line [split [read $stream] \n] {
-    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
-      set pins [get_pins -quiet $pin_name]
-      if {[llength $pins] == 0} {
-        continue
-      }
-      dict set nets [get_full_name [get_nets -of_objects $pins]] 1
-    }
+  foreach pin [slew_violator_pins $limit] {
+    dict set nets [get_full_name [get_nets -of_objects $pin]] 1
   }
-  close $stream
   set added 0
+  set skipped 0
   foreach name [dict keys $nets] {
     set net [get_nets $name]
+    if {$skip_clock && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      incr skipped
+      continue
+    }
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     if {[llength $driver] != 1} {
       continue
@@ -450,5 +466,45 @@ proc mend_slew {limit master clock_master {strong_master BUFx12f_ASAP7_75t_R}} {
     incr added
   }
   utl::info FLW 82 [format "%d nets with a pin over %.0f ps of slew, %d buffers added" [dict size $nets] $limit $added]
+  if {$skipped > 0} {
+    utl::warn FLW 15 [format "%d clock nets with a pin over %.0f ps of slew left unmended in this round" $skipped $limit]
+  }
+}
+
+# A clock net with a pin over the slew limit on the extracted wires gets a buffer halfway
+# between its driver and those pins, driving only them, so that the long wire is split in
+# two. It runs in the ECO stage's clock round, whose edits are routed and extracted before
+# the data round mends hold: a slew buffer put on a clock net in the data round counts its
+# new net as ideal, so the registers below it read their clock early while hold is mended.
+# At the top that hid a clock 21.5 ps later once routed, and a scan chain head missed hold
+# by 20.8 ps at FF (trial eco-top-flow-margin).
+proc split_slow_clock_nets {limit master} {
+  set slow {}
+  foreach pin [slew_violator_pins $limit] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      dict lappend slow [get_full_name $net] [get_full_name $pin]
+    }
+  }
+  set added 0
+  dict for {name pin_names} $slow {
+    set net [get_nets $name]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      utl::error FLW 16 "clock net $name has [llength $driver] drivers"
+    }
+    set loads [get_pins [lsort -unique $pin_names]]
+    lassign [pin_location $driver] driver_x driver_y
+    lassign [pins_centre $loads] loads_x loads_y
+    incr ::slew_mend_count
+    insert_buffer -buffer_cell $master -net $net -load_pins $loads -buffer_name clock_slew_mend_$::slew_mend_count \
+      -net_name clock_slew_mend_net_$::slew_mend_count \
+      -location [list [expr {($driver_x + $loads_x) / 2.0}] [expr {($driver_y + $loads_y) / 2.0}]]
+    incr added
+  }
+  utl::info FLW 17 [format "%d clock nets with a pin over %.0f ps of slew, %d buffers added" [dict size $slow] $limit $added]
 }
 set ::slew_mend_count 0

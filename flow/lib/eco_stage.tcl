@@ -6,6 +6,9 @@
 # scan hop whose capture register had moved to a new clock buffer showed 13.8 ps of hold
 # at FF, above the 12 ps margin, and kept 0.6 ps once the buffer's nets were routed (clean-7).
 set eco_round $::env(ECO_ROUND)
+if {![info exists eco_clock_slew_in_clock_round]} {
+  set eco_clock_slew_in_clock_round 0
+}
 if {$eco_round eq "clock"} {
   set eco_input 6_final
   set eco_output 7_eco_clock
@@ -38,6 +41,11 @@ set start [layout_state]
 global_route -start_incremental
 
 if {$eco_round eq "clock"} {
+  # clock nets over the slew limit, split before the far sinks are judged
+  if {$eco_clock_slew_in_clock_round} {
+    split_slow_clock_nets $eco_slew_limit BUFx8_ASAP7_75t_L
+  }
+
   # clock leaves
   # A leaf buffer far from some of its registers gives them 100 ps of slew from the wire
   # alone. Signoff holds clock pins to 60 ps at the typical corner, where these wires are
@@ -64,7 +72,7 @@ if {$eco_round eq "clock"} {
   }
   # slew
   # Nets over the slew limit less a margin on the extracted wires get a buffer halfway along.
-  mend_slew $eco_slew_limit BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_L
+  mend_slew $eco_slew_limit BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_R $eco_clock_slew_in_clock_round
 
   # hold
   # Hold is mended on the extracted parasitics, one buffer at a time at each endpoint, at both

@@ -26,4 +26,8 @@ set eco_route_scope changed
 # after the repair, -17.7 ps once routed and extracted). The sign-off SDC is unchanged.
 set eco_partition_setup_uncertainty [expr {$partition_setup_uncertainty + 27.0}]
 set eco_partition_clock_pins $partition_clock_pins
+# Clock nets over the slew limit are split in the clock round, so that the data round mends
+# hold on their routed wires (split_slow_clock_nets in flow/lib/eco.tcl). The partition
+# still mends them in its data round: one clock net in clean-8, with hold at +12.3 ps there.
+set eco_clock_slew_in_clock_round 1
 source flow/lib/eco_stage.tcl
