@@ -259,8 +259,8 @@ The review was made on the plan before the top's groups were balanced one by one
      - ``build/<level>/scan_chains.txt`` is written with each netlist and read by scan shift; it is not among the hand-off views
      - open
    * - D17
-     - the plan now states the partition's 341 ps after the grant; the top-to-partition share is unchanged. Flat timing at SS, top to partitions (the grant into the partitions): +2.3 ps in ``clean-7``, -39.1 ps in ``clean-8``, where the top's sign-off on the views reads +31.8 ps; the views read these inputs 31 to 77 ps better than flat timing (``runs/closure_7.rst``)
-     - fixed in the plan; the grant path fails flat timing in ``clean-8``, open
+     - the plan now states the partition's 341 ps after the grant; the top-to-partition share is unchanged. Flat timing at SS, top to partitions (the grant into the partitions): +2.3 ps in ``clean-7``, -39.1 ps in ``clean-8``, where the top's sign-off on the views reads +31.8 ps; the views read these inputs 31 to 77 ps better than flat timing (``runs/closure_7.rst``). With 80 ps more setup uncertainty at the partition inputs in the top's flow from placement on: +61.5 ps in trial ``eco-top-clock-slew``, whose sign-off fails on a port register's clock (``runs/closure_8.rst``)
+     - fixed in the plan; the grant path fails flat timing in ``clean-8`` and passes in trial ``eco-top-clock-slew``, open until a clean run passes
    * - D18
      - flat timing on ``release-1.0`` with the boundary nets stitched from both levels' SPEF: hold on the cell bus passes (+22.7 ps at SS, +10.3 ps at FF); the 78.3 ps miss on ``final-part-3`` came from the check, which had dropped one level's side of each boundary net (``runs/flat_stitch.rst``)
      - passes

@@ -688,6 +688,50 @@ Every run below was made with the scripts of the commit named and the flow's pin
      - 0
      - 8,311 nets routed again; flat timing top to partitions -9.3 ps at SS; SIGNOFF PASS, setup +62.3 ps in sign-off; not released
      - 26.2%
+   * - ``eco-top-flow-margin``
+     - 3ea3b31, on the build of ``clean-8`` from ``2_floorplan``
+     - rsq
+     - every stage to ``7_eco``, 115 ps setup uncertainty at the partition inputs from placement on, 142 ps in the data round
+     - -4.6 (flow, with the margin)
+     - -4.6
+     - -20.8 (FF)
+     - -
+     - 0
+     - 4,272 nets routed again; hold misses at the head of the ``scan_in[32]`` chain after a slew buffer on its clock net (``runs/closure_8.rst``)
+     - 26.3%
+   * - ``clean-9``
+     - 3ea3b31
+     - rsq_part
+     - clean make signoff
+     - +10.8 (flow)
+     - 0
+     - +12.3 (FF)
+     - 0 (global route)
+     - 0
+     - ``7_eco`` netlist, DEF and SS view byte for byte those of ``clean-8``; sign-off not reached
+     - 59.9%
+   * - ``clean-9``
+     - 3ea3b31
+     - rsq
+     - clean make signoff
+     - +87.6 (``6_final``)
+     - 0
+     - -5.1 (FF, ``6_final``)
+     - 0 (global route)
+     - 370
+     - stopped in the ECO data round: ``DRT-1231``, then the fall-back route of 38,582 nets kept 370 violations (``FLW-0064``)
+     - -
+   * - ``eco-top-clock-slew``
+     - b2f05d5, on ``6_final`` of ``eco-top-flow-margin``
+     - rsq
+     - both ECO rounds, slow clock nets split in the clock round; flat timing; sign-off
+     - -4.7 (flow, with the margin)
+     - -4.7
+     - +11.2 (FF)
+     - -
+     - 0
+     - flat timing passes both modes (top to partitions +61.5 ps at SS); sign-off fails electrical (200.1 ps) and port skew (82.7 ps at SS) on ``partition_reset_n[0]_reg``
+     - 26.3%
 
 The synthesis slack of ``rsq`` leaves out every path through the partitions, whose Liberty views did not yet exist. The top's synthesis counts include 1,039 tie cells on the unused feedthrough inputs of ``u_part0`` and ``u_part3``.
 
@@ -715,4 +759,5 @@ Records
 - ``closure_6.rst``: the top's ECO stage with an incremental route, its trials, and the clean run ``clean-7``
 - ``release_2_1.rst``: release 2.1, the build of ``clean-7`` and the record and release runs of both levels
 - ``closure_7.rst``: flat timing inside each level, the ECO stage in two rounds, the views' input setup against flat timing, and the clean run ``clean-8``
+- ``closure_8.rst``: the partition-input setup margin in the top's flow from placement on, its trials, and the clean run ``clean-9``
 - ``probes/``: the probe scripts that ``closure_7.rst`` cites

@@ -391,12 +391,6 @@ proc buffer_drive {master} {
   return $drive
 }
 
-# Slew on the extracted wires. Detailed routing lengthens some nets round the SRAMs after the
-# global route's repair has met the limit, and placement estimates don't see those nets, so
-# they are found on the extracted parasitics: every net with a pin over limit gets a buffer
-# halfway between its driver and the middle of its loads, which splits the long wire and
-# drives the far part from a stronger cell. Clock nets take a clock buffer.
-# The new buffer's net counts as ideal until the route, so its own slew is not seen here. A
 # The pins over a slew limit at any corner, read from the checker's report with the limit
 # set for the design; the SDC is then read again to restore its own limit.
 proc slew_violator_pins {limit} {
@@ -418,6 +412,12 @@ proc slew_violator_pins {limit} {
   return $pins
 }
 
+# Slew on the extracted wires. Detailed routing lengthens some nets round the SRAMs after the
+# global route's repair has met the limit, and placement estimates don't see those nets, so
+# they are found on the extracted parasitics: every net with a pin over limit gets a buffer
+# halfway between its driver and the middle of its loads, which splits the long wire and
+# drives the far part from a stronger cell. Clock nets take a clock buffer.
+# The new buffer's net counts as ideal until the route, so its own slew is not seen here. A
 # BUFx4 drove 26 loads within the limit in the partition, and 58 loads, 8 by 27 um of AO221
 # inputs, at 210.8 ps at the top (clean-5), so a net of more than 32 loads gets the strong
 # master. The new buffer drives every load of the net, so it is never weaker than a buffer
@@ -478,6 +478,10 @@ proc mend_slew {limit master clock_master {strong_master BUFx12f_ASAP7_75t_R} {s
 # new net as ideal, so the registers below it read their clock early while hold is mended.
 # At the top that hid a clock 21.5 ps later once routed, and a scan chain head missed hold
 # by 20.8 ps at FF (trial eco-top-flow-margin).
+# Where the midpoint lies on a partition or an SRAM, legalization moves the buffer to the
+# nearest free site, which can lie beside the far pins: on the top of eco-top-flow-margin the
+# buffer went 54 um from the midpoint, beside its one load, and its input kept 200.1 ps of
+# the 209.3 ps at SS (trial eco-top-clock-slew).
 proc split_slow_clock_nets {limit master} {
   set slow {}
   foreach pin [slew_violator_pins $limit] {
