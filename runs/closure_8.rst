@@ -73,6 +73,19 @@ Commit b2f05d5 (``eco_clock_slew_in_clock_round 1`` in ``flow/rsq/eco.tcl``) has
 
 The margin from placement on therefore closes flat timing into the partitions with 61.5 ps to spare, where the ECO stage alone had reached -9.3 ps. What fails in this build is one register: the partition reset register of ``u_part0`` stands by that partition's pin, its tree leaf lies on the far side of a partition, and its clock comes over a 110 um wire that no buffer can split, since the wire runs over the partition. The tree gives no leaf on the register's side; neither a slew buffer in the data round (``eco-top-flow-margin``) nor a split in the clock round (``eco-top-clock-slew``) mends that, and the second made the register later. In ``clean-8`` the top's port skew was 24.0 ps and no pin broke the slew limit; the top's tree differs from one run to the next from the clock tree stage on, and where ``clean-8`` clocked this register was not looked at.
 
+Clean run ``clean-10``
+----------------------
+
+One ``make signoff THREADS=8`` from a clean clone of commit b2f05d5 with an empty ``build/``, started 14:58:45 UTC. The partition's ``7_eco`` was written at 15:58 and the top's ``5_route`` at 16:57; the top's ECO rounds followed.
+
+- ``rsq_part``: ``7_eco`` netlist and DEF byte for byte those of ``clean-8``. Its record run from a separate clone at b2f05d5 on this build (``signoff run signoff/rsq_part.toml -j 4 --record``, own ``--out``, 16:25 to 16:40 UTC): SIGNOFF PASS, 28 checks (record not compared), setup +12.1 ps at SS, hold +12.3 ps at FF, port registers within 49.3 ps of the mean, clock-pin slew 44.7 ps, static drop 0.61%, power 38.8 mW; ``runs/signoff.csv`` came out unchanged.
+- ``rsq``: ``3_place`` and the ``6_final`` netlist and DEF byte for byte those of ``eco-top-flow-margin``, so its ECO rounds start from the database on which ``eco-top-clock-slew`` ran the same procedures; the sign-off result of that trial (above) is what this run is expected to give. The top's sign-off within the make run had not been reached when this record was written.
+
+A probe at placement: trial ``top-reset-south``
+-----------------------------------------------
+
+``runs/probes/reset_register_regions.tcl``, sourced by a copy of ``flow/lib/place.tcl`` before global placement, keeps the reset registers of ``u_part0`` and ``u_part3`` in a region at the south end of their channels, where the trunk to the partitions' clock pins passes, instead of halfway up the channel by the reset pin (``partition_reset_n[0]_reg`` stood at y = 88.3 um in ``eco-top-flow-margin``). On the ``2_floorplan`` of ``clean-8`` with the flow of 3ea3b31 (4 threads, 16:05 to 16:22 UTC), placement put the two registers at y = 18.9 um and the reset path into ``u_part0`` kept +190.5 ps of setup at SS. After the clock tree, on placement parasitics, the four reset registers' clocks read 704.0, 620.4, 707.0 and 699.3 ps at SS against a mean of 587.1 ps, with clock slews of 19 to 28 ps, where ``eco-top-flow-margin`` at the same stage read 643.3 ps (with 139.6 ps of slew), 636.3, 679.5 and 740.7 ps against 648.4 ps. The estimate at that stage does not decide port skew, which the global route stage and the ECO stage's clock edits change; the trial went on to routing without a verdict within this record.
+
 Open after this record
 ----------------------
 
