@@ -79,12 +79,12 @@ Clean run ``clean-10``
 One ``make signoff THREADS=8`` from a clean clone of commit b2f05d5 with an empty ``build/``, started 14:58:45 UTC. The partition's ``7_eco`` was written at 15:58 and the top's ``5_route`` at 16:57; the top's ECO rounds followed.
 
 - ``rsq_part``: ``7_eco`` netlist and DEF byte for byte those of ``clean-8``. Its record run from a separate clone at b2f05d5 on this build (``signoff run signoff/rsq_part.toml -j 4 --record``, own ``--out``, 16:25 to 16:40 UTC): SIGNOFF PASS, 28 checks (record not compared), setup +12.1 ps at SS, hold +12.3 ps at FF, port registers within 49.3 ps of the mean, clock-pin slew 44.7 ps, static drop 0.61%, power 38.8 mW; ``runs/signoff.csv`` came out unchanged.
-- ``rsq``: ``3_place`` and the ``6_final`` netlist and DEF byte for byte those of ``eco-top-flow-margin``, so its ECO rounds start from the database on which ``eco-top-clock-slew`` ran the same procedures; the sign-off result of that trial (above) is what this run is expected to give. The top's sign-off within the make run had not been reached when this record was written.
+- ``rsq``: ``3_place`` and the ``6_final`` netlist and DEF byte for byte those of ``eco-top-flow-margin``, and the ``7_eco`` netlist and DEF, written at 17:26, byte for byte those of ``eco-top-clock-slew`` (the same log lines: 1 clock net split, 22 slew buffers, 301 hold buffers in 3 rounds, 5,269 nets routed with no violation; -4.7 ps of setup at SS with the margin, hold +20.7 ps at SS and +11.2 ps at FF). Its sign-off runs on the same inputs as that trial's, whose result is SIGNOFF FAIL on ``electrical`` and ``clocks`` (above). When this record was written the make run was in the partition's sign-off, and the top's sign-off and the own checks of ``clean-10`` had not run; ``clean-10`` is not released.
 
 A probe at placement: trial ``top-reset-south``
 -----------------------------------------------
 
-``runs/probes/reset_register_regions.tcl``, sourced by a copy of ``flow/lib/place.tcl`` before global placement, keeps the reset registers of ``u_part0`` and ``u_part3`` in a region at the south end of their channels, where the trunk to the partitions' clock pins passes, instead of halfway up the channel by the reset pin (``partition_reset_n[0]_reg`` stood at y = 88.3 um in ``eco-top-flow-margin``). On the ``2_floorplan`` of ``clean-8`` with the flow of 3ea3b31 (4 threads, 16:05 to 16:22 UTC), placement put the two registers at y = 18.9 um and the reset path into ``u_part0`` kept +190.5 ps of setup at SS. After the clock tree, on placement parasitics, the four reset registers' clocks read 704.0, 620.4, 707.0 and 699.3 ps at SS against a mean of 587.1 ps, with clock slews of 19 to 28 ps, where ``eco-top-flow-margin`` at the same stage read 643.3 ps (with 139.6 ps of slew), 636.3, 679.5 and 740.7 ps against 648.4 ps. The estimate at that stage does not decide port skew, which the global route stage and the ECO stage's clock edits change; the trial went on to routing without a verdict within this record.
+``runs/probes/reset_register_regions.tcl``, sourced by a copy of ``flow/lib/place.tcl`` before global placement, keeps the reset registers of ``u_part0`` and ``u_part3`` in a region at the south end of their channels, where the trunk to the partitions' clock pins passes, instead of halfway up the channel by the reset pin (``partition_reset_n[0]_reg`` stood at y = 88.3 um in ``eco-top-flow-margin``). On the ``2_floorplan`` of ``clean-8`` with the flow of 3ea3b31 (4 threads, 16:05 to 16:22 UTC), placement put the two registers at y = 18.9 um and the reset path into ``u_part0`` kept +190.5 ps of setup at SS. After the clock tree, on placement parasitics, the four reset registers' clocks read 704.0, 620.4, 707.0 and 699.3 ps at SS against a mean of 587.1 ps, with clock slews of 19 to 28 ps, where ``eco-top-flow-margin`` at the same stage read 643.3 ps (with 139.6 ps of slew), 636.3, 679.5 and 740.7 ps against 648.4 ps. The estimate at that stage does not decide port skew, which the global route stage and the ECO stage's clock edits change; the trial was stopped in its route stage at 17:00 UTC, to leave the cores to the clean run's sign-off, and gave no verdict.
 
 Open after this record
 ----------------------

@@ -8,7 +8,7 @@ RSQ queues the cells of the 16 fabric links of an 800 Gb/s fabric interface chip
 
 **The build to hand off is release 2.1, the build of `clean-7`** (commit 55d0329): both levels at SIGNOFF PASS, `signoff --release` passed with nothing open, and every project check passed (`runs/closure_6.rst`, `runs/release_2_1.rst`).
 
-**The flow on this branch does not yet reproduce a build that passes every check.** The latest whole clean run that reached sign-off, `clean-8` (one `make signoff THREADS=8` from a clean checkout of commit 6cec4df with an empty `build/`, 167 minutes, exit code 2, `runs/closure_7.rst`), gives SIGNOFF PASS at both levels, but the project's flat timing check fails one group: setup from the top's registers into the partitions, -39.1 ps at SS (`epoch[3]_reg` to `u_part0/g_link[2].u_queue.pop_reg`). `clean-8` is therefore not released. Commit 3ea3b31 gives the partitions' input checks 80 ps more setup uncertainty in every repairing session of the top's flow, from placement on. Its clean run, `clean-9`, stopped in the top's ECO data round, where the router stopped on a pin without access points and the fall-back route of every signal net kept 370 violations (`runs/closure_8.rst`). The same top stages run by hand on the partition and floorplan of `clean-8`, with the ECO rounds of commit b2f05d5, passed flat timing in both modes, top to partitions +61.5 ps at SS, and failed sign-off on one port register, the reset register of `u_part0`, whose clock comes over a 110 um wire across a partition: port skew 82.7 ps against 58.8 ps and 200.1 ps of slew against 200 ps (trials `eco-top-flow-margin` and `eco-top-clock-slew`). A clean run of commit b2f05d5, `clean-10`, had not finished when this README was written: its partition is that of `clean-8` byte for byte and passed its record run (SIGNOFF PASS, 28 checks), and its top's `6_final` is that of trial `eco-top-flow-margin` byte for byte, so its ECO rounds start where trial `eco-top-clock-slew` ran the same procedures (`runs/closure_8.rst`). The figures below are those of `clean-8` and `clean-7`.
+**The flow on this branch does not yet reproduce a build that passes every check.** The latest whole clean run that reached sign-off, `clean-8` (one `make signoff THREADS=8` from a clean checkout of commit 6cec4df with an empty `build/`, 167 minutes, exit code 2, `runs/closure_7.rst`), gives SIGNOFF PASS at both levels, but the project's flat timing check fails one group: setup from the top's registers into the partitions, -39.1 ps at SS (`epoch[3]_reg` to `u_part0/g_link[2].u_queue.pop_reg`). `clean-8` is therefore not released. Commit 3ea3b31 gives the partitions' input checks 80 ps more setup uncertainty in every repairing session of the top's flow, from placement on. Its clean run, `clean-9`, stopped in the top's ECO data round, where the router stopped on a pin without access points and the fall-back route of every signal net kept 370 violations (`runs/closure_8.rst`). The same top stages run by hand on the partition and floorplan of `clean-8`, with the ECO rounds of commit b2f05d5, passed flat timing in both modes, top to partitions +61.5 ps at SS, and failed sign-off on one port register, the reset register of `u_part0`, whose clock comes over a 110 um wire across a partition: port skew 82.7 ps against 58.8 ps and 200.1 ps of slew against 200 ps (trials `eco-top-flow-margin` and `eco-top-clock-slew`). A clean run of commit b2f05d5, `clean-10`, had not finished when this README was written: its partition is that of `clean-8` byte for byte and passed its record run (SIGNOFF PASS, 28 checks), and its top's `7_eco` netlist and DEF are those of trial `eco-top-clock-slew` byte for byte, whose sign-off fails as above; its own sign-off of the top had not run (`runs/closure_8.rst`). The figures below are those of `clean-8` and `clean-7`.
 
 - `rsq_part` in `clean-8`: SIGNOFF PASS, 29 checks pass (frozen, antenna, rebuilt, levels and faults not applicable). Setup +12.1 ps at SS, hold +12.3 ps at FF, port registers within 49.3 ps of the mean clock arrival against 58.8 ps, clock-pin slew 44.7 ps, no slew violation, static drop 0.61%, power 38.8 mW (`runs/signoff_rsq_part.txt`).
 - `rsq` in `clean-8`: SIGNOFF PASS, 30 checks pass (frozen, antenna, rebuilt and faults not applicable). Setup +31.8 ps at SS, hold +7.6 ps at FF, port registers within 24.0 ps of the mean, clock-pin slew 23.6 ps, no slew violation, DRC and LVS clean, static drop 0.85%, power 212.2 mW with the four partitions (`runs/signoff_rsq.txt`).
@@ -62,7 +62,7 @@ Open:
 - The views' setup and hold checks at a partition's inputs carry no derate of the partition's own tree and data path. On the build of `clean-7`, the inputs with a register behind them read 31 to 77 ps better at SS through the views than in flat timing, and the feedthrough inputs up to 20 ps worse (`runs/closure_7.rst`). Flat timing (`make check-flat-timing`) is the check of those paths. The chip's views of `rsq` are written the same way (`doc/integration.rst`).
 - The partition's gated buffer words span the SRAM row, because their registers follow the SRAM's read-data pins, and the tree builder moves each word's clock gate to the centre of its registers, beside the SRAMs; their late port registers are mended at the ECO stage, not by the tree's structure (`runs/closure_4.rst`). The chain head of `scan_in[2]`, a register of such a word, took 12 hold buffers in the flow and keeps 334 ps of hold at SS on the hand-off database of `clean-7`; the over-repair is not removed.
 - `axi_clk` meets `core_clk` through a chain of 21 buffers at its root (`clean-7`), not by the structure of its tree. The two clocks enter at separate pins and share no net inside RSQ, so the about 500 ps that `axi_clk` needs beyond its own tree is uncommon path however it is built; its mean arrival lies 15.4 ps before that of `core_clk` at SS and 17.4 ps at FF in sign-off of `clean-7`, and a shorter chain needs a shorter partition tree (`doc/plan.rst`, Clock distribution).
-- The top's stages do not repeat exactly from one clean run to the next at the same thread count: `clean-7` and `clean-6` gave the same figures after the clock tree, but not the same database, and figures a few picoseconds apart from global routing on. The partition's do.
+- The top's stages do not repeat exactly from one clean run to the next at the same thread count: `clean-7` and `clean-6` gave the same figures after the clock tree, but not the same database, and figures a few picoseconds apart from global routing on. Of three runs of the top of commit 3ea3b31 or later on the same inputs, `clean-10` repeated trial `eco-top-flow-margin` byte for byte through `6_final`, and `clean-9` parted from both after the clock tree (`runs/closure_8.rst`). The partition's stages do repeat.
 
 ## Layout of the repository
 
