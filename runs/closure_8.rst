@@ -76,10 +76,10 @@ The margin from placement on therefore closes flat timing into the partitions wi
 Clean run ``clean-10``
 ----------------------
 
-One ``make signoff THREADS=8`` from a clean clone of commit b2f05d5 with an empty ``build/``, started 14:58:45 UTC. The partition's ``7_eco`` was written at 15:58 and the top's ``5_route`` at 16:57; the top's ECO rounds followed.
+One ``make signoff THREADS=8`` from a clean clone of commit b2f05d5 with an empty ``build/``, started 14:58:45 UTC and ended 18:24:58 UTC with exit code 2. The partition's ``7_eco`` was written at 15:58 and the top's ``5_route`` at 16:57; the top's ECO rounds followed.
 
 - ``rsq_part``: ``7_eco`` netlist and DEF byte for byte those of ``clean-8``. Its record run from a separate clone at b2f05d5 on this build (``signoff run signoff/rsq_part.toml -j 4 --record``, own ``--out``, 16:25 to 16:40 UTC): SIGNOFF PASS, 28 checks (record not compared), setup +12.1 ps at SS, hold +12.3 ps at FF, port registers within 49.3 ps of the mean, clock-pin slew 44.7 ps, static drop 0.61%, power 38.8 mW; ``runs/signoff.csv`` came out unchanged.
-- ``rsq``: ``3_place`` and the ``6_final`` netlist and DEF byte for byte those of ``eco-top-flow-margin``, and the ``7_eco`` netlist and DEF, written at 17:26, byte for byte those of ``eco-top-clock-slew`` (the same log lines: 1 clock net split, 22 slew buffers, 301 hold buffers in 3 rounds, 5,269 nets routed with no violation; -4.7 ps of setup at SS with the margin, hold +20.7 ps at SS and +11.2 ps at FF). Its sign-off runs on the same inputs as that trial's, whose result is SIGNOFF FAIL on ``electrical`` and ``clocks`` (above). When this record was written the make run was in the partition's sign-off, and the top's sign-off and the own checks of ``clean-10`` had not run; ``clean-10`` is not released.
+- ``rsq``: ``3_place`` and the ``6_final`` netlist and DEF byte for byte those of ``eco-top-flow-margin``, and the ``7_eco`` netlist and DEF, written at 17:26, byte for byte those of ``eco-top-clock-slew`` (the same log lines: 1 clock net split, 22 slew buffers, 301 hold buffers in 3 rounds, 5,269 nets routed with no violation; -4.7 ps of setup at SS with the margin, hold +20.7 ps at SS and +11.2 ps at FF). The make run ended at 18:24:58 UTC (206 minutes) with exit code 2. Its sign-off of ``rsq_part``: SIGNOFF PASS, 29 checks. Its sign-off of ``rsq``: SIGNOFF FAIL, 28 checks pass, ``electrical`` and ``clocks`` fail with the lines of ``eco-top-clock-slew`` (``clock_slew_mend_116300/A`` at 200.1 ps at SS; port skew of ``partition_reset_n[0]_reg`` 82.7 ps at SS, 71.1 ps at TT, 63.3 ps at FF). Every own check passed: cell list and SLVT share, floorplan targets, scan shift through every chain of both levels, flat timing in both modes (36 group checks each), the views' derate (0.9129 at SS, 0.9183 at FF), four-state and the 13 view sessions. ``clean-10`` is not released.
 
 A probe at placement: trial ``top-reset-south``
 -----------------------------------------------

@@ -735,13 +735,13 @@ Every run below was made with the scripts of the commit named and the flow's pin
    * - ``clean-10``
      - b2f05d5
      - rsq_part
-     - clean make signoff; record run
+     - clean make signoff, sign-off, record run
      - +10.8 (flow), +12.1 (sign-off)
      - 0
      - +12.3 (FF)
      - 0 (global route)
      - 0
-     - SIGNOFF PASS in the record run; ``7_eco`` that of ``clean-8``
+     - SIGNOFF PASS in the make run and the record run; ``7_eco`` that of ``clean-8``
      - 59.9%
    * - ``clean-10``
      - b2f05d5
@@ -752,7 +752,7 @@ Every run below was made with the scripts of the commit named and the flow's pin
      - +11.2 (FF)
      - 0 (global route)
      - 0
-     - ``7_eco`` that of ``eco-top-clock-slew`` byte for byte; its sign-off had not run when recorded; not released
+     - ``7_eco`` that of ``eco-top-clock-slew`` byte for byte; SIGNOFF FAIL (electrical 200.1 ps, port skew 82.7 ps on ``partition_reset_n[0]_reg``); own checks pass, flat timing in both modes; not released
      - 26.3%
 
 The synthesis slack of ``rsq`` leaves out every path through the partitions, whose Liberty views did not yet exist. The top's synthesis counts include 1,039 tie cells on the unused feedthrough inputs of ``u_part0`` and ``u_part3``.

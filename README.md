@@ -8,7 +8,7 @@ RSQ queues the cells of the 16 fabric links of an 800 Gb/s fabric interface chip
 
 **The build to hand off is release 2.1, the build of `clean-7`** (commit 55d0329): both levels at SIGNOFF PASS, `signoff --release` passed with nothing open, and every project check passed (`runs/closure_6.rst`, `runs/release_2_1.rst`).
 
-**The flow on this branch does not yet reproduce a build that passes every check.** The latest whole clean run that reached sign-off, `clean-8` (one `make signoff THREADS=8` from a clean checkout of commit 6cec4df with an empty `build/`, 167 minutes, exit code 2, `runs/closure_7.rst`), gives SIGNOFF PASS at both levels, but the project's flat timing check fails one group: setup from the top's registers into the partitions, -39.1 ps at SS (`epoch[3]_reg` to `u_part0/g_link[2].u_queue.pop_reg`). `clean-8` is therefore not released. Commit 3ea3b31 gives the partitions' input checks 80 ps more setup uncertainty in every repairing session of the top's flow, from placement on. Its clean run, `clean-9`, stopped in the top's ECO data round, where the router stopped on a pin without access points and the fall-back route of every signal net kept 370 violations (`runs/closure_8.rst`). The same top stages run by hand on the partition and floorplan of `clean-8`, with the ECO rounds of commit b2f05d5, passed flat timing in both modes, top to partitions +61.5 ps at SS, and failed sign-off on one port register, the reset register of `u_part0`, whose clock comes over a 110 um wire across a partition: port skew 82.7 ps against 58.8 ps and 200.1 ps of slew against 200 ps (trials `eco-top-flow-margin` and `eco-top-clock-slew`). A clean run of commit b2f05d5, `clean-10`, had not finished when this README was written: its partition is that of `clean-8` byte for byte and passed its record run (SIGNOFF PASS, 28 checks), and its top's `7_eco` netlist and DEF are those of trial `eco-top-clock-slew` byte for byte, whose sign-off fails as above; its own sign-off of the top had not run (`runs/closure_8.rst`). The figures below are those of `clean-8` and `clean-7`.
+**The flow on this branch does not yet reproduce a build that passes every check.** The latest whole clean run that reached sign-off, `clean-8` (one `make signoff THREADS=8` from a clean checkout of commit 6cec4df with an empty `build/`, 167 minutes, exit code 2, `runs/closure_7.rst`), gives SIGNOFF PASS at both levels, but the project's flat timing check fails one group: setup from the top's registers into the partitions, -39.1 ps at SS (`epoch[3]_reg` to `u_part0/g_link[2].u_queue.pop_reg`). `clean-8` is therefore not released. Commit 3ea3b31 gives the partitions' input checks 80 ps more setup uncertainty in every repairing session of the top's flow, from placement on. Its clean run, `clean-9`, stopped in the top's ECO data round, where the router stopped on a pin without access points and the fall-back route of every signal net kept 370 violations (`runs/closure_8.rst`). The same top stages run by hand on the partition and floorplan of `clean-8`, with the ECO rounds of commit b2f05d5, passed flat timing in both modes, top to partitions +61.5 ps at SS, and failed sign-off on one port register, the reset register of `u_part0`, whose clock comes over a 110 um wire across a partition: port skew 82.7 ps against 58.8 ps and 200.1 ps of slew against 200 ps (trials `eco-top-flow-margin` and `eco-top-clock-slew`). The clean run of commit b2f05d5, `clean-10` (206 minutes, exit code 2), repeated that trial byte for byte: `rsq_part` SIGNOFF PASS (29 checks, the partition of `clean-8`), `rsq` SIGNOFF FAIL on those two checks of that one register (28 checks pass, setup +54.8 ps at SS, hold +11.2 ps at FF), and every own check passed, flat timing in both modes included (`runs/closure_8.rst`). `clean-10` is not released. The figures below are those of `clean-8` and `clean-7`.
 
 - `rsq_part` in `clean-8`: SIGNOFF PASS, 29 checks pass (frozen, antenna, rebuilt, levels and faults not applicable). Setup +12.1 ps at SS, hold +12.3 ps at FF, port registers within 49.3 ps of the mean clock arrival against 58.8 ps, clock-pin slew 44.7 ps, no slew violation, static drop 0.61%, power 38.8 mW (`runs/signoff_rsq_part.txt`).
 - `rsq` in `clean-8`: SIGNOFF PASS, 30 checks pass (frozen, antenna, rebuilt and faults not applicable). Setup +31.8 ps at SS, hold +7.6 ps at FF, port registers within 24.0 ps of the mean, clock-pin slew 23.6 ps, no slew violation, DRC and LVS clean, static drop 0.85%, power 212.2 mW with the four partitions (`runs/signoff_rsq.txt`).
@@ -56,7 +56,7 @@ Closed in this pass, in the flow of `clean-8`:
 
 Open:
 
-- **Flat timing into the partitions** fails in `clean-8` (-39.1 ps at SS, `runs/closure_7.rst`): the top's flow and sign-off read the partitions' inputs through views that are up to 77 ps optimistic there. Two attempts at the cause: 80 ps more setup uncertainty at those inputs in the ECO stage alone reached -9.3 ps (trial `eco-top-margin`), and the same margin from placement on, with 27 ps more in the ECO data round for the route's loss, reached +61.5 ps (trial `eco-top-clock-slew`, `runs/closure_8.rst`). No clean run of that flow has reached sign-off yet, so the item stays open.
+- **Flat timing into the partitions** fails in `clean-8` (-39.1 ps at SS, `runs/closure_7.rst`): the top's flow and sign-off read the partitions' inputs through views that are up to 77 ps optimistic there. Two attempts at the cause: 80 ps more setup uncertainty at those inputs in the ECO stage alone reached -9.3 ps (trial `eco-top-margin`), and the same margin from placement on, with 27 ps more in the ECO data round for the route's loss, reached +61.5 ps (trial `eco-top-clock-slew`, `runs/closure_8.rst`). `clean-10` passes it in both modes, but fails sign-off at the top on the item below, so the flat figure is not yet that of a build that passes everything.
 - **The reset register of `u_part0`** stands in the channel between `u_part0` and `u_part1`, by the partition's pin, and in the trials' top its clock leaf lies on the far side of `u_part1`: its clock wire runs 110 um over the partition, where no buffer can stand. Sign-off of trial `eco-top-clock-slew` fails port skew (82.7 ps at SS against 58.8 ps) and slew (200.1 ps against 200 ps) there; in `clean-8` the top's port skew was 24.0 ps and no pin broke the slew limit. Neither the ECO stage's slew buffer in the data round nor the split of the clock net in the clock round (commit b2f05d5) mends it; the register needs a clock from its own side of the partitions by the tree's structure, or a place on the side of its leaf.
 - **The ECO stage's route fall-back** after a stop on a pin without access points (`DRT-1231`) kept 370 violations at the top of `clean-9`, in the crossbar's centre; as the first route it had routed clean up to `clean-6`.
 - The views' setup and hold checks at a partition's inputs carry no derate of the partition's own tree and data path. On the build of `clean-7`, the inputs with a register behind them read 31 to 77 ps better at SS through the views than in flat timing, and the feedthrough inputs up to 20 ps worse (`runs/closure_7.rst`). Flat timing (`make check-flat-timing`) is the check of those paths. The chip's views of `rsq` are written the same way (`doc/integration.rst`).
