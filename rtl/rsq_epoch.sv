@@ -18,6 +18,7 @@ module rsq_epoch (
   logic [2:0]  settle_count;
   logic [15:0] timer [16];
   logic [15:0] timer_run;
+  logic [15:0] forced;
 
   logic        reports_settled;
   logic        epoch_held;
@@ -27,6 +28,7 @@ module rsq_epoch (
   logic [15:0] at_epoch;
   logic [15:0] waiting;
   logic [15:0] counting;
+  logic [15:0] expired;
 
   // link reports
   always_ff @(posedge clk) begin
@@ -85,16 +87,20 @@ module rsq_epoch (
   // link timeout
   // the run condition is registered to keep the 16-way compare off the timer path, so a
   // timer starts and stops a cycle after its condition
+  // a forced link keeps its timer stopped until its report leaves the epoch, which takes
+  // about six cycles, so that a short LINK_TIMEOUT sends one strobe
   always_comb begin
     for (int k = 0; k < 16; k++) begin
       waiting[k] = reports_settled && at_epoch[k] && next_version_seen && !advance;
-      counting[k] = timer_run[k] && !commit_report[k];
+      counting[k] = timer_run[k] && !commit_report[k] && !forced[k];
+      expired[k] = counting[k] && timer[k] >= link_timeout;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       timer_run <= '0;
+      forced <= '0;
       force_valid <= '0;
       force_version <= '0;
       for (int k = 0; k < 16; k++) begin
@@ -102,10 +108,11 @@ module rsq_epoch (
       end
     end else begin
       timer_run <= waiting;
+      forced <= (forced & waiting) | expired;
+      force_valid <= expired;
       force_version <= {4{epoch}};
       for (int k = 0; k < 16; k++) begin
-        force_valid[k] <= counting[k] && timer[k] >= link_timeout;
-        if (!counting[k] || timer[k] >= link_timeout) begin
+        if (!counting[k] || expired[k]) begin
           timer[k] <= '0;
         end else begin
           timer[k] <= timer[k] + 16'd1;

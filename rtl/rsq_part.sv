@@ -89,6 +89,7 @@ module rsq_part #(
     logic [3:0]  commit_version;
     logic        wait_slot;
     logic [3:0]  current_version;
+    logic [3:0]  empty_oldest;
 
     rsq_rx u_rx (
       .clk           (core_clk),
@@ -129,6 +130,7 @@ module rsq_part #(
       .commit_version       (commit_version),
       .wait_slot            (wait_slot),
       .link_version         (current_version),
+      .empty_oldest         (empty_oldest),
       .link_version_report  (link_version[4*k +: 4]),
       .event_commit         (event_commit[k]),
       .event_crc_data       (event_crc_data[k]),
@@ -153,7 +155,7 @@ module rsq_part #(
       .wait_slot      (wait_slot),
       .commit_data    (commit_data),
       .commit_version (commit_version),
-      .link_version   (current_version),
+      .empty_oldest   (empty_oldest),
       .pop            (pop[k]),
       .slot_free      (slot_free),
       .data_written   (data_written),

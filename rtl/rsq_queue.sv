@@ -12,7 +12,7 @@ module rsq_queue #(
   input  logic         wait_slot,
   input  logic         commit_data,
   input  logic [3:0]   commit_version,
-  input  logic [3:0]   link_version,
+  input  logic [3:0]   empty_oldest,
   input  logic         pop,
   output logic         slot_free,
   output logic         data_written,
@@ -301,7 +301,7 @@ module rsq_queue #(
       if (full_next[head_select_next]) begin
         head_version <= buffer_cell[head_select_next][7:4];
       end
-      link_oldest <= empty_after_pop ? link_version : oldest_after_pop;
+      link_oldest <= empty_after_pop ? empty_oldest : oldest_after_pop;
     end
   end
 

@@ -17,6 +17,7 @@ module rsq_version (
   output logic [3:0] commit_version,
   output logic       wait_slot,
   output logic [3:0] link_version,
+  output logic [3:0] empty_oldest,
   output logic [3:0] link_version_report,
   output logic       event_commit,
   output logic       event_crc_data,
@@ -49,6 +50,10 @@ module rsq_version (
   assign wait_ahead = 4'(wait_version - epoch) > 4'(link_version - epoch);
   assign version_after_commit = commit && wait_ahead ? wait_version : link_version;
   assign force_take = force_valid && force_version == version_after_commit;
+
+  // the link's oldest version while its queue is empty: a good data cell waiting for its
+  // commit counts from its judgement, because a force can move the link past it first
+  assign empty_oldest = wait_slot && !wait_ahead ? wait_version : link_version;
 
   // judgement
   logic       judge;
