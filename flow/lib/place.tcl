@@ -17,6 +17,33 @@ foreach tie {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
   repair_tie_fanout -separation 1.0 [get_lib_pins */$tie]
 }
 
+# registers kept at the lower end of a channel
+if {[info exists register_regions]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set site_gap [expr {round(0.54 * $dbu)}]
+  set index 0
+  foreach {register west east height} $register_regions {
+    set inst [$block findInst $register]
+    if {$inst eq "NULL"} {
+      utl::error FLW 90 "register region: no instance $register"
+    }
+    set west_box [[$block findInst $west] getBBox]
+    set east_box [[$block findInst $east] getBBox]
+    set x0 [expr {[$west_box xMax] + $site_gap}]
+    set x1 [expr {[$east_box xMin] - $site_gap}]
+    set y0 [$west_box yMin]
+    set y1 [expr {$y0 + round($height * $dbu)}]
+    set region [odb::dbRegion_create $block register_region_$index]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region register_region_$index]
+    $group addInst $inst
+    utl::info FLW 91 "$register kept in [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]"
+    incr index
+  }
+}
+
 # global placement
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 

@@ -45,3 +45,11 @@ set setup_margin 10.0
 # (eco-top-margin). The sign-off SDC is unchanged.
 set partition_setup_uncertainty 115.0
 set partition_clock_pins {u_part*/core_clk}
+# The reset registers of P0 and P3 stand in their channel, and the placer put them halfway
+# up it by the reset pin, where the nearest clock leaf lay beyond the next partition (port
+# skew 82.7 ps in eco-top-clock-slew). They are kept at the channel's south end, where the
+# trunk to the partitions' clock pins passes. Register, partitions either side, height in um.
+set register_regions {
+  {partition_reset_n\[0\]_reg} u_part0 u_part1 11.36
+  {partition_reset_n\[3\]_reg} u_part2 u_part3 11.36
+}
