@@ -73,5 +73,7 @@ report_stage 3_place
 write_db $build_dir/3_place.odb
 
 # congestion estimate, not kept in the database
+# The clock nets are left out, because the tree replaces them. Routed whole, the top's
+# core_clk net of 3,166 pins stopped the router on an edge count past its limit (GRT-0229).
 set_global_routing_layer_adjustment $signal_layers 0.25
-global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $build_dir/reports/3_place_congestion.rpt
+global_route -skip_large_fanout_nets 1000 -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $build_dir/reports/3_place_congestion.rpt
