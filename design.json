@@ -61,7 +61,9 @@
       "+test=credits",
       "+test=registers",
       "+test=core_reset",
-      "+test=axi_reset"
+      "+test=axi_reset",
+      "+test=timeout_sweep",
+      "+test=timeout_events"
     ]
   },
   "spec": "doc/interface.rst",

@@ -49,7 +49,9 @@
       "+test=credits",
       "+test=registers",
       "+test=core_reset",
-      "+test=axi_reset"
+      "+test=axi_reset",
+      "+test=timeout_sweep",
+      "+test=timeout_events"
     ],
     "timescale": "1ns/1ps"
   },

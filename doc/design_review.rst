@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review of the plan added cases C1 to C5. Every row below names the bench run (``+test=NAME`` of ``tb/rsq_tb.sv``), the model or the flow run that covers it. The status of each run is in the README and in ``runs/``.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review of the plan added cases C1 to C5, and working the link timeout through the RTL added C6 and C7. Every row below names the bench run (``+test=NAME`` of ``tb/rsq_tb.sv``), the model or the flow run that covers it. The status of each run is in the README and in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +70,7 @@ The plan was reviewed against the requirements before design work started, by wo
    * - C1
      - A link that fails inside a cell keeps its partial cell in flight, so its oldest version never advances and a forced link still blocks the epoch.
      - high
-     - A force drops the link's open and uncommitted cells and ignores its beats until the next ``link_sop``. ``link_oldest`` counts committed cells only.
+     - A force drops only the link's open cell and ignores its beats until the next ``link_sop``. A cell whose last beat came before the force is judged as usual. ``link_oldest`` reports the oldest committed cell not yet popped, or else a good data cell waiting for its commit that is not newer than the link version, or else the link version.
      - ``timeout``
    * - C2
      - A table access just after an epoch change addresses the old half as "not in use" and takes the SRAM port from the last old cell's lookup.
@@ -92,11 +92,21 @@ The plan was reviewed against the requirements before design work started, by wo
      - medium
      - The synchronized AXI reset cancels pending core requests and responses, and the ``axi_clk`` phase toggle is reset by the core reset only.
      - ``axi_reset``
+   * - C6
+     - A good data cell of ``E`` judged in the cycle in which its link takes the force strobe waits for its commit while ``link_version`` already reads ``E+1``. With ``link_oldest`` counting committed cells only, and every other link forced as well, the epoch advances with the cell still to be queued. The cell then never leaves, and the link's later cells queue behind it.
+     - high
+     - ``link_oldest`` also counts a good data cell that waits for its commit, from its judgement on, unless it is newer than ``link_version``.
+     - ``timeout_sweep`` (last beat 0 to 10 cycles after ``LINK_TIMEOUT`` on four links of three partitions, at the force cycle on the other twelve)
+   * - C7
+     - With ``LINK_TIMEOUT`` below 5, the timer of a forced link expires again before the link's new version reaches the epoch unit, so one forced link counts two to six timeout events.
+     - low
+     - The timer of a forced link stays stopped until the link no longer waits at the epoch.
+     - ``timeout_events`` (``LINK_TIMEOUT`` 0, 1, 2, 4 and 5)
 
 Clock distribution review
 -------------------------
 
-The clock distribution, the re-split port budgets and the scan stitching in tree order (``plan.rst``, Clock distribution and Partition port budgets) were reviewed as written, before they were built, by working concrete cases through them with the plan's figures: a common clock part of about 90 ps, about 450 ps of uncommon part at each end of a boundary path at SS and half that at FF, 5% derate and 35 and 8 ps of uncertainty. On those figures a path between a partition register and a top register takes 45 ps of derate at SS and 22.5 ps at FF, and a path with no common clock point, such as a crossing between ``axi_clk`` and ``core_clk``, takes 54 ps at SS and 27 ps at FF. The cases D1 to D18 below are the ones that failed or left a hazard. The last column names the check that shows each case; the runs that have made those checks, and their results, are given in the table after it.
+The clock distribution, the re-split port budgets and the scan stitching in tree order (``plan.rst``, Clock distribution and Partition port budgets) were reviewed as written, before they were built, by working concrete cases through them with the plan's figures: a common clock part of about 90 ps, about 450 ps of uncommon part at each end of a boundary path at SS and half that at FF, 5% derate and 35 and 8 ps of uncertainty. On those figures a path between a partition register and a top register takes 45 ps of derate at SS and 22.5 ps at FF, and a path with no common clock point, such as a crossing between ``axi_clk`` and ``core_clk``, takes 54 ps at SS and 27 ps at FF. The cases D1 to D18 below are the ones that failed or left a hazard, and D19 was found later in the flat timing check. The last column names the check that shows each case; the runs that have made those checks, and their results, are given in the table after it.
 
 .. list-table::
    :header-rows: 1
@@ -196,6 +206,11 @@ The clock distribution, the re-split port budgets and the scan stitching in tree
      - Flat timing (889f3ff) reported 979 ps of slack on the outer cell bus at SS, which leaves 1,176 − 35 − 979 = 162 ps for the whole path. The partition alone took 144 ps to its pin, and the derate at the top's end and on the trunk is 27 ps, so with balanced clocks −9 ps would remain for 250 um of wire, the feedthrough and the register's setup. The figure can only come from a capture clock well behind the launch, which is a hold hazard at FF in the same database, and it gives no support to taking 50 ps from the top's wire.
      - low
      - The path's launch and capture arrivals are quoted with its slack, and flat timing is run again on the balanced top before the figure is used. The 621 ps left after the feedthrough covers the move without it.
+     - flat timing at SS and FF (``check-flat-timing``)
+   * - D19
+     - Flat timing holds no path from a die input into a partition register or from a partition register to a die output. The top's sign-off ends such a path in the view's arc, which leaves out the early derate on the partition's own insertion (about 17 ps of 331.9 ps at SS) and the late derate on the wire from the pin to the register, and about 11 ps at FF for hold. The 1,056 link pins and the partitions' 32 ``scan_in`` and 32 ``scan_out`` chain ends are timed nowhere with them.
+     - medium
+     - Flat timing gets a group from the die inputs to the partition registers and one from the partition registers to the die outputs in both modes, counted from the mean clock arrival of the top's sign-off.
      - flat timing at SS and FF (``check-flat-timing``)
 
 Runs that cover the clock distribution review

@@ -174,7 +174,9 @@ Each reset may assert asynchronously and must stay asserted for at least four cy
      - no AXI handshake (every ready and valid output low), accesses not yet carried out in the core domain cancelled
      - configuration registers at their defaults; the core domain runs on throughout and uses the defaults
 
-A core-domain register access that has been accepted when ``core_rst_n`` asserts ends with SLVERR. An access that arrives while the core domain is in reset waits, with its ready low, until the reset ends, and is then carried out. An access accepted in the first cycle after either reset ends is carried out normally.
+A core-domain register access that has been accepted when ``core_rst_n`` asserts ends with SLVERR. A core-domain access that arrives while the core domain is in reset waits, with its ready low, until the reset ends, and is then carried out. An access to an ``axi_clk`` register is answered as usual during a core reset, and an address outside the map is answered DECERR at once. An access accepted in the first cycle after either reset ends is carried out normally.
+
+Link beats are taken from the first cycle in which ``out_credit_ready`` is high. A beat in an earlier cycle is ignored, so a cell whose ``link_sop`` comes before that cycle is lost, and its later beats are counted as ``FRAMING``.
 
 Cells
 -----
@@ -240,12 +242,14 @@ A cell is judged after its eighth beat, in the order of this table, and counted 
      - no queue slot taken
      -
 
-Every good data, marker or idle cell of version ``E+1`` on a link at ``E`` moves that link to ``E+1``. A reserved cell never moves its link. The change takes effect in arrival order, after every earlier cell of the link has been queued, so a lost marker is replaced by the link's next good cell. The queue of a link holds 64 data cells. A slot is taken at beat 0 and released when the cell leaves its queue for the output. A dropped data cell releases its slot two cycles after its last beat.
+Every good data, marker or idle cell of version ``E+1`` on a link at ``E`` moves that link to ``E+1``. A reserved cell never moves its link. The change takes effect in arrival order, after every earlier cell of the link has been queued, so a lost marker is replaced by the link's next good cell. The queue of a link holds 64 data cells. A slot is taken at beat 0 and released when the cell leaves its queue for the output. A data cell dropped after its last beat releases its slot to a data cell whose beat 0 is on the pins two or more cycles after that last beat, but not to one whose beat 0 comes in the next cycle.
 
 Link timeout
 ~~~~~~~~~~~~
 
-While the epoch waits for a change (some link is at ``E+1``), each link at ``E`` runs a timer that restarts on every good cell of that link. When the timer reaches ``LINK_TIMEOUT`` cycles, the link is forced to ``E+1``. Its open cell is dropped without a count, and its beats are ignored until its next ``link_sop``. A cell whose last beat came before the force is judged as usual, so every complete cell is either queued or counted. Cells already queued on the link are released as usual. Bit ``k`` of ``LINK_FORCED`` is set, and ``LINK_TIMEOUT_EVENTS`` counts one. A force that reaches a link which has already passed to ``E+1`` by a cell of its own has no effect on the link, but the timeout still sets the link's ``LINK_FORCED`` bit and counts one event.
+While the epoch waits for a change (some link is at ``E+1``), each link at ``E`` runs a timer that restarts on every good cell of that link. When the timer reaches ``LINK_TIMEOUT`` cycles, the link is forced to ``E+1``. Its open cell is dropped, and its beats are ignored until its next ``link_sop``. Neither the cell nor those beats are counted, whether or not a cell was open. A cell whose last beat came before the force is judged as usual, against the link version before the force, so a good cell of ``E`` is queued and every complete cell is either queued or counted. Cells already queued on the link are released as usual. Bit ``k`` of ``LINK_FORCED`` is set, and ``LINK_TIMEOUT_EVENTS`` counts one. A force that reaches a link which has already passed to ``E+1`` by a cell of its own has no effect on the link, but the timeout still sets the link's ``LINK_FORCED`` bit and counts one event.
+
+At the pins the force takes effect ``LINK_TIMEOUT`` + 8 cycles after the last beat of the first good cell of ``E+1`` on any link, or ``LINK_TIMEOUT`` + 7 cycles after the last beat of the link's own last good cell, whichever is later. A last beat in the cycle before still completes its cell, and a beat in that cycle or later is ignored as above.
 
 Release
 -------
@@ -259,14 +263,14 @@ From the last beat of the last link's marker on the pins to the first newer cell
 Credits
 -------
 
-Each lane has a credit counter of 0 to 63. A pulse on ``out_credit[l]`` adds one credit, and each cell granted to lane ``l`` takes one. A grant and a credit in one cycle leave the count unchanged. A credit that would take the count past 63 is lost and sets bit ``l`` of ``CREDIT_ERROR``. No cell is granted to a lane with no credit.
+Each lane has a credit counter of 0 to 63. A pulse on ``out_credit[l]`` adds one credit, and each cell granted to lane ``l`` takes one. A grant and a pulse in one cycle leave the count unchanged, at 63 as well. A pulse on the pins in cycle ``c`` meets the grant of the cell that is first valid on that lane in cycle ``c+7``. A pulse that would take the count past 63 with no grant is lost and sets bit ``l`` of ``CREDIT_ERROR``. No cell is granted to a lane with no credit.
 
-``out_credit_ready`` is low while the core domain is in reset and rises in the first cycle in which pulses are counted. Pulses while it is low are ignored. The traffic manager starts to advertise its free buffers after ``out_credit_ready`` rises. About ten credits a lane sustain one cell a cycle on that lane.
+``out_credit_ready`` is low while the core domain is in reset and rises in the first cycle in which pulses are counted. Pulses while it is low are ignored. The traffic manager starts to advertise its free buffers after ``out_credit_ready`` rises. Nine credits a lane sustain one cell a cycle on that lane when each credit is returned by a pulse in the cycle after its cell is valid on the lane, and eight do not. Every further cycle of return time needs one more credit.
 
 Registers
 ---------
 
-The AXI4-Lite port has a 16-bit byte address and 32-bit data. Every access is a whole word. ``s_axi_wstrb`` is ignored. The port handles one access at a time. A write is accepted when the address and data are both valid, with ``s_axi_awready`` and ``s_axi_wready`` high in the same cycle. When a write and a read are both waiting in one cycle, the write is taken first. The next access is accepted after the response of the last one has been taken.
+The AXI4-Lite port has a 16-bit byte address and 32-bit data. Every access is a whole word. ``s_axi_wstrb`` is ignored. The port handles one access at a time. It chooses the next access in an ``axi_clk`` cycle in which it holds no access, and raises the ready of that access in the following cycle. A write whose address and data are both valid in that cycle goes before a read that is valid then. A read address that is valid alone in that cycle is taken, even if the write becomes whole while ``s_axi_arready`` is high. A write is accepted with ``s_axi_awready`` and ``s_axi_wready`` high in the same cycle. The next access is chosen after the response of the last one has been taken.
 
 Registers in the ``axi_clk`` domain answer in the cycle after the access is accepted. Registers in the ``core_clk`` domain are reached through a request to the core, and answer a few cycles later. Group table accesses also wait for a free table slot.
 
@@ -290,7 +294,7 @@ Registers in the ``axi_clk`` domain answer in the cycle after the access is acce
      - RW, bits [15:0]
      - axi
      - 1024
-     - cycles without a good cell before a link is forced
+     - cycles without a good cell before a link is forced. At 0 a waiting link is forced at once. A value written below a timer that has already passed it forces the link at once. Every forced link counts exactly one ``LINK_TIMEOUT_EVENTS`` event at any value, 0 included
    * - 0x0100
      - ``EPOCH``
      - RO, bits [3:0]
@@ -370,12 +374,39 @@ Registers in the ``axi_clk`` domain answer in the cycle after the access is acce
      - kept
      - group table, see below
 
-The eight counters at 0x0200 to 0x021C are 32 bits wide, count every event of all 16 links exactly, however many fall in one cycle, and wrap. A counter read returns the count of the events up to a few cycles before the response, so a read that must match an exact figure is made with the links and lanes idle. Bits outside a register's named fields read as zero, and writes to them are ignored. Writes to read-only registers are ignored and answered OKAY. An address whose bits [1:0] are not zero is outside the map. An address outside the map is answered DECERR, and a write to it has no effect. A core-domain access cut by ``core_rst_n`` is answered SLVERR, and a write so answered, or cut by ``axi_rst_n``, may or may not have been carried out. Every other access is answered OKAY. A write of 1 to a bit of ``LINK_FORCED`` or ``CREDIT_ERROR`` clears it, and an event in the same cycle sets it again.
+The eight counters at 0x0200 to 0x021C are 32 bits wide, count every event of all 16 links exactly, however many fall in one cycle, and wrap. A read of any core-domain register outside the group table, ``EPOCH``, ``CREDITS`` and ``LINK_FORCED`` included, returns the value that the register held two ``core_clk`` cycles before ``s_axi_rvalid`` is first high. Counted from the pins, a read includes an event when its response is first valid at least the number of cycles given below after the event, and not when it is first valid one cycle sooner. A read that must match an exact figure is made with the links and lanes idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - counted from
+     - cycles to the response
+   * - judged cell (``CRC_DATA`` to ``VERSION_WINDOW``)
+     - the cell's last beat
+     - 9
+   * - framing error of a beat (``FRAMING``)
+     - the stray beat, or the ``link_sop`` that drops an open cell
+     - 9
+   * - ``CELLS_OUT``
+     - the first cycle in which the cell is valid on its lane
+     - 4
+   * - credit pulse (``CREDITS``)
+     - the pulse
+     - 4
+   * - force (``LINK_FORCED``)
+     - the cycle in which the force takes effect
+     - 3
+   * - force (``LINK_TIMEOUT_EVENTS``)
+     - the cycle in which the force takes effect
+     - 4
+
+Bits outside a register's named fields read as zero, and writes to them are ignored. Writes to read-only registers are ignored and answered OKAY. An address whose bits [1:0] are not zero is outside the map. An address outside the map is answered DECERR, and a write to it has no effect. A core-domain access cut by ``core_rst_n`` is answered SLVERR, and a write so answered, or cut by ``axi_rst_n``, may or may not have been carried out. Every other access is answered OKAY. A write of 1 to a bit of ``LINK_FORCED`` or ``CREDIT_ERROR`` clears it, and an event in the same cycle sets it again.
 
 Group table
 ~~~~~~~~~~~
 
-Entry ``g`` of half ``h`` is at byte address ``0x2000 + 0x1000*h + 8*g``, with bits [31:0] at that address and bits [63:32] four bytes above it. A write to the low word is held in a staging register, which ``core_rst_n`` clears. A write to the high word writes the entry, with the staged low word, into both lane copies. A read of either word reads the entry from lane 0's copy. Software normally writes the half that is not in use, which is the half of parity ``(E+1) mod 2`` before version ``E+1`` starts, but any access is safe at any time.
+Entry ``g`` of half ``h`` is at byte address ``0x2000 + 0x1000*h + 8*g``, with bits [31:0] at that address and bits [63:32] four bytes above it. A write to the low word is held in a staging register, which ``core_rst_n`` clears. A write to the high word writes the entry, with the staged low word, into both lane copies, and leaves the staged word in place, so a later high-word write alone uses it again. A read of either word reads the entry from lane 0's copy. Software normally writes the half that is not in use, which is the half of parity ``(E+1) mod 2`` before version ``E+1`` starts, but any access is safe at any time.
 
 Every table access, a write to the low word included, takes one release slot: RSQ grants no cell in one cycle, and the access uses the memories in the cycle in which that slot's lookups would have been. A cell released at any time, before or after an epoch change, therefore gets the entry of its own version's half as it stood when its lookup was made. A write and a lookup of the same entry are never in the same cycle. The order of a table write and a cell lookup in different cycles is the order of their slots.
 
@@ -387,8 +418,8 @@ Requests that meet
 
    * - case
      - outcome
-   * - AXI write and read waiting in one cycle
-     - write first
+   * - AXI write and read waiting while the port holds no access
+     - the write first if its address and data were both valid in the cycle of the choice, otherwise the read
    * - AXI write and read of one register, in turn
      - each sees the other in the order accepted
    * - table access and cell lookups
@@ -400,7 +431,7 @@ Requests that meet
    * - grant and credit on one lane in one cycle
      - the count is unchanged
    * - credit at a count of 63
-     - lost, ``CREDIT_ERROR`` set
+     - lost, ``CREDIT_ERROR`` set, unless a grant on the lane falls in the same cycle, which keeps the count at 63 with no error
    * - event and write-1-to-clear of one sticky bit in one cycle
      - the bit stays set
    * - link timeout and the link's own first cell of ``E+1``

@@ -194,7 +194,7 @@ Each link has one single-port 256x128 SRAM. Writes come at most once every two c
 
 Each link holds its head cell and prefetches the next one, in two 512-bit buffers used as a two-entry queue and loaded a word at a time behind clock gates. Read data is taken two edges after the read address, so a cell takes at least five cycles to load. A queue slot is freed when its cell is popped from the head buffer.
 
-``link_oldest`` is the version of the oldest cell of the link that has been committed and not yet popped, or ``link_version`` when there is none. The queue keeps this from the version of its oldest cell and one version boundary, since a queue holds cells of at most two versions. The head report gives ``head_valid`` when the head buffer holds a whole cell, and ``head_version`` from its header.
+``link_oldest`` is the version of the oldest cell of the link that has been committed and not yet popped. The queue keeps this from the version of its oldest cell and one version boundary, since a queue holds cells of at most two versions. When the queue holds no such cell, ``link_oldest`` is the version of a good data cell that has been judged and waits for its commit, if that version is not newer than ``link_version``, and otherwise ``link_version``. The waiting cell is counted because a force can move the link version past it before it commits, and the epoch would then advance with the cell still to be queued. The head report gives ``head_valid`` when the head buffer holds a whole cell, and ``head_version`` from its header.
 
 Release loop
 ------------
@@ -228,7 +228,7 @@ Epoch and link timeout
 
 The top registers every partition's ``link_version`` and ``link_oldest``. The epoch advances by one, modulo 16, in the cycle after no link reports it as ``link_oldest``. The epoch register feeds the scheduler directly and each partition through one register. After ``core_rst_n`` the epoch is ``START_VERSION``, and it does not advance in the first seven cycles, while the partitions' reports settle after their own registered reset.
 
-Each link has a timer in ``rsq_epoch``. It counts while the link reports ``link_version`` equal to the epoch and some other link reports the epoch plus one, and it restarts on every ``event_commit`` of the link, on every epoch change, and while these conditions do not hold. The run condition is registered, so a timer starts and stops one cycle after its condition, while a commit restarts it at once. When it reaches ``LINK_TIMEOUT``, the top sends a one-cycle force strobe with ``force_version`` equal to the epoch, sets the link's ``LINK_FORCED`` bit and counts one timeout event. The timer restarts then, so a strobe that is ignored because the link has moved on by itself is harmless.
+Each link has a timer in ``rsq_epoch``. It counts while the link reports ``link_version`` equal to the epoch and some other link reports the epoch plus one, and it restarts on every ``event_commit`` of the link, on every epoch change, and while these conditions do not hold. The run condition is registered, so a timer starts and stops one cycle after its condition, while a commit restarts it at once. When it reaches ``LINK_TIMEOUT``, the top sends a one-cycle force strobe with ``force_version`` equal to the epoch, sets the link's ``LINK_FORCED`` bit and counts one timeout event. The timer then stays at zero until the link no longer waits at the epoch, which its report shows about six cycles later, so one forced link sends one strobe and counts one event at any ``LINK_TIMEOUT``, 0 included. A strobe that is ignored because the link has moved on by itself is harmless.
 
 Latency from the last marker
 ----------------------------
@@ -787,7 +787,7 @@ Each check was run once against a faulty copy of its model. Every copy failed wi
 Counterexample in the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first version of the link timeout dropped, with the open cell, every cell of the link that had had its last beat but was not yet queued. The message model found that a good data cell is then lost and counted nowhere: link 0 passes to ``E+1``, link 1 stays silent until its timer is a few cycles from ``LINK_TIMEOUT`` and then carries one good data cell of ``E``, and the timer expires between the cell's last beat and its commit. The timer restarts on ``event_commit``, about four cycles after the last beat, so the window is short but open on every forced link. The rule is now that only the open cell is dropped, and a cell whose last beat came before the force is judged as usual, so every complete cell is either queued or counted. A queued cell of ``E`` on a link forced to ``E+1`` is safe for order, because ``link_oldest`` reports it and the epoch waits for its release. The trace is the bench case ``timeout`` (force against a complete cell).
+The first version of the link timeout dropped, with the open cell, every cell of the link that had had its last beat but was not yet queued. The message model found that a good data cell is then lost and counted nowhere: link 0 passes to ``E+1``, link 1 stays silent until its timer is a few cycles from ``LINK_TIMEOUT`` and then carries one good data cell of ``E``, and the timer expires between the cell's last beat and its commit. The timer restarts on ``event_commit``, about four cycles after the last beat, so the window is short but open on every forced link. The rule is now that only the open cell is dropped, and a cell whose last beat came before the force is judged as usual, so every complete cell is either queued or counted. A cell of ``E`` on a link forced to ``E+1`` is safe for order, because ``link_oldest`` reports it from its judgement, through its commit, until its release, and the epoch waits for it. The bench case ``timeout_sweep`` moves such a cell's last beat across the force on every link. The trace is the bench case ``timeout`` (force against a complete cell).
 
 Decisions the specification leaves open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

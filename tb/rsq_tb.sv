@@ -1251,6 +1251,131 @@ module rsq_tb;
     end
   endtask
 
+  // the design ignores a forced link's beats from LINK_TIMEOUT + 8 cycles after the last beat of the
+  // first marker, and a good cell restarts the timer only if its last beat is 6 cycles ahead of that.
+  // the model's own timer allows a window around both, so these tests turn it off and force the
+  // model's links in the design's cycle.
+  localparam int FORCE_DELAY = 8;
+  localparam int RESTART_LEAD = 6;
+  localparam int MODEL_TIMER_OFF = 1 << 24;
+
+  task automatic wait_until(int target);
+    while (cycle < target)
+      @(negedge core_clk);
+  endtask
+
+  task automatic check_forced_links();
+    logic [31:0] data;
+    register_read(ADDRESS_COUNTERS + 16'(4 * COUNT_LINK_TIMEOUT), data);
+    model.check_counter(COUNT_LINK_TIMEOUT, data, counter_name[COUNT_LINK_TIMEOUT]);
+    register_read(ADDRESS_LINK_FORCED, data);
+    model.check_link_forced(data);
+    register_write(ADDRESS_LINK_FORCED, 32'h0000_FFFF);
+    model.clear_link_forced(16'hFFFF);
+  endtask
+
+  // a good cell of the epoch on a silent link, its last beat swept across the force of that link
+  task automatic run_timeout_sweep();
+    int timeout;
+    int swept_links [LINKS];
+    int swept;
+    int marker_link;
+    int marked;
+    int failed;
+    int last_offset;
+    logic [3:0] epoch;
+    timeout = 32;
+    swept_links = '{1, 6, 11, 12, 0, 2, 3, 4, 5, 7, 8, 9, 10, 13, 14, 15};
+    start_run(4'd5, timeout, 32);
+    model.link_timeout = MODEL_TIMER_OFF;
+    table_fill();
+
+    // offsets 0 to 10 on one link of each partition, and the offset judged in the force cycle on the rest
+    foreach (swept_links[i]) begin
+      swept = swept_links[i];
+      marker_link = swept ^ 8;
+      last_offset = i < 4 ? 10 : FORCE_DELAY - 1;
+      for (int offset = i < 4 ? 0 : FORCE_DELAY - 1; offset <= last_offset; offset++) begin
+        failed = errors + model.errors;
+        epoch = model.epoch;
+
+        // every other link silent, a newer cell behind the marker, three newer cells behind the swept one
+        push_cell(marker_link, make_cell(CELL_MARKER, 4'(epoch + 1), 0, marker_link));
+        push_cell(marker_link, make_cell(CELL_DATA, 4'(epoch + 1), pick_group(), marker_link));
+        push_gap(swept, timeout + offset);
+        push_cell(swept, make_cell(CELL_DATA, epoch, pick_group(), swept));
+        push_gap(swept, 8);
+        repeat (3)
+          push_cell(swept, make_cell(CELL_DATA, 4'(epoch + 1), pick_group(), swept));
+
+        while (model.link_version[marker_link] == epoch)
+          @(negedge core_clk);
+        marked = cycle;
+        wait_until(marked + timeout + FORCE_DELAY - 1);
+        for (int k = 0; k < LINKS; k++)
+          if (k != swept || offset > FORCE_DELAY - RESTART_LEAD)
+            model.apply_force(k);
+
+        wait_drained(600);
+        check_forced_links();
+        for (int k = 0; k < LINKS; k++)
+          send_version[k] = model.epoch;
+        if (errors + model.errors != failed) begin
+          fail($sformatf("link %0d, last beat %0d cycles after LINK_TIMEOUT: the sweep stops", swept, offset));
+          return;
+        end
+      end
+      if (i < 4)
+        check_registers();
+    end
+  endtask
+
+  // one forced link at each short LINK_TIMEOUT counts one event
+  task automatic run_timeout_events();
+    int timeouts [5];
+    int forced_links [5];
+    int marked;
+    logic [3:0] epoch;
+    logic [31:0] events;
+    logic [31:0] data;
+    timeouts = '{0, 1, 2, 4, 5};
+    forced_links = '{9, 2, 14, 7, 9};
+    events = 0;
+    start_run(4'd11, 1024, 32);
+    table_fill();
+
+    // the other links pass in one cycle, so only the silent one waits on its timer
+    foreach (timeouts[i]) begin
+      set_link_timeout(timeouts[i]);
+      model.link_timeout = MODEL_TIMER_OFF;
+      epoch = model.epoch;
+      for (int k = 0; k < LINKS; k++)
+        if (k != forced_links[i])
+          push_cell(k, make_cell(CELL_MARKER, 4'(epoch + 1), 0, k));
+      while (model.link_version[forced_links[i] ^ 1] == epoch)
+        @(negedge core_clk);
+      marked = cycle;
+      wait_until(marked + timeouts[i] + FORCE_DELAY - 1);
+      model.apply_force(forced_links[i]);
+      wait_epoch(4'(epoch + 1), 100);
+      wait_cycles(20);
+      register_expect(ADDRESS_EPOCH, 32'hF, 32'(model.epoch), "EPOCH");
+
+      register_read(ADDRESS_COUNTERS + 16'(4 * COUNT_LINK_TIMEOUT), data);
+      if (data !== model.counter[COUNT_LINK_TIMEOUT])
+        fail($sformatf("LINK_TIMEOUT %0d, link %0d forced: LINK_TIMEOUT_EVENTS rose by %0d, expected %0d",
+                       timeouts[i], forced_links[i], data - events, model.counter[COUNT_LINK_TIMEOUT] - events));
+      model.counter[COUNT_LINK_TIMEOUT] = data;
+      events = data;
+      register_read(ADDRESS_LINK_FORCED, data);
+      model.check_link_forced(data);
+      register_write(ADDRESS_LINK_FORCED, 32'h0000_FFFF);
+      model.clear_link_forced(16'hFFFF);
+    end
+    for (int k = 0; k < LINKS; k++)
+      send_version[k] = model.epoch;
+  endtask
+
   // one credit, no credit, slow return, saturation, and pulses before out_credit_ready
   task automatic run_credits();
     junk_pulses = 1;
@@ -1643,6 +1768,8 @@ module rsq_tb;
       "errors": run_errors();
       "lost_marker": run_lost_marker();
       "timeout": run_timeout();
+      "timeout_sweep": run_timeout_sweep();
+      "timeout_events": run_timeout_events();
       "credits": run_credits();
       "registers": run_registers();
       "core_reset": run_core_reset();
