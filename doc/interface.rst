@@ -258,7 +258,7 @@ A queued cell of version ``E`` may be released. Cells of ``E+1`` wait until the 
 
 A released cell leaves on one lane with its bitmap, the 64-bit entry of the group table for the cell's multicast group in the half given by bit 0 of the cell's version. ``out_cell`` and ``out_bitmap`` keep their last values while ``out_valid`` is low, and are zero after ``core_rst_n``.
 
-From the last beat of the last link's marker on the pins to the first newer cell on a lane takes at most 16 cycles of ``core_clk``, when a newer cell is at the head of its queue and each lane has at least one credit.
+From the last beat of the last link's marker on the pins to the first newer cell on a lane takes at most 16 cycles of ``core_clk``, when a newer cell is at the head of its queue and each lane has at least one credit. In this design the newer cell is first valid 13 cycles after the cycle of that last beat, and also 13 cycles after the last beat of the last link's first good data cell of ``E+1`` when that link's marker was lost and its queue is empty.
 
 Credits
 -------

@@ -183,6 +183,41 @@ Sign-off runs
      - 99.5%, 98.3%
      - 99.5%, 98.3%
 
+After the link timeout's RTL change
+-----------------------------------
+
+Commit 08c2e8c added ``empty_oldest`` to ``rsq_version`` and the ``forced`` bits to ``rsq_epoch``, which moved the draw. ``signoff run ... --only bench,coverage,mutants`` on the RTL of 08c2e8c with the bench of the ``timeout_sweep`` and ``timeout_events`` tests (own ``--out`` for each level, 4 threads) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - lines, branches
+     - mutants caught, all and control
+     - survivors
+   * - ``rsq_part``
+     - 14 of 14
+     - 100%, 100%
+     - 26 of 30, 19 of 20
+     - 14, 21, 27, 28, 96: the five above (``head_version[0]``, the reset of ``event_commit``, ``held[7]``, ``last_in_skid``, the clear of ``wait_valid``) under new numbers and lines
+   * - ``rsq``, first
+     - 15 of 15
+     - 99.5%, 98.3%
+     - 28 of 30, 19 of 20
+     - 6 and 111 as above, and 21: ``wait_ahead`` stuck at 0 in ``empty_oldest`` (``rsq_version.sv:56``, link 7)
+   * - ``rsq``, with the test below
+     - 15 of 15
+     - 99.5%, 98.3%
+     - 29 of 30, 19 of 20
+     - 6 and 111
+
+Mutant 21 reports a waiting data cell of ``E+1`` as the oldest version of a link at ``E`` with an empty queue. The link accepts no cell of ``E`` while that cell waits, so the release order is kept, and the epoch advances one cycle earlier, by the commit wait. The ``versions`` test now also makes each of the 16 links the last to pass, on a good data cell of ``E+1`` after a marker with a bad CRC, and holds the first newer cell to 13 cycles after that cell's last beat (``FIGURE data_change_cycles``), the figure of a marker. With the mutant the cell leaves after 12 cycles::
+
+   ERROR cycle 3460: link 7 passes last on a data cell: first cell of version 12 valid 12 cycles after its last beat, expected 13
+
+The figure is 13 at ``SKID_BEATS`` 2, 4 and 8 and with seeds 1 to 7. An earlier form of ``timeout_sweep`` swept only four links and let a mutant of ``!wait_ahead`` on link 3 survive; the sweep now runs the force-cycle offset on every link and catches it. No mutant of the ``forced`` bits was drawn; three made by hand in a scratch copy were caught by ``timeout_events``.
+
 Not done
 --------
 

@@ -1025,6 +1025,55 @@ module rsq_tb;
     data_permille[last_link] = 750;
   endtask
 
+  // counted as the marker latency is, from the cycle of the last beat to the first cycle with out_valid high
+  localparam int DATA_CHANGE_CYCLES = 13;
+
+  int data_change_worst;
+
+  function automatic bit version_on_lane(logic [3:0] version);
+    for (int lane = 0; lane < LANES; lane++)
+      if (out_valid[lane] === 1'b1 && out_cell[512*lane + 4 +: 4] == version)
+        return 1;
+    return 0;
+  endfunction
+
+  // the last link loses its marker and passes on a data cell, with newer cells waiting at the other heads
+  task automatic data_change(int last_link);
+    logic [3:0] version;
+    int passed;
+    int waited;
+    version = 4'(model.epoch + 1);
+    for (int k = 0; k < LINKS; k++) begin
+      if (k == last_link)
+        continue;
+      push_cell(k, make_cell(CELL_MARKER, version, 0, k));
+      push_cell(k, make_cell(CELL_DATA, version, pick_group(), k));
+    end
+    push_cell(last_link, corrupt(make_cell(CELL_MARKER, version, 0, last_link)));
+    push_gap(last_link, 40);
+    push_cell(last_link, make_cell(CELL_DATA, version, pick_group(), last_link));
+
+    waited = 0;
+    while (!model.link_passed(last_link) && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    passed = cycle;
+    waited = 0;
+    while (!version_on_lane(version) && waited < 100) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (cycle - passed + 1 > data_change_worst)
+      data_change_worst = cycle - passed + 1;
+    if (cycle - passed + 1 != DATA_CHANGE_CYCLES)
+      fail($sformatf("link %0d passes last on a data cell: first cell of version %0d valid %0d cycles after its last beat, expected %0d",
+                     last_link, version, cycle - passed + 1, DATA_CHANGE_CYCLES));
+    wait_drained(400);
+    for (int k = 0; k < LINKS; k++)
+      send_version[k] = model.epoch;
+  endtask
+
   // version changes with skew, the last link late, the last old cell just before the epoch moves
   task automatic run_versions();
     start_run(4'd14, 1024, 24);
@@ -1046,6 +1095,15 @@ module rsq_tb;
 
     version_change(250);
     wait_cycles(100);
+
+    // each link in turn the last to pass, on a data cell. the queues are drained first, so that
+    // the commit of that cell alone holds the epoch.
+    traffic_stop();
+    wait_drained(1500);
+    data_change_worst = 0;
+    for (int k = 0; k < LINKS; k++)
+      data_change(k);
+    $display("FIGURE data_change_cycles %0d", data_change_worst);
   endtask
 
   // every counted case, back to back and on many links at once
