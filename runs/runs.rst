@@ -754,6 +754,50 @@ Every run below was made with the scripts of the commit named and the flow's pin
      - 0
      - ``7_eco`` that of ``eco-top-clock-slew`` byte for byte; SIGNOFF FAIL (electrical 200.1 ps, port skew 82.7 ps on ``partition_reset_n[0]_reg``); own checks pass, flat timing in both modes; not released
      - 26.3%
+   * - ``top-place-regions``
+     - 915bcfb
+     - rsq
+     - placement on the partition's ``3_place`` views (side build)
+     - met
+     - 0
+     -
+     - stopped
+     -
+     - the congestion estimate stopped on ``GRT-0229`` at gcell (393, 11); without the regions it finished, and the reset registers stood at y = 20.0 and 20.3 um
+     -
+   * - ``top-place-regions-2``
+     - 4603223
+     - rsq
+     - placement on the partition's ``3_place`` views (side build)
+     - met
+     - 0
+     -
+     - congestion reported
+     -
+     - estimate without nets of over 1,000 pins finished; the next stage cannot run on a ``3_place`` partition view (``RSZ-0090``, 855.9 fF at its clock pin)
+     -
+   * - ``clean-11``
+     - 4603223
+     - rsq_part
+     - clean make signoff to ``7_eco``, record run at 7e084e2
+     - -64.0 (flow), -63.7 (sign-off)
+     - -953.3
+     - -25.7 (FF)
+     - 0 (global route)
+     - 0
+     - SIGNOFF FAIL (slack, clocks: port skew 114.3 ps at SS); the data round's slew buffer on a clock net (``runs/closure_9.rst``)
+     - 59.9%
+   * - ``eco-part-clock-slew``
+     - 4603223 with ``eco_clock_slew_in_clock_round 1``
+     - rsq_part
+     - ECO rounds on the ``6_final`` of ``clean-11``
+     - -25.7 (before the route)
+     - -320.5
+     - +12.1 (FF, before the route)
+     -
+     -
+     - the data round left the clock net alone (``FLW-0015``); the route stopped on ``DRT-1231`` and the fall-back was stopped
+     -
 
 The synthesis slack of ``rsq`` leaves out every path through the partitions, whose Liberty views did not yet exist. The top's synthesis counts include 1,039 tie cells on the unused feedthrough inputs of ``u_part0`` and ``u_part3``.
 
@@ -782,4 +826,5 @@ Records
 - ``release_2_1.rst``: release 2.1, the build of ``clean-7`` and the record and release runs of both levels
 - ``closure_7.rst``: flat timing inside each level, the ECO stage in two rounds, the views' input setup against flat timing, and the clean run ``clean-8``
 - ``closure_8.rst``: the partition-input setup margin in the top's flow from placement on, its trials, and the clean run ``clean-9``
+- ``closure_9.rst``: the link timeout's RTL change, the reset registers' regions, the partition's ECO data round on a clock net, and the clean run ``clean-11``
 - ``probes/``: the probe scripts that ``closure_7.rst`` cites
