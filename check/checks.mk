@@ -145,10 +145,12 @@ check-flat-timing: check/flat_timing.tcl check/flat_timing_views.tcl check/spef_
 	@grep -q "^FLAT-TIMING PASS" $(FLAT_DIR)/shift.log && tail -n 1 $(FLAT_DIR)/shift.log | grep -qx "exit 0"
 
 # Every input must fail: a missing SPEF, a missing stitched SPEF, a partition SPEF without the
-# net of its clock port, and a partition and top cells slow enough to miss the release loop
-# and the paths inside each level.
+# net of its clock port, a partition and top cells slow enough to miss the release loop and
+# the paths inside each level, die port budgets of a whole cycle, and die ports without
+# budgets, which leave the groups between die ports and partition registers without a path.
 check-flat-timing-bad: check/flat_timing.tcl check/flat_timing_views.tcl check/spef_stitch.py \
-		tests/cases/flat_timing_slow_partition.sdc tests/cases/spef_drop_port_net.awk
+		tests/cases/flat_timing_slow_partition.sdc tests/cases/flat_timing_late_ports.sdc \
+		tests/cases/flat_timing_no_port_budgets.sdc tests/cases/spef_drop_port_net.awk
 	$(flat_views)
 	@mkdir -p $(FLAT_DIR)/bad
 	$(call flat_timing_run,func,$(FLAT_DIR)/bad/missing.log,PART_SPEF=$(FLAT_DIR)/bad/none.spef)
@@ -165,7 +167,17 @@ check-flat-timing-bad: check/flat_timing.tcl check/flat_timing_views.tcl check/s
 	@grep -q "^func  ss setup release loop *FAIL slack *-" $(FLAT_DIR)/bad/slow.log
 	@grep -q "^func  ss setup inside partitions *FAIL slack *-" $(FLAT_DIR)/bad/slow.log
 	@grep -q "^func  ss setup inside top *FAIL slack *-" $(FLAT_DIR)/bad/slow.log
-	@echo "check-flat-timing-bad: missing parasitics, a missing port net, a slow partition and slow top cells rejected"
+	$(call flat_timing_run,func,$(FLAT_DIR)/bad/late_ports.log,EXTRA_SDC=tests/cases/flat_timing_late_ports.sdc)
+	@grep -q "^FLAT-TIMING FAIL func $(STAGE)" $(FLAT_DIR)/bad/late_ports.log
+	$(call flat_timing_run,func,$(FLAT_DIR)/bad/no_budgets.log,EXTRA_SDC=tests/cases/flat_timing_no_port_budgets.sdc)
+	@grep -q "^FLAT-TIMING FAIL func $(STAGE)" $(FLAT_DIR)/bad/no_budgets.log
+	@for corner in ss ff; do for check in setup hold; do for group in "inputs to partitions" "partitions to outputs"; do \
+		grep -q "^func  $$corner $$check *$$group *FAIL slack *-" $(FLAT_DIR)/bad/late_ports.log \
+			|| { echo "check-flat-timing-bad: $$group met $$check at $$corner with budgets of a whole cycle"; exit 1; }; \
+		grep -q "^func  $$corner $$check *$$group *FAIL no path found" $(FLAT_DIR)/bad/no_budgets.log \
+			|| { echo "check-flat-timing-bad: $$group has a path at $$corner $$check without port budgets"; exit 1; }; \
+	done; done; done
+	@echo "check-flat-timing-bad: missing parasitics, a missing port net, slow cells, late die ports and die ports without budgets rejected"
 
 # partition views against flat timing's early figure (doc/plan.rst, Partition views at the top)
 .PHONY: check-view-derate check-view-derate-bad

@@ -87,6 +87,142 @@ puts "[llength $part_registers] partition registers, [llength $top_registers] to
 puts "parasitics $parasitics, clocks $clocks"
 puts $stitch_note
 
+# die port budgets
+# The SDC is read here before the clocks are propagated, so its port delays count from the
+# ideal clock edge. The top's sign-off reads it after the tree and counts them from the top
+# register nearest the mean clock arrival at that corner, where its mean takes each partition
+# as one clock pin. The flat mean would take every partition register instead, so the
+# delays are set again at each corner with the top's reference register.
+set sdc_copy $report_dir/constraints.sdc
+write_sdc -digits 6 $sdc_copy
+set stream [open $sdc_copy]
+set sdc_lines [split [regsub -all {\\\n\s*} [read $stream] " "] "\n"]
+close $stream
+
+# the resets keep the plain clock edge that the SDC gives them
+set async_ports {}
+foreach line $sdc_lines {
+  if {[string match {set_max_delay *-ignore_clock_latency*} $line]} {
+    foreach {match name} [regexp -all -inline {\[get_ports \{([^\}]+)\}\]} $line] {
+      lappend async_ports $name
+    }
+  }
+}
+
+set port_delays {}
+set unparsed {}
+foreach line $sdc_lines {
+  if {![regexp {^set_(input|output)_delay } $line]} {
+    continue
+  }
+  if {![regexp {^(set_\w+ .* -clock \[get_clocks \{(\w+)\}\] .*)(\[get_ports \{([^\}]+)\}\])$} $line -> head clock ports name]
+      || [string match {*-reference_pin*} $head]} {
+    lappend unparsed $line
+  } elseif {$name ni $async_ports} {
+    lappend port_delays [list $clock $head $ports]
+  }
+}
+if {[llength $unparsed] > 0 || [llength $port_delays] == 0} {
+  puts "FLAT-TIMING FAIL $mode $stage: [llength $port_delays] port delays read from $sdc_copy, [llength $unparsed] not understood: [lindex $unparsed 0]"
+  exit 1
+}
+if {$clocks eq "propagated"} {
+  puts "[llength $port_delays] port delays to count from the top's mean, [llength $async_ports] asynchronous inputs left on the ideal edge"
+} else {
+  puts "$mode  die ports count from the ideal clock edge, as the clocks are ideal"
+}
+
+# clock pins of the top's mean
+# A partition's clock pin is hierarchical here and has no arrival of its own, so it is read
+# at the earliest cell input behind the pin, which adds the partition's short port wire.
+set mean_pins [dict create]
+foreach clock [lsort -unique [lmap delay $port_delays {lindex $delay 0}]] {
+  set top_pins {}
+  set part_clocked 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[string match {u_part[0-3]/*} [get_full_name $pin]]} {
+      incr part_clocked
+    } else {
+      lappend top_pins $pin
+    }
+  }
+  set part_pins {}
+  if {$part_clocked > 0} {
+    foreach instance $partitions {
+      set loads {}
+      foreach pin [get_pins -quiet -of_objects [get_nets -quiet $instance/$clock]] {
+        if {[string match $instance/* [get_full_name $pin]] && [get_property $pin direction] eq "input"} {
+          lappend loads $pin
+        }
+      }
+      if {[llength $loads] == 0} {
+        puts "FLAT-TIMING FAIL $mode $stage: no cell behind the clock pin $instance/$clock"
+        exit 1
+      }
+      lappend part_pins $loads
+    }
+  }
+  if {[llength $top_pins] == 0} {
+    puts "FLAT-TIMING FAIL $mode $stage: no top register on $clock"
+    exit 1
+  }
+  dict set mean_pins $clock [list $top_pins $part_pins]
+}
+
+# The arrival properties give the later of the two corners, so one corner's late and early
+# arrivals are read from the pin's paths, whose tag names the corner and the clock.
+proc corner_arrivals {pin clock corner} {
+  global mode stage
+  set arrivals [dict create]
+  foreach min_max {max min} {
+    set iterator [[lindex [$pin vertices] 0] path_iterator rise $min_max]
+    while {[$iterator has_next]} {
+      set path [$iterator next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) } [$path tag] -> scene path_clock] && $scene eq $corner && $path_clock eq $clock} {
+        dict set arrivals $min_max [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $iterator finish
+  }
+  if {[dict size $arrivals] != 2} {
+    puts "FLAT-TIMING FAIL $mode $stage: [get_full_name $pin] has no $clock arrival at $corner"
+    exit 1
+  }
+  set late [dict get $arrivals max]
+  set early [dict get $arrivals min]
+  return [list $pin $late $early [expr {($late + $early) / 2}]]
+}
+
+proc reference_port_delays {corner} {
+  global mode stage mean_pins port_delays report
+  sta::find_timing
+  set references [dict create]
+  dict for {clock pins} $mean_pins {
+    lassign $pins top_pins part_pins
+    set top_arrivals [lmap pin $top_pins {corner_arrivals $pin $clock $corner}]
+    set part_arrivals {}
+    foreach loads $part_pins {
+      set arrivals [lmap pin $loads {corner_arrivals $pin $clock $corner}]
+      lappend part_arrivals [lindex [lsort -real -index 3 $arrivals] 0]
+    }
+    set mids [lmap entry [concat $top_arrivals $part_arrivals] {lindex $entry 3}]
+    set mean [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
+    set nearest [lindex [lsort -real -index 0 [lmap entry $top_arrivals {list [expr {abs([lindex $entry 3] - $mean)}] {*}$entry}]] 0]
+    lassign $nearest distance pin late early
+    dict set references $clock $pin
+    set note [format "%-5s %-2s %s mean %.1f ps over %d top registers and %d partition pins, reference %s (late %.1f ps, early %.1f ps)" \
+      $mode $corner $clock $mean [llength $top_arrivals] [llength $part_arrivals] [get_full_name $pin] $late $early]
+    puts $note
+    set stream [open $report a]
+    puts $stream $note
+    close $stream
+  }
+  foreach delay $port_delays {
+    lassign $delay clock head ports
+    eval "$head -reference_pin [dict get $references $clock] $ports"
+  }
+}
+
 # path groups
 # Each level's sign-off times its own register-to-register paths alone. They are timed here
 # too, with the clock that the top delivers to the partitions and the loads of both levels.
@@ -98,6 +234,8 @@ set groups [dict create \
   "feedthrough P3 to P2" [list -from [dict get $registers_of u_part3] -through [get_pins u_part2/thru_in_*] -to $top_registers] \
   "top to partitions" [list -from $top_registers -to $part_registers] \
   "partitions to top" [list -from $part_registers -to $top_registers] \
+  "inputs to partitions" [list -from [all_inputs -no_clocks] -to $part_registers] \
+  "partitions to outputs" [list -from $part_registers -to [all_outputs]] \
   "axi_clk to core_clk" [list -from [get_clocks axi_clk] -to [get_clocks core_clk]] \
   "core_clk to axi_clk" [list -from [get_clocks core_clk] -to [get_clocks axi_clk]] \
   "inside partitions" [list -from $part_registers -to $part_registers] \
@@ -111,9 +249,17 @@ set stream [open $report w]
 puts $stream "$stage $mode, $parasitics, clocks $clocks\n$stitch_note\n"
 close $stream
 foreach corner {ss ff} {
+  if {$clocks eq "propagated"} {
+    reference_port_delays $corner
+  }
   foreach {check delay} {setup max hold min} {
     dict for {name selection} $groups {
       incr checked
+      if {"" in $selection} {
+        puts [format "%-5s %-2s %-5s %-22s FAIL selects no pin" $mode $corner $check $name]
+        incr failures
+        continue
+      }
       set ends [find_timing_paths {*}$selection -path_delay $delay -corner $corner -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
       if {[llength $ends] == 0} {
         puts [format "%-5s %-2s %-5s %-22s FAIL no path found" $mode $corner $check $name]
