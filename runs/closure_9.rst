@@ -111,3 +111,28 @@ The top's placement kept both reset registers in their regions (``FLW-0091``), a
      - +91.8
 
 The register of ``u_part0`` now takes its clock beside its own channel, 11.5 ps from the mean, where ``clean-10`` fed it across ``u_part1``. The register of ``u_part3`` is late and that of ``u_part2`` early at this stage; both stand in open channel or top area, where the ECO stage's port-register buffers can reach them.
+
+Flat timing at the die ports
+----------------------------
+
+Commit a38e4cb adds the groups "inputs to partitions" and "partitions to outputs" to ``check/flat_timing.tcl`` in both modes (design review D19). In a session like the top's sign-off (the top netlist with the partitions as Liberty views, propagated clocks), ``mean_clock_arrival`` averages the late and early arrivals over every top register and each partition's clock pin once, and the SDC's ``at_mean_arrival`` takes the top register nearest that mean as the reference pin. The flat session reads the SDC before the clocks are propagated, so its die ports counted from the ideal edge. The check now sets every die port delay again at each corner, with propagated clocks, from the top register nearest that mean; the two reset inputs keep the plain edge that the SDC gives them. On the top's ``4_cts`` with the routed partition of ``clean-11`` (func), the sign-off-style session and the flat session gave the same mean and reference at SS (591.6 ps, ``u_xbar.gen_lane[0].lane_data[107]_reg``).
+
+On ``clean-11``'s placed databases (``FLAT_PLACED``, ideal clocks) both new groups pass in both modes (func: setup +524.7 ps and hold +10.6 ps at FF into the partitions, setup +366.0 ps and hold +128.0 ps at FF out of them), and each mode misses hold at FF in two existing groups by up to 8.7 ps, as expected before the hold repair. ``check-flat-timing-bad`` fails all eight new group checks on die ports with budgets of a whole cycle (-304.0 to -1,165.4 ps) and all eight with "no path found" on die ports without budgets.
+
+On the top's ``4_cts`` (placement parasitics) with the routed partition, func mode only, the one miss of the new groups was hold at FF into the partitions, -33.1 ps from ``link_data[238]`` to ``u_part0/g_link[3].push_data[46]_reg/D``; that top has no route and its FF figures carry the weakness below, so the figure does not decide the path.
+
+Not run: the check on the routed databases of ``clean-11`` at this commit, and shift mode with propagated clocks. A weakness was seen and left: the script reads each SPEF file without ``-corner``. In a session with both corners loaded, the reference register ``out_cell[597]_reg`` read 387.0 and 339.4 ps at FF against 395.6 and 347.4 ps with a read for each corner, and the flat mean at FF came out 362.6 ps against 371.5 ps in the sign-off-style session, so the FF figures of flat timing may rest on wires that differ from the FF extraction. Reading every file for each corner moved the SS mean to 439.0 ps, probably because the later reads replace the stitched boundary nets, so the read order was left as it is.
+
+The end of ``clean-11``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's route stage started at 03:03 UTC, wrote ``5_global_route`` at 03:29 (setup +11.3 ps at SS with the margin, hold +6.8 ps at FF) and was stopped by the flow's 3,600 s time-out at 04:03 UTC in the third pass of detailed routing:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 13294.
+   [INFO DRT-0199]   Number of violations = 2639.
+       Completing 80% with 2238 violations.
+   make[1]: *** [flow/pnr.mk:54: build/rsq/5_route.odb] Error 1
+
+The machine carried the trial ``eco-part-clock-slew``, the record run of the partition, the bench runs and a CI run beside it, and the top's detailed routing took 10 and 12 minutes for its first two passes. ``make signoff`` ended with exit code 2 after 201 minutes, so ``clean-11`` has no routed top, no top sign-off, no views and no own checks after the route. The detailed routing was started again by hand from ``5_global_route`` at 10 threads on the same build, outside the clean run.

@@ -6,59 +6,66 @@ RSQ queues the cells of the 16 fabric links of an 800 Gb/s fabric interface chip
 
 ![partition after its ECO stage, clean-8](runs/rsq_part_eco.png)
 
-**The build to hand off is release 2.1, the build of `clean-7`** (commit 55d0329): both levels at SIGNOFF PASS, `signoff --release` passed with nothing open, and every project check passed (`runs/closure_6.rst`, `runs/release_2_1.rst`).
+**Release 2.1, the build of `clean-7`** (commit 55d0329), is the last build at SIGNOFF PASS at both levels with `signoff --release` passed and every project check passed (`runs/closure_6.rst`, `runs/release_2_1.rst`). Its RTL has two faults of the link timeout that commit 08c2e8c mends (design review C6 and C7): a good data cell of the epoch judged in the cycle in which its link is forced could be left behind by the epoch and stop its link, and a `LINK_TIMEOUT` below 5 counted several timeout events for one forced link. **No build of the mended RTL passes sign-off yet.**
 
-**The flow on this branch does not yet reproduce a build that passes every check.** The latest whole clean run that reached sign-off, `clean-8` (one `make signoff THREADS=8` from a clean checkout of commit 6cec4df with an empty `build/`, 167 minutes, exit code 2, `runs/closure_7.rst`), gives SIGNOFF PASS at both levels, but the project's flat timing check fails one group: setup from the top's registers into the partitions, -39.1 ps at SS (`epoch[3]_reg` to `u_part0/g_link[2].u_queue.pop_reg`). `clean-8` is therefore not released. Commit 3ea3b31 gives the partitions' input checks 80 ps more setup uncertainty in every repairing session of the top's flow, from placement on. Its clean run, `clean-9`, stopped in the top's ECO data round, where the router stopped on a pin without access points and the fall-back route of every signal net kept 370 violations (`runs/closure_8.rst`). The same top stages run by hand on the partition and floorplan of `clean-8`, with the ECO rounds of commit b2f05d5, passed flat timing in both modes, top to partitions +61.5 ps at SS, and failed sign-off on one port register, the reset register of `u_part0`, whose clock comes over a 110 um wire across a partition: port skew 82.7 ps against 58.8 ps and 200.1 ps of slew against 200 ps (trials `eco-top-flow-margin` and `eco-top-clock-slew`). The clean run of commit b2f05d5, `clean-10` (206 minutes, exit code 2), repeated that trial byte for byte: `rsq_part` SIGNOFF PASS (29 checks, the partition of `clean-8`), `rsq` SIGNOFF FAIL on those two checks of that one register (28 checks pass, setup +54.8 ps at SS, hold +11.2 ps at FF), and every own check passed, flat timing in both modes included (`runs/closure_8.rst`). `clean-10` is not released. The figures below are those of `clean-8` and `clean-7`.
+**The latest clean run, `clean-11`** (one `make signoff THREADS=8` from a clean checkout of commit 4603223 with an empty `build/`, started 00:42 UTC; `runs/closure_9.rst`), holds the mended RTL and keeps the reset registers of `u_part0` and `u_part3` at the south end of their channels. Its partition fails sign-off: `rsq_part` SIGNOFF FAIL, 26 checks pass, slack and clocks fail (setup -63.7 ps at SS on the `head_version` outputs, hold -25.7 ps at FF, 433 of 1,224 port registers up to 114.3 ps from the mean clock arrival against 58.8 ps). The ECO stage's data round put a slew buffer in front of a whole clock tree net, and the clock round's buffer for the head outputs' registers sits on a slow, late wire; `clean-8` had neither. The top of `clean-11` was built on those partition views through global routing (setup +11.3 ps at SS with the partition-input margin, hold +6.8 ps at FF) and stopped in detailed routing at 04:03 UTC, when its route stage ran past the flow's one-hour time-out (2,238 violations in the third pass, with side builds, a trial and sign-off runs on the same machine). `clean-11` therefore has no routed top, no top sign-off and no flat timing; `make signoff` ended with exit code 2.
+
+The `clean-11` column of the table below holds the sign-off figures of the partition's record run `rec-part-11` (`signoff run signoff/rsq_part.toml --record` from a checkout of 7e084e2 on that build). The other figures are those of `clean-8` and `clean-7`, whose RTL is that before 08c2e8c.
 
 - `rsq_part` in `clean-8`: SIGNOFF PASS, 29 checks pass (frozen, antenna, rebuilt, levels and faults not applicable). Setup +12.1 ps at SS, hold +12.3 ps at FF, port registers within 49.3 ps of the mean clock arrival against 58.8 ps, clock-pin slew 44.7 ps, no slew violation, static drop 0.61%, power 38.8 mW (`runs/signoff_rsq_part.txt`).
 - `rsq` in `clean-8`: SIGNOFF PASS, 30 checks pass (frozen, antenna, rebuilt and faults not applicable). Setup +31.8 ps at SS, hold +7.6 ps at FF, port registers within 24.0 ps of the mean, clock-pin slew 23.6 ps, no slew violation, DRC and LVS clean, static drop 0.85%, power 212.2 mW with the four partitions (`runs/signoff_rsq.txt`).
-- Own checks on `clean-8`, within the make run: cell list and SLVT share (6.2% and 6.3% routed), floorplan targets, scan shift through every chain of both levels, the partition views' early derate, four-state and the 13 view sessions pass; flat timing passes its 36 group checks in shift mode and fails 1 of 36 in functional mode (above). `runs/signoff.csv` holds the figures of the record runs of `clean-8`.
+- Own checks on `clean-8`, within the make run: cell list and SLVT share (6.2% and 6.3% routed), floorplan targets, scan shift through every chain of both levels, the partition views' early derate, four-state and the 13 view sessions pass; flat timing passes its 36 group checks in shift mode and fails 1 of 36 in functional mode (setup -39.1 ps at SS from the top into the partitions). `runs/signoff.csv` holds the figures of the record runs of `clean-8`.
 
-| target | limit | `clean-8` (flow of 6cec4df) | `clean-7` (release 2.1, 55d0329) |
-|---|---|---|---|
-| core clock, setup at SS | 850 MHz (1.176 ns) | rsq_part +12.1 ps; rsq +31.8 ps; **flat timing -39.1 ps** (top into the partitions) | rsq_part +10.7 ps; rsq +44.0 ps; flat timing +2.3 ps |
-| hold at SS, TT and FF | no violation | rsq_part +12.3 ps at FF; rsq +7.6 ps at FF; flat timing +6.2 ps at FF (inside the top) | rsq_part +0.6 ps at FF; rsq +10.3 ps at FF; flat timing +0.1 ps at FF (inside the partitions) |
-| clock-pin slew at TT | 60 ps | rsq_part 44.7 ps; rsq 23.6 ps | rsq_part 46.4 ps; rsq 28.8 ps |
-| port registers from the mean clock arrival | 58.8 ps | rsq_part 49.3 ps; rsq 24.0 ps | rsq_part 46.8 ps; rsq 23.5 ps |
-| data pin slew | 200 ps | both levels pass | both levels pass |
-| static IR drop | 1.5% a level | rsq_part 0.61%; rsq 0.85% (estimates: typical-only SRAM views) | rsq_part 0.62%; rsq 0.86% |
-| power on the workload at TT | | rsq_part 38.8 mW; rsq 212.2 mW with the four partitions (estimates: typical-only SRAM views) | 38.8 mW; 212.3 mW |
-| DRC, LVS | clean | both levels clean | both levels clean |
+| target | limit | `clean-11` (RTL of 08c2e8c, flow of 4603223) | `clean-8` (flow of 6cec4df) | `clean-7` (release 2.1, 55d0329) |
+|---|---|---|---|---|
+| core clock, setup at SS | 850 MHz (1.176 ns) | **rsq_part -63.7 ps**; rsq not routed (+11.3 ps at global route, flow) | rsq_part +12.1 ps; rsq +31.8 ps; **flat timing -39.1 ps** (top into the partitions) | rsq_part +10.7 ps; rsq +44.0 ps; flat timing +2.3 ps |
+| hold at SS, TT and FF | no violation | **rsq_part -25.7 ps at FF**, -1.2 ps at SS; rsq not routed | rsq_part +12.3 ps at FF; rsq +7.6 ps at FF; flat timing +6.2 ps at FF (inside the top) | rsq_part +0.6 ps at FF; rsq +10.3 ps at FF; flat timing +0.1 ps at FF (inside the partitions) |
+| clock-pin slew at TT | 60 ps | rsq_part 36.7 ps | rsq_part 44.7 ps; rsq 23.6 ps | rsq_part 46.4 ps; rsq 28.8 ps |
+| port registers from the mean clock arrival | 58.8 ps | **rsq_part 114.3 ps** | rsq_part 49.3 ps; rsq 24.0 ps | rsq_part 46.8 ps; rsq 23.5 ps |
+| data pin slew | 200 ps | rsq_part passes | both levels pass | both levels pass |
+| static IR drop | 1.5% a level | rsq_part 0.48% (estimate) | rsq_part 0.61%; rsq 0.85% (estimates: typical-only SRAM views) | rsq_part 0.62%; rsq 0.86% |
+| power on the workload at TT | | rsq_part 38.8 mW (estimate) | rsq_part 38.8 mW; rsq 212.2 mW with the four partitions (estimates: typical-only SRAM views) | 38.8 mW; 212.3 mW |
+| DRC, LVS | clean | rsq_part clean | both levels clean | both levels clean |
 
-The flat timing figures of `clean-7` inside each level come from the later check (commit 68e9110) run on that build (`runs/closure_7.rst`). The targets below are the same in both builds, whose netlists come from the same RTL and synthesis.
+The flat timing figures of `clean-7` inside each level come from the later check (commit 68e9110) run on that build (`runs/closure_7.rst`). The targets below are measured on the RTL of 08c2e8c and the bench of 7e084e2 where a `clean-11` figure is given, and are the same in `clean-7` and `clean-8`, whose netlists come from the earlier RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 1.99 cells a cycle | 2.00, and 2.00 at `SKID_BEATS` 2, 3, 4, 6 and 8 | bench `workload`, `make sweep-skid` |
 | dropped cells in the workload | 0 | 0 | bench `workload` |
-| last marker to first newer cell | 16 cycles | 13 | bench `versions` |
-| partition size | about 26,000 cells | 25,340 synthesized | `clean-7` and `clean-8` |
-| top size | about 22,300 cells (estimate corrected, `doc/plan.rst`) | 22,273 synthesized | `clean-7` and `clean-8` |
+| last marker to first newer cell | 16 cycles | 13, and 13 when the last link passes on a data cell after a lost marker | bench `versions` |
+| partition size | about 26,000 cells | 25,339 synthesized (25,340 in `clean-7` and `clean-8`) | `clean-11` |
+| top size | about 22,300 cells (estimate corrected, `doc/plan.rst`) | 22,376 synthesized (22,273 in `clean-7` and `clean-8`) | `clean-11` |
 | cells off the approved list | none | none | `clean-7` and `clean-8` |
 | SLVT share | 28% | rsq_part 11.4% synthesized, 6.2% routed; rsq 12.4% and 6.3% | `clean-7` and `clean-8` |
 | outline | rsq_part 16,100 um2, rsq 97,500 um2 | 16,096 um2 and 97,489 um2 | `clean-7` and `clean-8` |
-| RTL coverage | 90% lines and branches | rsq_part 100% and 100%; rsq 99.5% and 98.3% | `clean-7` and `clean-8` |
-| mutants | 85% of 30, 70% of 20 in control logic | rsq_part 86.7% and 95%; rsq 93.3% and 95%; every survivor is recorded in `runs/mutants.rst` | `clean-7` and `clean-8` |
+| RTL coverage | 90% lines and branches | rsq_part 100% and 100%; rsq 99.5% and 98.3% | `rec-part-11` and the bench runs of 7e084e2 (`runs/mutants.rst`) |
+| mutants | 85% of 30, 70% of 20 in control logic | rsq_part 86.7% and 95%; rsq 96.7% and 95%; every survivor is recorded in `runs/mutants.rst` | `rec-part-11` and the bench runs of 7e084e2 |
 
 ## RTL freeze
 
-The RTL is frozen at commit d86278f (`Set SKID_BEATS to 2`), the last change to `rtl/`. The later passes made no RTL change: the reset registers are kept apart by a synthesis setting, and every other change lies in the flow and the checks. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The RTL was frozen at commit d86278f (`Set SKID_BEATS to 2`). Commit 08c2e8c changed `rsq_version`, `rsq_queue` and `rsq_epoch` for the two failing cases C6 and C7 of `doc/design_review.rst`, which the bench tests `timeout_sweep` and `timeout_events` show: both fail on the RTL before it and pass on it. The change reaches the netlists of both levels, so both were rebuilt from synthesis in a new clean run (`clean-11`) rather than by an ECO on the routed databases of `clean-8`. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+The probe `runs/probes/reset_register_regions.tcl`, which placed the reset registers at the channels' south end by hand, runs on the flow of commit c2e8513; its regions are now part of the flow (`register_regions` in `flow/rsq/setup.tcl`), and it is kept outside the build and CI.
 
 ## What is closed and what is open
 
-Closed in this pass, in the flow of `clean-8`:
+Closed in this pass:
 
-- The ECO stage runs as two rounds: the clock round routes and extracts its clock edits before the data round mends slew, hold and setup on the extracted wires (`flow/lib/eco_stage.tcl`, `doc/plan.rst`). In one session the new clock nets counted as ideal while hold was mended, and a scan hop of the partition read 13.8 ps at FF there and kept 0.6 ps routed (`clean-7`). The partition now ends with 12.3 ps of hold at FF in sign-off, and 9.1 ps inside the partitions in flat timing.
-- A slew buffer of the ECO stage is never weaker than the buffer that drove the net; a `BUFx4` after a `BUFx16f` had left 10 scan-enable pins at 216.5 ps (trial `eco-part-2r`).
-- Flat timing also times the paths inside the partitions and inside the top (36 group checks a mode), and is seen to fail on slowed cells of either level (`make check-flat-timing-bad`).
+- The link timeout's RTL (C6, C7): `link_oldest` counts a good data cell that waits for its commit, and a forced link sends one strobe and counts one event at any `LINK_TIMEOUT`. `timeout_sweep` moves a good cell of the epoch across the force on every link at `SKID_BEATS` 2, 4 and 8, and `timeout_events` checks one event at `LINK_TIMEOUT` 0, 1, 2, 4 and 5. The bench passes at both levels in `rec-part-11` and in the bench runs of 7e084e2.
+- `doc/interface.rst` gives the cycle figures a verifier needs for the AXI port's choice, register reads during traffic, the force at the pins, slot release, the first beats after a core reset, and credits; each was measured on the RTL of 08c2e8c.
+- Flat timing also times the paths from die inputs into the partition registers and from those registers to die outputs, in both modes, counted from the mean clock arrival of the top's sign-off (design review D19). It is seen to fail on die ports with budgets of a whole cycle and on die ports without budgets (`make check-flat-timing-bad`, on the placed databases of `clean-11`), and has not yet run on a routed build.
+- The reset registers of `u_part0` and `u_part3` are kept at the south end of their channels (`FLW-0091`), and the top's placement congestion estimate leaves out the unbuffered clock nets, which had stopped the router with the registers there (`GRT-0229`). In `clean-11` the register of `u_part0` takes its clock beside its own channel, 11.5 ps from the mean after the clock tree.
 
-`signoff/pending` is empty: both levels pass `signoff` in `clean-8` and in `clean-7`.
+`signoff/pending` lists the partition's slack and clocks in `clean-11`, the top's missing routed database, and flat timing, which has not run on the mended RTL.
 
 Open:
 
-- **Flat timing into the partitions** fails in `clean-8` (-39.1 ps at SS, `runs/closure_7.rst`): the top's flow and sign-off read the partitions' inputs through views that are up to 77 ps optimistic there. Two attempts at the cause: 80 ps more setup uncertainty at those inputs in the ECO stage alone reached -9.3 ps (trial `eco-top-margin`), and the same margin from placement on, with 27 ps more in the ECO data round for the route's loss, reached +61.5 ps (trial `eco-top-clock-slew`, `runs/closure_8.rst`). `clean-10` passes it in both modes, but fails sign-off at the top on the item below, so the flat figure is not yet that of a build that passes everything.
-- **The reset register of `u_part0`** stands in the channel between `u_part0` and `u_part1`, by the partition's pin, and in the trials' top its clock leaf lies on the far side of `u_part1`: its clock wire runs 110 um over the partition, where no buffer can stand. Sign-off of trial `eco-top-clock-slew` fails port skew (82.7 ps at SS against 58.8 ps) and slew (200.1 ps against 200 ps) there; in `clean-8` the top's port skew was 24.0 ps and no pin broke the slew limit. Neither the ECO stage's slew buffer in the data round nor the split of the clock net in the clock round (commit b2f05d5) mends it; the register needs a clock from its own side of the partitions by the tree's structure, or a place on the side of its leaf.
-- **The ECO stage's route fall-back** after a stop on a pin without access points (`DRT-1231`) kept 370 violations at the top of `clean-9`, in the crossbar's centre; as the first route it had routed clean up to `clean-6`.
+- **The partition's clock edits at the ECO stage** fail in `clean-11` (`runs/closure_9.rst`). The clock round gives the registers of the head outputs a clock buffer of their own on a long, slow wire from `clknet_1_1_0_core_clk_regs`, and the data round then buffers that whole tree net, so a branch of the tree comes 53 ps late once routed: setup -63.7 ps at SS, hold -25.7 ps at FF, port registers up to 114.3 ps from the mean. With the data round kept off clock nets, as at the top (trial `eco-part-clock-slew`), hold met before the route and setup stopped at -25.7 ps on the same outputs. The port-register buffer needs a source beside its registers, or a split of its input net in the clock round after it is placed.
+- **The top of the mended RTL** has no routed database (above). Its reset register of `u_part0` now takes its clock beside its own channel, 11.5 ps from the mean after the clock tree, where `clean-10` fed it across `u_part1` and failed port skew (82.7 ps) and slew (200.1 ps); that register of `u_part3` read 91.8 ps late at the same stage, for the ECO stage's port-register buffers to mend. Whether both pass sign-off, and whether flat timing into the partitions keeps the +61.5 ps of `clean-10` with the new netlists, is not yet known.
+- **The ECO stage's route fall-back** after a stop on a pin without access points (`DRT-1231`) kept 370 violations at the top of `clean-9`; the partition's route stopped the same way in trial `eco-part-clock-slew`. The data round's legalization finds the cells it changed by database names, which `get_cells` does not take for names with escaped brackets (`STA-0349`), so such cells lose their placement padding; whether that causes the stops was not checked.
+- Flat timing reads each SPEF file without `-corner`. With both corners loaded, the reference register of the die ports read 8.6 ps earlier at FF than with a read for each corner, so the check's FF figures may rest on wires other than the FF extraction; reading every file for each corner disturbed the stitched boundary nets, and the read order was left as it is (`runs/closure_9.rst`).
+- The bench's reference model allows a window around the link timer's expiry, which below a `LINK_TIMEOUT` of 8 marks a force as possible on every link; `timeout_sweep` and `timeout_events` turn the model's timer off and force its links in the design's cycle.
 - The views' setup and hold checks at a partition's inputs carry no derate of the partition's own tree and data path. On the build of `clean-7`, the inputs with a register behind them read 31 to 77 ps better at SS through the views than in flat timing, and the feedthrough inputs up to 20 ps worse (`runs/closure_7.rst`). Flat timing (`make check-flat-timing`) is the check of those paths. The chip's views of `rsq` are written the same way (`doc/integration.rst`).
 - The partition's gated buffer words span the SRAM row, because their registers follow the SRAM's read-data pins, and the tree builder moves each word's clock gate to the centre of its registers, beside the SRAMs; their late port registers are mended at the ECO stage, not by the tree's structure (`runs/closure_4.rst`). The chain head of `scan_in[2]`, a register of such a word, took 12 hold buffers in the flow and keeps 334 ps of hold at SS on the hand-off database of `clean-7`; the over-repair is not removed.
 - `axi_clk` meets `core_clk` through a chain of 21 buffers at its root (`clean-7`), not by the structure of its tree. The two clocks enter at separate pins and share no net inside RSQ, so the about 500 ps that `axi_clk` needs beyond its own tree is uncommon path however it is built; its mean arrival lies 15.4 ps before that of `core_clk` at SS and 17.4 ps at FF in sign-off of `clean-7`, and a shorter chain needs a shorter partition tree (`doc/plan.rst`, Clock distribution).
