@@ -136,3 +136,6 @@ The top's route stage started at 03:03 UTC, wrote ``5_global_route`` at 03:29 (s
    make[1]: *** [flow/pnr.mk:54: build/rsq/5_route.odb] Error 1
 
 The machine carried the trial ``eco-part-clock-slew``, the record run of the partition, the bench runs and a CI run beside it, and the top's detailed routing took 10 and 12 minutes for its first two passes. ``make signoff`` ended with exit code 2 after 201 minutes, so ``clean-11`` has no routed top, no top sign-off, no views and no own checks after the route. The detailed routing was started again by hand from ``5_global_route`` at 10 threads on the same build, outside the clean run.
+That continuation (04:07 UTC on) repeated the clean run's passes to the violation: 13,294 after the first pass and 2,639 after the second, 2,288 after the third at 04:44 UTC. It had not finished when these records were written, so it gives no routed figure.
+
+Not run on the RTL of 08c2e8c: the top's detailed routing to the end, its ``6_final`` and ECO stage, the views, the top's sign-off, and the own checks on routed databases (cell list on ``7_eco``, floorplan targets of the top, scan shift, flat timing, view derate, view sessions). The partition's own checks outside ``signoff`` were not run on ``clean-11`` either.
