@@ -553,7 +553,7 @@ Flops come from LVT, and the logic from LVT, RVT and SLVT as synthesis chooses b
 
 Scan flops (``SDFHx1``, output QN only) replace the flops after the floorplan. The chains are stitched by placement and stitched again in clock tree order once the tree is built (see Clock distribution): eight ``core_clk`` chains in each partition and, at the top, eight ``core_clk`` chains and one ``axi_clk`` chain. The reset synchronizers stay out of the chains. Every chain inverts once a flop.
 
-Before the tree the flow replaces each ``ICGx1`` clock gate with ``ICGx5_ASAP7_75t_L``, because the ``ICGx1`` delay into a gated word of 128 registers ranged from 30 to 77 ps and spread the gated branches apart. The SRAM clock pins are taken off the tree builder's macro tree and hung on the nearest ungated register leaf, one SRAM a leaf, and a leaf that takes one gets a ``BUFx12``. In the partition, the builder put the buffers of each gated word's tree at the centres of their H-tree cells, and where a centre fell on an SRAM, legalization pushed the buffer to the SRAM's edge, up to 100 um from its registers; 43 registers then had 106 ps of clock slew at TT against 60. After the tree, every buffer further than 25 um from a pin that it drives moves, from the leaves up, to the centre of its pins, or to the pin nearest that centre where the centre lies on an SRAM. The registers of the ``head_valid`` and ``head_version`` outputs, whose budget leaves 150 ps from the clock, are clocked from the net three levels above their leaf, about 40 ps early. The top's clock wires run on M6 and M7: on M4 and M5 the global router took the trunk round the congested table banks, with up to three times the estimated wire, and hold at the top's input registers missed by 244 ps. The targets of the tree at both levels, and how the top is balanced against the partitions, are given under Clock distribution.
+Before the tree the flow replaces each ``ICGx1`` clock gate with ``ICGx5_ASAP7_75t_L``, because the ``ICGx1`` delay into a gated word of 128 registers ranged from 30 to 77 ps and spread the gated branches apart. The SRAM clock pins are taken off the tree builder's macro tree and hung on the nearest ungated register leaf, one SRAM a leaf, and a leaf that takes one gets a ``BUFx12``. In the partition, the builder put the buffers of each gated word's tree at the centres of their H-tree cells, and where a centre fell on an SRAM, legalization pushed the buffer to the SRAM's edge, up to 100 um from its registers; 43 registers then had 106 ps of clock slew at TT against 60. After the tree, every buffer further than 25 um from a pin that it drives moves, from the leaves up, to the centre of its pins, or to the pin nearest that centre where the centre lies on an SRAM. The registers of the ``head_valid`` and ``head_version`` outputs, whose budget leaves 150 ps from the clock, are clocked from the net three levels above their leaf, about 40 ps early; the ECO stage feeds their buffer from the clock port instead where the tree comes late at their corner (see the ECO stage below). The top's clock wires run on M6 and M7: on M4 and M5 the global router took the trunk round the congested table banks, with up to three times the estimated wire, and hold at the top's input registers missed by 244 ps. The targets of the tree at both levels, and how the top is balanced against the partitions, are given under Clock distribution.
 
 Clock distribution
 ------------------
@@ -603,9 +603,10 @@ With chains stitched by placement, 7,346 of the 10,147 hold buffers of the parti
 
 A scripted ECO stage on the routed database of either level (``flow/lib/eco_stage.tcl`` with ``flow/<level>/eco.tcl``, ``make eco-rsq_part``) is the last stage of both levels, and the views, the netlist and the GDS of both levels come from its database, ``7_eco`` (``HANDOFF_rsq_part`` and ``HANDOFF_rsq`` in ``flow/pnr.mk``). It runs as two rounds, each a session of its own. The clock round reads the extracted parasitics of ``6_final``, makes the first two edits below, routes the changed nets and extracts them (``7_eco_clock``); the data round makes the other two on the extracted wires of that database. A net that an edit changes has no extracted wires until it is routed and counts as ideal, so hold mended in the same session as a clock edit is read with the new clock buffer's wires missing: in ``clean-7``, where one session made all four edits, the scan hop into ``g_link[0].u_queue.buffer_cell[527]_reg``, whose register had moved to a new clock buffer, showed 13.8 ps of hold at FF there, above the 12 ps margin, and kept 0.6 ps once routed (``runs/closure_7.rst``). A hold buffer's own new nets also count as ideal in the data round, which makes its data arrive early, so hold reads low there rather than high. The stage mends, on those wires, what the routed database still misses:
 
-- at the top, clock nets with a pin over 185 ps of slew at SS first get a ``BUFx8`` halfway between the driver and those pins, driving only them, so that the data round mends hold on their routed wires: a slew buffer that the data round put on such a net counted its new net as ideal, and the head of the ``scan_in[32]`` chain met hold there and missed it by 20.8 ps at FF once routed (trial ``eco-top-flow-margin``, ``runs/closure_8.rst``). Where the midpoint lies on a partition, the buffer is legalized beside the far pins and mends little (trial ``eco-top-clock-slew``); the partition keeps the data round's mend;
+- at both levels, clock nets with a pin over 185 ps of slew at SS first get a ``BUFx8`` halfway between the driver and those pins, driving only them, so that the data round mends hold on their routed wires: a slew buffer that the data round put on such a net counted its new net as ideal, and the head of the ``scan_in[32]`` chain met hold there and missed it by 20.8 ps at FF once routed (trial ``eco-top-flow-margin``, ``runs/closure_8.rst``). In the partition of ``clean-11`` the data round's buffer went in front of every load of a second-level tree net, and half the partition's registers took their clock 53 ps later once routed (``runs/closure_9.rst``); the data round now leaves clock nets alone at both levels. Where the midpoint lies on a partition, the buffer is legalized beside the far pins and mends little (trial ``eco-top-clock-slew``);
 - clock pins over 45 ps of slew at SS get a ``BUFx8`` among their loads more than 12 um from the leaf buffer;
-- in the partition, port registers clocked more than 45 ps after the mean arrival at SS get a ``BUFx8`` of their own at the register, fed from the net of their clock path whose arrival, with 20 ps for the buffer and 0.3 ps/um for the wire to the register, comes nearest the mean. The walk goes up through buffers only and never past a clock gate, so no register leaves its gated tree. Moving such a register one buffer up its tree, as the stage did before, gained too little on a gated word whose tree spans the SRAM row (124 ps late) and gave the moved registers 154 ps of clock slew at SS;
+- in the partition, the head report registers' clock buffer of the tree stage (``clkbuf_port_registers``) is fed from the ``core_clk`` port's own net through a chain of ``BUFx4`` beside it, one buffer at a time until the registers' mean arrival at SS is no more than half a buffer's delay before 10 ps ahead of the mean of all registers. The partition's clock port and head outputs share its south-east corner, while the tree's root buffer stands in its upper half (at 50, 111 um in ``clean-11``); fed from the tree, the buffer took its clock over 130 um of wire and its registers came 46 ps after the mean, so the head outputs missed setup (-28.6 ps on ``6_final`` of ``clean-11``), and a repeater halfway along that wire made them 11 ps later still (``runs/closure_10.rst``). The chain's nets are short, so their delay counts nearly in full while they are ideal. The head outputs' hold at FF had 75 ps on that ``6_final``, which leaves room for the earlier clock;
+- port registers clocked more than 45 ps from the mean arrival at SS, either side, get a ``BUFx8`` near them, fed from the tap point within reach (25 um in the partition, 40 um at the top) whose arrival, with 20 ps for the buffer and 0.3 ps/um for the wire from the tap, comes nearest the mean. Tap points are the input pins on the nets of the register's own buffer tree, from its clock gate or the clock port down through buffers only, so no register moves to or from a gated tree; clock gates are no port registers. Registers that take the same net within 12 um of the first of a group share one buffer, and all choices are made on the start timing. The stage fed each buffer from the net of the register's own clock path before, high up the tree if that came nearest the mean; in ``clean-11`` twelve such buffers hung their wires on one second-level net of the partition, which made the head report's clock buffer on that net 37 ps later (trial ``eco-part-clock-slew``). At the top the reset registers of the partitions count as port registers too, as in sign-off (``partition_reset_n[0]_reg`` in trial ``eco-top-clock-slew``), though no die port reaches them through logic;
 - nets with a pin over 185 ps of slew at SS get a buffer halfway between the driver and the middle of their loads (a clock buffer on a clock net, and a ``BUFx12f`` on a net of more than 32 loads, since the new buffer's net counts as ideal until the route and a ``BUFx4`` on 58 loads came out at 210.8 ps in ``clean-5``; and never a buffer weaker than the one that drove the net, since a ``BUFx4`` after a ``BUFx16f`` on 17 scan-enable pins gave them 216.5 ps in trial ``eco-part-2r``). A ``repair_design`` on placement parasitics, used here before, put 380 buffers into 190 nets that the estimate, not the extraction, put over the limit, and rerouted 6,092 nets;
 - hold is mended as above, at both corners.
 

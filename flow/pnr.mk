@@ -1,8 +1,14 @@
-PNR_THREADS := $(shell n=$(THREADS); echo $$(( n < 6 ? n : 6 )))
+# Each level caps its sessions' threads in its setup.tcl (the partition at 6, the top at 12),
+# and a level's layout repeats exactly only at the same count.
+PNR_THREADS := $(THREADS)
 # the stage that each level hands off: its views, GDS and netlist come from this database
 HANDOFF_rsq_part ?= 7_eco
 HANDOFF_rsq ?= 7_eco
 OPENROAD := timeout 3600 openroad -no_init -no_splash -exit
+# The top's route stage ran past 3,600 s in clean-11: 26 minutes of global routing and
+# repair, then passes of detailed routing of 10 to 12 minutes each (runs/closure_9.rst). The
+# route stage of either level may take two hours before it counts as hung.
+OPENROAD_ROUTE := timeout 7200 openroad -no_init -no_splash -exit
 OPENROAD_GUI := QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -gui -exit
 PNR_LIB := flow/lib/platform.tcl flow/lib/stage.tcl $(CELLS)/dont_use.txt
 
@@ -24,10 +30,10 @@ handoff-rsq_part: $(BUILD)/rsq_part/$(HANDOFF_rsq_part).gds
 handoff-rsq: $(BUILD)/rsq/$(HANDOFF_rsq).gds
 abstract-rsq_part: $(BUILD)/rsq_part/rsq_part.lef $(BUILD)/rsq_part/rsq_part_ss.lib $(BUILD)/rsq_part/rsq_part_tt.lib $(BUILD)/rsq_part/rsq_part_ff.lib
 
-# script, log
+# script, log, environment, session command (OPENROAD unless given)
 define openroad_stage
 	@mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports
-	BLOCK=$* THREADS=$(PNR_THREADS) $(3) $(OPENROAD) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+	BLOCK=$* THREADS=$(PNR_THREADS) $(3) $(if $(4),$(4),$(OPENROAD)) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 endef
 
 # stage
@@ -51,7 +57,7 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/%/clock.tcl flow/lib/clock.tcl
 	cat $(BUILD)/$*/reports/4_cts_summary.rpt $(BUILD)/$*/reports/4_cts_corners.rpt
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb flow/%/route.tcl flow/lib/global_route.tcl flow/lib/hold.tcl flow/lib/eco.tcl flow/lib/detail_route.tcl flow/lib/report.tcl
-	$(call openroad_stage,flow/$*/route.tcl,$(BUILD)/$*/logs/5_route.log)
+	$(call openroad_stage,flow/$*/route.tcl,$(BUILD)/$*/logs/5_route.log,,$(OPENROAD_ROUTE))
 	$(call stage_image,5_route)
 	cat $(BUILD)/$*/reports/5_global_route_summary.rpt $(BUILD)/$*/reports/5_global_route_corners.rpt
 

@@ -280,34 +280,43 @@ proc route_violations {drc_report} {
 }
 
 # The registers that a port reaches through logic, either side, as signoff counts them for
-# port skew.
-proc port_registers {} {
+# port skew, and the registers whose names match one of extra_patterns: at the top, sign-off
+# also counted the reset register of u_part0 among its 1,169 port registers (trial
+# eco-top-clock-slew, runs/closure_8.rst), which no die port reaches through logic here.
+proc port_registers {{extra_patterns {}}} {
   set inputs {}
-  set outputs {}
   foreach port [all_inputs] {
     if {[get_full_name $port] ni {core_clk scan_en}} {
       lappend inputs $port
     }
   }
+  set outputs [all_outputs]
   set registers {}
   foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
-                       [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+                       [get_fanin -to $outputs -startpoints_only -only_cells]] {
     set inst [sta::sta_to_db_inst $cell]
     if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL" && [[$inst getMaster] isSequential]} {
       dict set registers [$inst getName] $inst
     }
   }
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $extra_patterns {
+      if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL" && [[$inst getMaster] isSequential]} {
+        dict set registers [$inst getName] $inst
+      }
+    }
+  }
   return [dict values $registers]
 }
 
-# Port registers clocked more than limit after the mean arrival on a leaf buffer, with their
-# lateness, and the latest port register and the mean arrival
-proc late_port_registers {limit corner} {
+# Port registers clocked more than limit from the mean arrival at a corner, either side, on a
+# leaf buffer, as {instance offset}, with the mean arrival, in ps. Clock gates are no port
+# registers, and a register behind a gate's own output is left to the gate.
+proc off_port_registers {limit corner {extra_patterns {}}} {
   lassign [::clock_arrival::measure core_clk] name pins means
   set mean [dict get $means $corner]
-  set late_registers {}
-  set latest -1e9
-  foreach inst [port_registers] {
+  set off_registers {}
+  foreach inst [port_registers $extra_patterns] {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
       continue
@@ -317,70 +326,275 @@ proc late_port_registers {limit corner} {
     if {![dict exists $rising $name]} {
       continue
     }
-    set late [sta::time_sta_ui [expr {[dict get [dict get $rising $name] $corner] - $mean}]]
-    set latest [expr {max($latest, $late)}]
-    if {$late <= $limit} {
+    set offset [sta::time_sta_ui [expr {[dict get [dict get $rising $name] $corner] - $mean}]]
+    if {abs($offset) <= $limit} {
       continue
     }
     set leaf [net_driver [$clock_pin getNet]]
-    if {$leaf ne "" && [string match BUF* [[$leaf getMaster] getName]]} {
-      lappend late_registers [list $inst $late]
+    if {$leaf ne "" && [string match BUF* [[$leaf getMaster] getName]] && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend off_registers [list $inst $offset]
     }
   }
-  return [list $late_registers $latest [sta::time_sta_ui $mean]]
+  return [list $off_registers [sta::time_sta_ui $mean]]
 }
 
-# Port registers clocked more than limit after the mean arrival get a clock buffer of their
-# own, placed at the register and fed from the net of their clock path whose arrival, with
-# the buffer and the wire to the register, comes nearest the mean. The path is followed up
-# through buffers only, never past a clock gate. Moving a register one buffer up its tree, as
-# this stage did before, gained too little on a gated word whose tree spans the SRAM row
-# (124 ps late) and gave the moved registers 154 ps of clock slew at SS.
-set ::port_clock_count 0
-proc early_port_registers {limit corner} {
+# The net at the head of a clock net's buffer tree, followed up through buffers only: a
+# clock gate's output or the clock port's net.
+proc clock_tree_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  utl::error FLW 92 "the clock path of [$net getName] is more than 64 buffers deep"
+}
+
+# The nets of the buffer tree below a net, that net included.
+proc buffer_tree_nets {root} {
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# The places where a new clock buffer can be fed from a clock tree: the input pins of the
+# cells on the nets of the buffer tree below root, macros left out, as {iterm net x y}.
+proc clock_tap_points {root} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set points {}
+  foreach net [buffer_tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend points [list $iterm $net [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+  return $points
+}
+
+# Rising arrival of the clock at a tap point's pin at a corner, in ps, or "" where none comes.
+set ::tap_arrivals [dict create]
+proc tap_arrival {iterm corner} {
+  set key "[$iterm getInst] [[$iterm getMTerm] getName]"
+  if {[dict exists $::tap_arrivals $key]} {
+    return [dict get $::tap_arrivals $key]
+  }
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  set arrival ""
+  dict for {clock times} $rising {
+    if {[dict exists $times $corner]} {
+      set arrival [sta::time_sta_ui [dict get $times $corner]]
+    }
+  }
+  dict set ::tap_arrivals $key $arrival
+  return $arrival
+}
+
+# The tap point within reach of a place, in um, whose arrival plus a new buffer and the wire
+# from the tap comes nearest a target arrival, as {net expected_error}; the net is "" where no
+# point within reach gives an error below worst. Nets in skip are not taken.
+proc nearest_clock_tap {points x y target reach worst corner {skip {}}} {
   set buffer_delay 20.0
   set wire_delay 0.3
-  lassign [late_port_registers $limit $corner] late_registers latest mean
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set moved 0
-  foreach pair $late_registers {
-    lassign $pair inst late
-    set clock_pin [$inst findITerm CLK]
-    lassign [$inst getLocation] x y
-    set best_error [expr {abs($late)}]
-    set best_net ""
-    set net [$clock_pin getNet]
-    while {1} {
-      set driver [net_driver $net]
-      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-        break
-      }
-      lassign [$driver getLocation] driver_x driver_y
-      set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-      set arrival [get_property [get_pins "[$driver getName]/Y"] arrival_max_rise]
-      set error [expr {abs($arrival + $buffer_delay + $wire_delay * $distance - $mean)}]
-      if {$error < $best_error} {
-        set best_error $error
-        set best_net $net
-      }
-      # a gated tree's root buffer is fed by the gate, which the walk does not pass
-      set net [[$driver findITerm A] getNet]
-    }
-    if {$best_net eq ""} {
-      utl::info FLW 66 [format "%s left %.1f ps after the mean, no net of its clock path comes nearer" [$inst getName] $late]
+  set best_net ""
+  set best_error $worst
+  foreach point $points {
+    lassign $point iterm net tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance > $reach || [dict exists $skip $net]} {
       continue
     }
-    incr ::port_clock_count
-    $clock_pin disconnect
-    $clock_pin connect $best_net
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins "[$inst getName]/CLK"] \
-      -buffer_name eco_port_clock_$::port_clock_count -net_name eco_port_clock_net_$::port_clock_count \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    incr moved
-    utl::info FLW 66 [format "%s clocked from %s by a buffer of its own, it was %.1f ps after the mean, %.1f ps expected from the mean" \
-      [$inst getName] [$best_net getName] $late $best_error]
+    set arrival [tap_arrival $iterm $corner]
+    if {$arrival eq ""} {
+      continue
+    }
+    set error [expr {abs($arrival + $buffer_delay + $wire_delay * $distance - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best_net $net
+    }
   }
-  utl::info FLW 67 "$moved port registers on a clock buffer of their own"
+  return [list $best_net $best_error]
+}
+
+# The clock buffer that the tree stage gives the head report's registers (port_clock_buffer
+# in flow/lib/clock.tcl) is fed from a tree net some levels above their leaves, whose driver
+# can lie far away. In clean-11 the partition's clock port and head outputs share one corner
+# and the tree's root buffer stands near the opposite edge, so the buffer took its clock over
+# 130 um of wire and its registers came 46 ps after the mean at SS: the head outputs missed
+# setup by 28.6 ps. The tree has no earlier net near that corner, and a repeater halfway along
+# the wire made the registers 11 ps later still (runs/closure_10.rst). Such a buffer is fed
+# instead from the clock port's own net through a chain of buffers beside it, one buffer at
+# a time until its registers' mean arrival at the corner is no more than half a buffer's delay
+# before target (ps from the mean of all registers). The chain's nets are short, so their
+# delay counts nearly in full while they are still ideal.
+proc delay_chain_feed {name clock_port master target corner} {
+  # the clock of the port has the port's name
+  set block [ord::get_db_block]
+  set buffer [$block findInst $name]
+  if {$buffer eq "NULL"} {
+    utl::info FLW 93 "no clock buffer $name to feed from $clock_port"
+    return
+  }
+  # Buffers that the tree stage put below it for far registers (split_far_clock_sinks in
+  # flow/lib/clock.tcl) give those registers a stage more than the rest: in clean-11 the
+  # head_valid registers of links 0 and 2 came 45 ps after the others. Their loads move to
+  # the buffer's own net and they are removed.
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    set below [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$below getMaster] getName]]} {
+      continue
+    }
+    set below_net [[$below findITerm Y] getNet]
+    foreach load [$below_net getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $output
+      }
+    }
+    set below_name [$below getName]
+    odb::dbInst_destroy $below
+    odb::dbNet_destroy $below_net
+    utl::info FLW 97 "$below_name below $name removed, its registers moved to [$output getName]"
+  }
+  set port_net [[$block findBTerm $clock_port] getNet]
+  set input [$buffer findITerm A]
+  set old [[$input getNet] getName]
+  $input disconnect
+  $input connect $port_net
+  lassign [$buffer getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set registers {}
+  foreach net [buffer_tree_nets [[$buffer findITerm Y] getNet]] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      }
+    }
+  }
+  if {[llength $registers] == 0} {
+    utl::error FLW 94 "clock buffer $name clocks no register"
+  }
+  set previous ""
+  for {set count 0} {$count <= 40} {incr count} {
+    set ::tap_arrivals [dict create]
+    lassign [::clock_arrival::measure $clock_port] clock pins means
+    set mean [sta::time_sta_ui [dict get $means $corner]]
+    set sum 0.0
+    foreach iterm $registers {
+      set sum [expr {$sum + [tap_arrival $iterm $corner]}]
+    }
+    set offset [expr {$sum / [llength $registers] - $mean}]
+    set step [expr {$previous eq "" ? 0.0 : $offset - $previous}]
+    if {$count > 0 && $offset >= $target - $step / 2.0} {
+      break
+    }
+    if {$count == 40} {
+      utl::error FLW 96 [format "%s still %.1f ps from the mean after 40 buffers" $name $offset]
+    }
+    set previous $offset
+    insert_buffer -buffer_cell $master -net [get_nets -of_objects [get_pins $name/A]] -load_pins [get_pins $name/A] \
+      -buffer_name ${name}_delay_$count -net_name ${name}_delay_net -location $location
+  }
+  utl::info FLW 95 [format "%s fed from %s through %d buffers, was %s; its %d registers %.1f ps from the mean at %s" \
+    $name $clock_port $count $old [llength $registers] $offset $corner]
+}
+
+# Port registers clocked more than limit from the mean arrival, either side, get a clock
+# buffer of their own, placed at the register and fed from the tap point of their clock tree
+# within reach whose arrival, with the buffer and the wire from the tap, comes nearest the
+# mean. The tree is the register's buffer tree up to its clock gate or the clock port, so no
+# register passes to or from a gate. Taps are sought near the register, because a buffer fed
+# from its own clock path high up the tree hangs a long wire on a net that clocks many other
+# registers: in clean-11, twelve port registers of the partition so fed added their wires to
+# one net of the second tree level, and the head report's clock buffer on that net came 116
+# ps late once routed (runs/closure_9.rst). All choices are made on the start timing, and
+# then made.
+set ::port_clock_count 0
+proc port_register_clocks {limit reach group_reach corner {extra_patterns {}}} {
+  set ::tap_arrivals [dict create]
+  lassign [off_port_registers $limit $corner $extra_patterns] off_registers mean
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set roots [dict create]
+  set chosen [dict create]
+  set count 0
+  foreach pair $off_registers {
+    lassign $pair inst offset
+    set clock_pin [$inst findITerm CLK]
+    set root [clock_tree_root [$clock_pin getNet]]
+    if {![dict exists $roots $root]} {
+      dict set roots $root [clock_tap_points $root]
+    }
+    lassign [$inst getLocation] x y
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
+    lassign [nearest_clock_tap [dict get $roots $root] $x $y $mean $reach [expr {abs($offset)}] $corner] net error
+    if {$net eq ""} {
+      utl::info FLW 66 [format "%s left %.1f ps from the mean, no tap within %.0f um comes nearer" [$inst getName] $offset $reach]
+      continue
+    }
+    dict lappend chosen $net [list $inst $x $y]
+    incr count
+    utl::info FLW 66 [format "%s to be clocked from %s, it is %.1f ps from the mean, %.1f ps expected" \
+      [$inst getName] [$net getName] $offset $error]
+  }
+  # Registers that take the same net and lie within group_reach of the first of a group share
+  # one buffer, so that a net gains one new wire for each group.
+  set buffers 0
+  dict for {net members} $chosen {
+    set left $members
+    while {[llength $left] > 0} {
+      set group [list [lindex $left 0]]
+      lassign [lindex $left 0] first x y
+      set rest {}
+      foreach member [lrange $left 1 end] {
+        lassign $member other other_x other_y
+        if {abs($x - $other_x) + abs($y - $other_y) <= $group_reach} {
+          lappend group $member
+        } else {
+          lappend rest $member
+        }
+      }
+      set left $rest
+      set pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $group {
+        lassign $member inst x y
+        set clock_pin [$inst findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        lappend pins [get_pins "[$inst getName]/CLK"]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      incr ::port_clock_count
+      incr buffers
+      insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $pins \
+        -buffer_name eco_port_clock_$::port_clock_count -net_name eco_port_clock_net_$::port_clock_count \
+        -location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    }
+  }
+  utl::info FLW 67 "$count of [llength $off_registers] port registers over $limit ps from the mean on $buffers clock buffers of their own"
 }
 
 # drive strength of a buffer master, from its name (BUFx4_ASAP7_75t_R: 4)

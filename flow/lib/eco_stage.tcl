@@ -56,10 +56,16 @@ if {$eco_round eq "clock"} {
   }
 
   # port registers
-  # Signoff holds port registers within 5% of the period of the mean clock arrival. The
-  # registers more than 45 ps late at SS, on extracted wires, get a clock buffer of their own.
+  # Signoff holds port registers within 5% of the period of the mean clock arrival. A clock
+  # buffer that the tree stage gave port registers is fed from the clock port through a chain
+  # of buffers beside it, and then
+  # the registers more than 45 ps from the mean at SS, either side, on extracted wires, get a
+  # clock buffer of their own, fed from their tree near them.
   if {$eco_port_registers} {
-    early_port_registers 45.0 ss
+    foreach name $eco_port_clock_buffers {
+      delay_chain_feed $name core_clk BUFx4_ASAP7_75t_L $eco_port_clock_target ss
+    }
+    port_register_clocks 45.0 $eco_clock_tap_reach 12.0 ss $eco_port_register_extra
   }
   report_clock_pin_slew $build_dir/reports/${eco_output}_buffered_clock_slew.rpt
 } else {

@@ -17,23 +17,37 @@ foreach tie {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
   repair_tie_fanout -separation 1.0 [get_lib_pins */$tie]
 }
 
-# registers kept at the lower end of a channel
+# registers kept beside a partition's pin
+# Each register of register_regions stands in an exclusive region outside one edge of a
+# partition, width by height um, centred on the height of that partition's pin.
 if {[info exists register_regions]} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set site_gap [expr {round(0.54 * $dbu)}]
   set index 0
-  foreach {register west east height} $register_regions {
+  foreach {register partition pin side width height} $register_regions {
     set inst [$block findInst $register]
     if {$inst eq "NULL"} {
       utl::error FLW 90 "register region: no instance $register"
     }
-    set west_box [[$block findInst $west] getBBox]
-    set east_box [[$block findInst $east] getBBox]
-    set x0 [expr {[$west_box xMax] + $site_gap}]
-    set x1 [expr {[$east_box xMin] - $site_gap}]
-    set y0 [$west_box yMin]
-    set y1 [expr {$y0 + round($height * $dbu)}]
+    set box [[$block findInst $partition] getBBox]
+    lassign [[[$block findInst $partition] findITerm $pin] getAvgXY] found pin_x pin_y
+    if {!$found} {
+      utl::error FLW 90 "register region: no shape for $partition/$pin"
+    }
+    set row [[lindex [$block getRows] 0] getSite]
+    set row_height [$row getHeight]
+    set y0 [expr {$row_height * round(($pin_y - $height * $dbu / 2.0) / $row_height)}]
+    set y1 [expr {$y0 + $row_height * round($height * $dbu / $row_height)}]
+    if {$side eq "east"} {
+      set x0 [expr {[$box xMax] + $site_gap}]
+      set x1 [expr {$x0 + round($width * $dbu)}]
+    } elseif {$side eq "west"} {
+      set x1 [expr {[$box xMin] - $site_gap}]
+      set x0 [expr {$x1 - round($width * $dbu)}]
+    } else {
+      utl::error FLW 90 "register region: side $side is neither east nor west"
+    }
     set region [odb::dbRegion_create $block register_region_$index]
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region $x0 $y0 $x1 $y1

@@ -8,7 +8,13 @@ source flow/lib/hold.tcl
 source flow/lib/clock.tcl
 
 set eco_clock_sinks 1
-set eco_port_registers 0
+# Port registers as in the partition, the partitions' reset registers among them; the top
+# has no port clock buffer of the tree stage. Its clock wires run on M6 and M7, so taps are
+# sought within 40 um.
+set eco_port_registers 1
+set eco_port_clock_buffers {}
+set eco_clock_tap_reach 40.0
+set eco_port_register_extra {partition_reset_n*}
 set eco_hold_margin 12.0
 # Only the changed nets are routed again, so the top mends from 185 ps as the partition does.
 # With every signal net routed again (clean-6), it mended from 170 ps, since that route took
@@ -27,7 +33,7 @@ set eco_route_scope changed
 set eco_partition_setup_uncertainty [expr {$partition_setup_uncertainty + 27.0}]
 set eco_partition_clock_pins $partition_clock_pins
 # Clock nets over the slew limit are split in the clock round, so that the data round mends
-# hold on their routed wires (split_slow_clock_nets in flow/lib/eco.tcl). The partition
-# still mends them in its data round: one clock net in clean-8, with hold at +12.3 ps there.
+# hold on their routed wires (split_slow_clock_nets in flow/lib/eco.tcl), as in the
+# partition.
 set eco_clock_slew_in_clock_round 1
 source flow/lib/eco_stage.tcl

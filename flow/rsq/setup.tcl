@@ -1,7 +1,9 @@
 set design rsq
 set build_dir build/rsq
 set sdc flow/rsq/func.sdc
-set threads [expr {min($::env(THREADS), 6)}]
+# The top takes up to 12 threads: its detailed routing took 48 minutes at 6 (trial
+# top-route-pilot, runs/closure_10.rst).
+set threads [expr {min($::env(THREADS), 12)}]
 
 set corners {ss}
 set macro_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef build/rsq_part/rsq_part.lef]
@@ -45,11 +47,15 @@ set setup_margin 10.0
 # (eco-top-margin). The sign-off SDC is unchanged.
 set partition_setup_uncertainty 115.0
 set partition_clock_pins {u_part*/core_clk}
-# The reset registers of P0 and P3 stand in their channel, and the placer put them halfway
-# up it by the reset pin, where the nearest clock leaf lay beyond the next partition (port
-# skew 82.7 ps in eco-top-clock-slew). They are kept at the channel's south end, where the
-# trunk to the partitions' clock pins passes. Register, partitions either side, height in um.
+# The reset registers of P0 and P3 stand beside those of P1 and P2, at the reset pins of P1
+# and P2 on the edges of the top region, where the top's register tree has its leaves, and
+# their reset wires cross P1 and P2 on M7. Placed by their own partitions' reset pins in the
+# channels, a register took its clock from a leaf beyond the next partition (port skew 82.7
+# ps in eco-top-clock-slew); kept at the channel's south end, it took it from a leaf that the
+# tree fed over 110 um of wire, and came 122 ps after the mean at global routing (clean-11,
+# runs/closure_10.rst). Register, partition, pin, side of the partition, width and height in
+# um (flow/lib/place.tcl).
 set register_regions {
-  {partition_reset_n\[0\]_reg} u_part0 u_part1 11.36
-  {partition_reset_n\[3\]_reg} u_part2 u_part3 11.36
+  {partition_reset_n\[0\]_reg} u_part1 core_rst_n east 4.32 5.4
+  {partition_reset_n\[3\]_reg} u_part2 core_rst_n west 4.32 5.4
 }

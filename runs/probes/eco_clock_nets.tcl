@@ -22,7 +22,10 @@ reread_constraints
 remove_fillers
 global_route -start_incremental
 buffer_far_clock_sinks 45.0 12.0 BUFx8_ASAP7_75t_L
-early_port_registers 45.0 ss
+# runs/closure_7.rst's figures came from the edit of its commit (early_port_registers, which fed
+# each late register's buffer from the register's own clock path); the stage's edit is now
+# port_register_clocks, which feeds it from a tap of its tree near the register.
+port_register_clocks 45.0 25.0 12.0 ss
 # registers on the new clock nets and on the nets that lost sinks
 proc data_pins {cell} {
   set out {}
