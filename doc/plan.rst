@@ -610,7 +610,7 @@ A scripted ECO stage on the routed database of either level (``flow/lib/eco_stag
 - nets with a pin over 185 ps of slew at SS get a buffer halfway between the driver and the middle of their loads (a clock buffer on a clock net, and a ``BUFx12f`` on a net of more than 32 loads, since the new buffer's net counts as ideal until the route and a ``BUFx4`` on 58 loads came out at 210.8 ps in ``clean-5``; and never a buffer weaker than the one that drove the net, since a ``BUFx4`` after a ``BUFx16f`` on 17 scan-enable pins gave them 216.5 ps in trial ``eco-part-2r``). A ``repair_design`` on placement parasitics, used here before, put 380 buffers into 190 nets that the estimate, not the extraction, put over the limit, and rerouted 6,092 nets;
 - hold is mended as above, at both corners.
 
-At the top, the setup checks at the partitions' inputs get a clock uncertainty of 115 ps in place of the SDC's 35 ps in the flow's sessions of placement, clock tree and global route (``partition_setup_uncertainty`` in ``flow/rsq/setup.tcl``), and of 142 ps in the data round: the partition views read those checks up to 77 ps better than flat timing, since they leave out the partition's own on-chip variation (``runs/closure_7.rst``), and the route after the data round's repair took a further 27 ps from those paths when the margin was given at the ECO stage alone (trial ``eco-top-margin``). A pin's uncertainty replaces the clock's on the checks at that pin, and it stays set when the SDC is read again within a session. The reports of those stages include the margin; the final report, sign-off and flat timing do not. Setup is then repaired with a margin of 10 ps, on the extracted parasitics too: with the incremental global route open, the resizer times on the parasitics read from the SPEF and counts the new nets as ideal. On placement parasitics, as the stage did before, it saw the head report's outputs meet with 15 ps to spare where the extraction gave -7 ps. Feeding the head report registers' clock buffer from one buffer further up mended their output setup on the extracted parasitics but left their output hold at FF 8 ps short (trial ``eco-part-c``, stopped before its route), and was taken out. Only new and resized cells are legalized, each with a free site on either side, and only the nets that changed, with those of the cells within 2 um in the same row and the rows above and below, lose their wires and are routed again, while the neighbours' clock nets keep theirs. If the router stops on a pin without access points (``DRT-1231``), on a net that the stage did not touch, or leaves violations, every signal wire but the kept clock nets' is destroyed and all signal nets are routed again on their global routes, so that the router finds access points for every cell. At the top, ``clean-4`` stopped so in the third pass, in the dense centre of the crossbar, and a second route of the changed nets with those of the named pin's cell, in the same session, kept 482 violations through 64 passes; the top's stage (``eco_route_scope signal`` in ``flow/rsq/eco.tcl``) therefore routed every signal net at once up to ``clean-6`` (38,487 nets, 14 minutes of detailed routing), and mended slew from 170 ps, since that route took a pin from 183.1 to 202.8 ps. Both levels now route only the changed nets (``eco_route_scope changed``) and mend slew from 185 ps: on the routed top of ``clean-6``, where the stage changes fewer cells in the crossbar's centre than in ``clean-4`` (13 slew buffers, 343 hold buffers), the route took 5,053 nets to no violation in 8.5 minutes without a stop (trial ``eco-top-inc-a``, ``runs/closure_6.rst``). The fall-back to every signal net stays in the stage for a stop. After a stop in the same session it did not converge at the top of ``clean-9``, where it kept 370 violations in the crossbar's centre through 64 passes (``runs/closure_8.rst``). In the second pass the stage, then with a slew repair on placement parasitics and clock edits that moved registers up the tree, either stopped on such a pin or lost hold at FF (``runs/closure_part.rst``, ``runs/closure_top.rst``).
+At the top, the setup checks at the partitions' inputs get a clock uncertainty of 115 ps in place of the SDC's 35 ps in the flow's sessions of placement, clock tree and global route (``partition_setup_uncertainty`` in ``flow/rsq/setup.tcl``), and of 142 ps in the data round: the partition views read those checks up to 77 ps better than flat timing, since they leave out the partition's own on-chip variation (``runs/closure_7.rst``), and the route after the data round's repair took a further 27 ps from those paths when the margin was given at the ECO stage alone (trial ``eco-top-margin``). A pin's uncertainty replaces the clock's on the checks at that pin, and it stays set when the SDC is read again within a session. The reports of those stages include the margin; the final report, sign-off and flat timing do not. Setup is then repaired with a margin of 10 ps, on the extracted parasitics too: with the incremental global route open, the resizer times on the parasitics read from the SPEF and counts the new nets as ideal. On placement parasitics, as the stage did before, it saw the head report's outputs meet with 15 ps to spare where the extraction gave -7 ps. Feeding the head report registers' clock buffer from one buffer further up mended their output setup on the extracted parasitics but left their output hold at FF 8 ps short (trial ``eco-part-c``, stopped before its route), and was taken out. Only new and resized cells are legalized, each with a free site on either side, and only the nets that changed, with those of the cells within 2 um in the same row and the rows above and below, lose their wires and are routed again, while the neighbours' clock nets keep theirs. If the router stops on a pin without access points (``DRT-1231``), on a net that the stage did not touch, or leaves violations, every signal wire but the kept clock nets' is destroyed and all signal nets are routed again on their global routes, so that the router finds access points for every cell. On the partition of ``clean-11``, after the data round that follows the clock round of commit a2ffb23, that route kept 93 violations through 64 passes, and 91 with the clock nets routed again too, after a stop at the same pin in each of three trials (``runs/closure_10.rst``). Only new and resized cells move at legalization, and at the ECO stage every one of them gets its free sites; the route stage's legalization misses cells whose names have escaped brackets (see ``legalize_changed_cells``), and keeps doing so, so that its databases repeat. At the top, ``clean-4`` stopped so in the third pass, in the dense centre of the crossbar, and a second route of the changed nets with those of the named pin's cell, in the same session, kept 482 violations through 64 passes; the top's stage (``eco_route_scope signal`` in ``flow/rsq/eco.tcl``) therefore routed every signal net at once up to ``clean-6`` (38,487 nets, 14 minutes of detailed routing), and mended slew from 170 ps, since that route took a pin from 183.1 to 202.8 ps. Both levels now route only the changed nets (``eco_route_scope changed``) and mend slew from 185 ps: on the routed top of ``clean-6``, where the stage changes fewer cells in the crossbar's centre than in ``clean-4`` (13 slew buffers, 343 hold buffers), the route took 5,053 nets to no violation in 8.5 minutes without a stop (trial ``eco-top-inc-a``, ``runs/closure_6.rst``). The fall-back to every signal net stays in the stage for a stop. After a stop in the same session it did not converge at the top of ``clean-9``, where it kept 370 violations in the crossbar's centre through 64 passes (``runs/closure_8.rst``). In the second pass the stage, then with a slew repair on placement parasitics and clock edits that moved registers up the tree, either stopped on such a pin or lost hold at FF (``runs/closure_part.rst``, ``runs/closure_top.rst``).
 
 Partition port budgets
 ----------------------

@@ -798,6 +798,72 @@ Every run below was made with the scripts of the commit named and the flow's pin
      -
      - the data round left the clock net alone (``FLW-0015``); the route stopped on ``DRT-1231`` and the fall-back was stopped
      -
+   * - ``eco-part-repeat``
+     - a2ffb23 in development (repeater in place of the chain)
+     - rsq_part
+     - ECO rounds on the ``6_final`` of ``clean-11``
+     - -40.9 (``7_eco_clock``), -39.6 (data round, before the route)
+     -
+     - -12.7 (FF, ``7_eco_clock``)
+     -
+     -
+     - a repeater halfway along the head buffer's 129 um feed made its registers 11 ps later; stopped in the data round's route
+     -
+   * - ``eco-part-chain``
+     - a2ffb23 in development (far-sink buffer kept)
+     - rsq_part
+     - ECO rounds on the ``6_final`` of ``clean-11``
+     - -11.6 (``7_eco_clock``), -6.2 (data round, before the route)
+     -
+     - -11.0 (FF, ``7_eco_clock``)
+     -
+     -
+     - head buffer fed from the clock port by 11 ``BUFx4``; the route stopped on ``DRT-1231`` and the fall-back was stopped
+     -
+   * - ``eco-part-chain-far``
+     - a2ffb23
+     - rsq_part
+     - ECO rounds on the ``6_final`` of ``clean-11``, the data round three times
+     - -11.3 (``7_eco_clock``), +9.6 (data round, before the route)
+     -
+     - -16.3 (FF, ``7_eco_clock``), +12.0 (before the route)
+     -
+     - 93, 91, 91
+     - ``7_eco_clock`` routed clean, port registers within 39.9 ps of the mean; every data round stopped on ``DRT-1231`` at ``g_link[3].push_data[51]_reg/D`` and its fall-back kept 91 to 93 violations (``FLW-0064``, ``runs/closure_10.rst``)
+     -
+   * - ``eco-part-data-cells``
+     - a2ffb23 and the padding of every changed cell
+     - rsq_part
+     - the data round on the ``7_eco_clock`` of ``eco-part-chain-far``, stopped after its legalization
+     - +9.6 (before the route)
+     -
+     - +12.0 (FF, before the route)
+     -
+     -
+     - 40 changed cells; 34 of the 91 violations of ``eco-part-chain-far`` lie within 5 um of one of them (``runs/closure_10.rst``)
+     -
+   * - ``top-route-pilot``
+     - 9fe2093, then a2ffb23 for the ECO clock round
+     - rsq
+     - detailed routing from the ``5_global_route`` of ``clean-11`` (6 threads), ``6_final``, ECO clock round
+     - +82.6 (``6_final``), +83.0 (``7_eco_clock``)
+     - 0
+     - -3.0 (FF, ``6_final``), -2.9 (FF, ``7_eco_clock``)
+     -
+     - 0
+     - detailed routing in 48 minutes, 14 passes; ``partition_reset_n[3]_reg`` 73.6 ps after the mean on ``6_final`` and 81.5 ps after the clock round (``runs/closure_10.rst``)
+     -
+   * - ``top-place-edge``
+     - a2ffb23
+     - rsq
+     - placement and clock tree on ``clean-11``'s partition views (8 threads)
+     - -5.0 (placement)
+     -
+     -
+     -
+     -
+     - reset registers of ``u_part0`` and ``u_part3`` beside those of ``u_part1`` and ``u_part2``; the four within 43.6 ps of the tree's target at SS after the clock tree
+     -
 
 The synthesis slack of ``rsq`` leaves out every path through the partitions, whose Liberty views did not yet exist. The top's synthesis counts include 1,039 tie cells on the unused feedthrough inputs of ``u_part0`` and ``u_part3``.
 
@@ -827,4 +893,5 @@ Records
 - ``closure_7.rst``: flat timing inside each level, the ECO stage in two rounds, the views' input setup against flat timing, and the clean run ``clean-8``
 - ``closure_8.rst``: the partition-input setup margin in the top's flow from placement on, its trials, and the clean run ``clean-9``
 - ``closure_9.rst``: the link timeout's RTL change, the reset registers' regions, the partition's ECO data round on a clock net, and the clean run ``clean-11``
+- ``closure_10.rst``: the partition's head-output clock and the ECO clock round of both levels, the data round's route on the partition of ``clean-11``, the top's route time and its reset registers
 - ``probes/``: the probe scripts that ``closure_7.rst`` cites

@@ -116,15 +116,22 @@ proc changed_instances {start} {
 }
 
 # Cells of the start layout keep their place, so that only new and resized cells move, each
-# with a site free on either side.
-proc legalize_changed_cells {start} {
+# with a site free on either side. With lookup "sta" the padding goes to the cells that
+# get_cells finds by their database names, which misses names with escaped brackets
+# (STA-0349), so such cells are legalized without it; the route stage keeps that lookup, so
+# that its databases repeat. With lookup "db" (the ECO stage) every changed cell is padded.
+proc legalize_changed_cells {start {lookup sta}} {
   set changed {}
   set names {}
   foreach inst [changed_instances $start] {
     dict set changed $inst 1
     lappend names [$inst getName]
   }
-  if {[llength $names] > 0} {
+  if {$lookup eq "db"} {
+    foreach inst [dict keys $changed] {
+      dpl::set_padding_inst $inst 1 1
+    }
+  } elseif {[llength $names] > 0} {
     set_placement_padding -instances [get_cells $names] -left 1 -right 1
   }
   set locked {}
@@ -243,7 +250,9 @@ proc report_clock_pin_slew {file} {
 # wires) through 64 passes (clean-4). A stop, or violations left, therefore destroy every
 # signal wire but the clock nets' that the ECO kept, and all of them are routed again on
 # their global routes; the router then finds access points for every cell. With scope
-# "signal" that is the first route. Both levels now use scope "changed".
+# "signal" that is the first route. Both levels now use scope "changed". On the partition
+# of clean-11 that route kept 93 violations through 64 passes after the data round, and 91
+# with the clock nets routed again too (trial eco-part-chain-far, runs/closure_10.rst).
 proc route_changed_nets {drc_report changed_nets scope} {
   if {$scope eq "changed"} {
     set failed [catch {detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc_report} message]

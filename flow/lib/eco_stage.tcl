@@ -98,7 +98,7 @@ if {$eco_round eq "clock"} {
   report_corners ${eco_output}_placed
 }
 
-legalize_changed_cells $start
+legalize_changed_cells $start db
 set changed_nets [destroy_changed_wires $start]
 global_route -end_incremental -congestion_report_file $build_dir/reports/${eco_output}_congestion.rpt
 

@@ -52,8 +52,8 @@ set partition_clock_pins {u_part*/core_clk}
 # their reset wires cross P1 and P2 on M7. Placed by their own partitions' reset pins in the
 # channels, a register took its clock from a leaf beyond the next partition (port skew 82.7
 # ps in eco-top-clock-slew); kept at the channel's south end, it took it from a leaf that the
-# tree fed over 110 um of wire, and came 122 ps after the mean at global routing (clean-11,
-# runs/closure_10.rst). Register, partition, pin, side of the partition, width and height in
+# tree fed over about 220 um of wire, and came 73.6 ps after the mean on the routed top of
+# clean-11 (trial top-route-pilot, runs/closure_10.rst). Register, partition, pin, side of the partition, width and height in
 # um (flow/lib/place.tcl).
 set register_regions {
   {partition_reset_n\[0\]_reg} u_part1 core_rst_n east 4.32 5.4

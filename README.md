@@ -6,9 +6,11 @@ RSQ queues the cells of the 16 fabric links of an 800 Gb/s fabric interface chip
 
 ![partition after its ECO stage, clean-8](runs/rsq_part_eco.png)
 
-**Release 2.1, the build of `clean-7`** (commit 55d0329), is the last build at SIGNOFF PASS at both levels with `signoff --release` passed and every project check passed (`runs/closure_6.rst`, `runs/release_2_1.rst`). Its RTL has two faults of the link timeout that commit 08c2e8c mends (design review C6 and C7): a good data cell of the epoch judged in the cycle in which its link is forced could be left behind by the epoch and stop its link, and a `LINK_TIMEOUT` below 5 counted several timeout events for one forced link. **No build of the mended RTL passes sign-off yet.**
+**Release 2.1, the build of `clean-7`** (commit 55d0329), is the last build at SIGNOFF PASS at both levels with `signoff --release` passed and every project check passed (`runs/closure_6.rst`, `runs/release_2_1.rst`). Its RTL has two faults of the link timeout that commit 08c2e8c mends (design review C6 and C7): a good data cell of the epoch judged in the cycle in which its link is forced could be left behind by the epoch and stop its link, and a `LINK_TIMEOUT` below 5 counted several timeout events for one forced link. **No build of the mended RTL passes sign-off yet.** The figures below come from `clean-11`, `clean-8` and `clean-7` as each names; commit a2ffb23 and the records of `runs/closure_10.rst` add the ECO stage's new clock round and trials on `clean-11`'s databases, and no new build.
 
-**The latest clean run, `clean-11`** (one `make signoff THREADS=8` from a clean checkout of commit 4603223 with an empty `build/`, started 00:42 UTC; `runs/closure_9.rst`), holds the mended RTL and keeps the reset registers of `u_part0` and `u_part3` at the south end of their channels. Its partition fails sign-off: `rsq_part` SIGNOFF FAIL, 26 checks pass, slack and clocks fail (setup -63.7 ps at SS on the `head_version` outputs, hold -25.7 ps at FF, 433 of 1,224 port registers up to 114.3 ps from the mean clock arrival against 58.8 ps). The ECO stage's data round put a slew buffer in front of a whole clock tree net, and the clock round's buffer for the head outputs' registers sits on a slow, late wire; `clean-8` had neither. The top of `clean-11` was built on those partition views through global routing (setup +11.3 ps at SS with the partition-input margin, hold +6.8 ps at FF) and stopped in detailed routing at 04:03 UTC, when its route stage ran past the flow's one-hour time-out (2,238 violations in the third pass, with side builds, a trial and sign-off runs on the same machine). `clean-11` therefore has no routed top, no top sign-off and no flat timing; `make signoff` ended with exit code 2.
+**The latest clean run, `clean-11`** (one `make signoff THREADS=8` from a clean checkout of commit 4603223 with an empty `build/`, started 00:42 UTC; `runs/closure_9.rst`), holds the mended RTL. Its partition fails sign-off: `rsq_part` SIGNOFF FAIL, 26 checks pass, slack and clocks fail (setup -63.7 ps at SS on the `head_version` outputs, hold -25.7 ps at FF, 433 of 1,224 port registers up to 114.3 ps from the mean clock arrival against 58.8 ps). Its top stopped in detailed routing when the route stage ran past the flow's one-hour time-out, so `clean-11` has no routed top, no top sign-off and no flat timing on routed databases.
+
+**Since `clean-11`** (commit a2ffb23 and the trials of `runs/closure_10.rst`, all on copies of `clean-11`'s databases): the partition's clock port and head outputs share a corner, while its tree's root stands in the upper half, so the head registers took their clock over 129 um of wire and the head outputs missed setup by 28.6 ps on `6_final`. The ECO stage's clock round now feeds those registers' clock buffer from the clock port through a chain of buffers, feeds every port register more than 45 ps from the mean, either side, from a tap of its own tree near it, and the data round leaves clock nets alone. On `clean-11`'s `6_final` that round routed clean and gave the head outputs +8.7 ps of setup at SS and every port register within 39.9 ps of the mean (trial `eco-part-chain-far`). The data round after it repaired setup and hold to +9.6 ps and +12.0 ps before its route, but its route stopped on a pin without access points (`DRT-1231`) in every trial, and the fall-back route of every net kept 91 to 93 violations, so that trial has no finished partition and the top was not built on it. At the top, the reset registers of `u_part0` and `u_part3` now stand beside those of `u_part1` and `u_part2` on the top region's edges (all four within 43.6 ps of the tree's target after the clock tree, trial `top-place-edge`), the ECO stage's port-register step is on, the route stage has two hours, and the top's sessions take up to 12 threads: `clean-11`'s top routed in 48 minutes of detailed routing at 6 threads by hand (trial `top-route-pilot`).
 
 The `clean-11` column of the table below holds the sign-off figures of the partition's record run `rec-part-11` (`signoff run signoff/rsq_part.toml --record` from a checkout of 7e084e2 on that build). The other figures are those of `clean-8` and `clean-7`, whose RTL is that before 08c2e8c.
 
@@ -46,24 +48,25 @@ The flat timing figures of `clean-7` inside each level come from the later check
 
 The RTL was frozen at commit d86278f (`Set SKID_BEATS to 2`). Commit 08c2e8c changed `rsq_version`, `rsq_queue` and `rsq_epoch` for the two failing cases C6 and C7 of `doc/design_review.rst`, which the bench tests `timeout_sweep` and `timeout_events` show: both fail on the RTL before it and pass on it. The change reaches the netlists of both levels, so both were rebuilt from synthesis in a new clean run (`clean-11`) rather than by an ECO on the routed databases of `clean-8`. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-The probe `runs/probes/reset_register_regions.tcl`, which placed the reset registers at the channels' south end by hand, runs on the flow of commit c2e8513; its regions are now part of the flow (`register_regions` in `flow/rsq/setup.tcl`), and it is kept outside the build and CI.
+The probe `runs/probes/reset_register_regions.tcl`, which placed the reset registers at the channels' south end by hand, runs on the flow of commit c2e8513, and the flow kept them there from commit 915bcfb to 9fe2093 (`clean-11`); from commit a2ffb23 the flow keeps them beside the reset registers of `u_part1` and `u_part2` instead (`register_regions` in `flow/rsq/setup.tcl`). The probe is kept outside the build and CI.
 
 ## What is closed and what is open
 
-Closed in this pass:
+Closed so far on the mended RTL:
 
 - The link timeout's RTL (C6, C7): `link_oldest` counts a good data cell that waits for its commit, and a forced link sends one strobe and counts one event at any `LINK_TIMEOUT`. `timeout_sweep` moves a good cell of the epoch across the force on every link at `SKID_BEATS` 2, 4 and 8, and `timeout_events` checks one event at `LINK_TIMEOUT` 0, 1, 2, 4 and 5. The bench passes at both levels in `rec-part-11` and in the bench runs of 7e084e2.
 - `doc/interface.rst` gives the cycle figures a verifier needs for the AXI port's choice, register reads during traffic, the force at the pins, slot release, the first beats after a core reset, and credits; each was measured on the RTL of 08c2e8c.
 - Flat timing also times the paths from die inputs into the partition registers and from those registers to die outputs, in both modes, counted from the mean clock arrival of the top's sign-off (design review D19). It is seen to fail on die ports with budgets of a whole cycle and on die ports without budgets (`make check-flat-timing-bad`, on the placed databases of `clean-11`), and has not yet run on a routed build.
-- The reset registers of `u_part0` and `u_part3` are kept at the south end of their channels (`FLW-0091`), and the top's placement congestion estimate leaves out the unbuffered clock nets, which had stopped the router with the registers there (`GRT-0229`). In `clean-11` the register of `u_part0` takes its clock beside its own channel, 11.5 ps from the mean after the clock tree.
+- The ECO stage's clock round no longer hangs port registers' buffers on high tree nets, and the data round no longer buffers a whole clock net: on `clean-11`'s partition the clock round alone mends the head outputs' setup and the port skew (above). The changed cells of the ECO stage now all get their free sites at legalization.
+- The top's placement congestion estimate leaves out the unbuffered clock nets (`GRT-0229`), and the reset registers of `u_part0` and `u_part3` are kept beside those of `u_part1` and `u_part2` (`FLW-0091`); kept at the south end of their channels, as in `clean-11`, the one of `u_part3` came 73.6 ps after the mean on the routed top.
 
-`signoff/pending` lists the partition's slack and clocks in `clean-11`, the top's missing routed database, and flat timing, which has not run on the mended RTL.
+`signoff/pending` lists the partition's slack and clocks in `clean-11`, the ECO data round's route, the top's missing routed database, and flat timing, which has not run on a routed build of the mended RTL.
 
 Open:
 
-- **The partition's clock edits at the ECO stage** fail in `clean-11` (`runs/closure_9.rst`). The clock round gives the registers of the head outputs a clock buffer of their own on a long, slow wire from `clknet_1_1_0_core_clk_regs`, and the data round then buffers that whole tree net, so a branch of the tree comes 53 ps late once routed: setup -63.7 ps at SS, hold -25.7 ps at FF, port registers up to 114.3 ps from the mean. With the data round kept off clock nets, as at the top (trial `eco-part-clock-slew`), hold met before the route and setup stopped at -25.7 ps on the same outputs. The port-register buffer needs a source beside its registers, or a split of its input net in the clock round after it is placed.
-- **The top of the mended RTL** has no routed database (above). Its reset register of `u_part0` now takes its clock beside its own channel, 11.5 ps from the mean after the clock tree, where `clean-10` fed it across `u_part1` and failed port skew (82.7 ps) and slew (200.1 ps); that register of `u_part3` read 91.8 ps late at the same stage, for the ECO stage's port-register buffers to mend. Whether both pass sign-off, and whether flat timing into the partitions keeps the +61.5 ps of `clean-10` with the new netlists, is not yet known.
-- **The ECO stage's route fall-back** after a stop on a pin without access points (`DRT-1231`) kept 370 violations at the top of `clean-9`; the partition's route stopped the same way in trial `eco-part-clock-slew`. The data round's legalization finds the cells it changed by database names, which `get_cells` does not take for names with escaped brackets (`STA-0349`), so such cells lose their placement padding; whether that causes the stops was not checked.
+- **The partition's ECO data round cannot be routed** after the new clock round on `clean-11`'s partition (`runs/closure_10.rst`): its route stops on `DRT-1231` at `g_link[3].push_data[51]_reg/D`, as in every ECO trial on that database since `clean-11`, and the fall-back route keeps 91 to 93 violations through 64 passes, most of them on M3 within 13 um of the east edge, where the output pins and the new chain of clock buffers stand, and the rest by the SRAMs' edges. Routing the named cell's and its neighbours' nets again, and routing the clock nets too, did not clear them. Which of the round's cells cause them was not found.
+- **The top of the mended RTL** has no routed database from the flow. The new reset-register regions and the top's port-register step were judged only on `clean-11`'s partition views (trials `top-place-edge` to the clock tree, `top-route-pilot` through the ECO clock round on the old regions); the longer reset wires of `u_part0` and `u_part3` round `u_part1` and `u_part2` have not been timed, and whether flat timing into the partitions keeps the +61.5 ps of `clean-10` with the new netlists is not known.
+- The route stage's legalization of repaired cells still misses cells whose names have escaped brackets (`STA-0349`), which then lose their placement padding; it is kept so that the stage's databases repeat, and the ECO stage pads every changed cell.
 - Flat timing reads each SPEF file without `-corner`. With both corners loaded, the reference register of the die ports read 8.6 ps earlier at FF than with a read for each corner, so the check's FF figures may rest on wires other than the FF extraction; reading every file for each corner disturbed the stitched boundary nets, and the read order was left as it is (`runs/closure_9.rst`).
 - The bench's reference model allows a window around the link timer's expiry, which below a `LINK_TIMEOUT` of 8 marks a force as possible on every link; `timeout_sweep` and `timeout_events` turn the model's timer off and force its links in the design's cycle.
 - The views' setup and hold checks at a partition's inputs carry no derate of the partition's own tree and data path. On the build of `clean-7`, the inputs with a register behind them read 31 to 77 ps better at SS through the views than in flat timing, and the feedthrough inputs up to 20 ps worse (`runs/closure_7.rst`). Flat timing (`make check-flat-timing`) is the check of those paths. The chip's views of `rsq` are written the same way (`doc/integration.rst`).
@@ -99,4 +102,4 @@ It runs `signoff` on the RTL and bench of both levels (lock, design, bench), pla
 
 ## Build and hand-off
 
-`make signoff` rebuilds both levels from synthesis to the hand-off database of each (`HANDOFF_rsq_part` and `HANDOFF_rsq` in `flow/pnr.mk`, both `7_eco`: the routed database after the scripted ECO stage), in about two hours and a half on 15 cores, writes the views that integration receives (`make views`: GDS, LEF, Liberty at SS, TT and FF, Verilog, SPEF and the SDC of each mode, under `build/views/`), and runs `signoff` on both levels and the project's own checks. The views are described in `doc/integration.rst` and checked with `make check-views`. The ECO stage (`flow/lib/eco_stage.tcl`, `doc/plan.rst`) mends the last misses in two rounds: the clock round buffers far clock sinks and late port registers on the extracted wires of `6_final` and routes and extracts them (`7_eco_clock`), and the data round mends slew, hold and setup on those wires (`7_eco`); at both levels it routes only the nets that it changed and those of the cells next to them, and falls back to routing every signal net again if the router stops on a pin without access points or leaves violations.
+`make signoff THREADS=12` rebuilds both levels from synthesis to the hand-off database of each (`HANDOFF_rsq_part` and `HANDOFF_rsq` in `flow/pnr.mk`, both `7_eco`: the routed database after the scripted ECO stage), on 15 cores (the partition's sessions take 6 threads and the top's up to 12, and a level's layout repeats exactly only at the same count; it has not run end to end at this commit, and the top's route stage alone took about 75 minutes at 6 threads in `clean-11` and trial `top-route-pilot`), writes the views that integration receives (`make views`: GDS, LEF, Liberty at SS, TT and FF, Verilog, SPEF and the SDC of each mode, under `build/views/`), and runs `signoff` on both levels and the project's own checks. The views are described in `doc/integration.rst` and checked with `make check-views`. The ECO stage (`flow/lib/eco_stage.tcl`, `doc/plan.rst`) mends the last misses in two rounds: the clock round buffers far clock sinks, feeds the partition's head-output clock buffer from the clock port and gives port registers more than 45 ps from the mean a buffer fed near them, on the extracted wires of `6_final`, and routes and extracts them (`7_eco_clock`), and the data round mends slew, hold and setup on those wires (`7_eco`); at both levels it routes only the nets that it changed and those of the cells next to them, and falls back to routing every signal net again if the router stops on a pin without access points or leaves violations.
