@@ -57,7 +57,7 @@ Closed so far on the mended RTL:
 - The link timeout's RTL (C6, C7): `link_oldest` counts a good data cell that waits for its commit, and a forced link sends one strobe and counts one event at any `LINK_TIMEOUT`. `timeout_sweep` moves a good cell of the epoch across the force on every link at `SKID_BEATS` 2, 4 and 8, and `timeout_events` checks one event at `LINK_TIMEOUT` 0, 1, 2, 4 and 5. The bench passes at both levels in `rec-part-11` and in the bench runs of 7e084e2.
 - `doc/interface.rst` gives the cycle figures a verifier needs for the AXI port's choice, register reads during traffic, the force at the pins, slot release, the first beats after a core reset, and credits; each was measured on the RTL of 08c2e8c.
 - Flat timing also times the paths from die inputs into the partition registers and from those registers to die outputs, in both modes, counted from the mean clock arrival of the top's sign-off (design review D19). It is seen to fail on die ports with budgets of a whole cycle and on die ports without budgets (`make check-flat-timing-bad`, on the placed databases of `clean-11`), and has not yet run on a routed build.
-- The ECO stage's clock round no longer hangs port registers' buffers on high tree nets, and the data round no longer buffers a whole clock net: on `clean-11`'s partition the clock round alone mends the head outputs' setup and the port skew (above). The changed cells of the ECO stage now all get their free sites at legalization.
+- The ECO stage's clock round no longer hangs port registers' buffers on high tree nets, and the data round no longer buffers a whole clock net: on `clean-11`'s partition the clock round alone mends the head outputs' setup and the port skew (above), judged on the extracted database of that round in trial `eco-part-chain-far` and not yet by a sign-off run. The changed cells of the ECO stage now all get their free sites at legalization.
 - The top's placement congestion estimate leaves out the unbuffered clock nets (`GRT-0229`), and the reset registers of `u_part0` and `u_part3` are kept beside those of `u_part1` and `u_part2` (`FLW-0091`); kept at the south end of their channels, as in `clean-11`, the one of `u_part3` came 73.6 ps after the mean on the routed top.
 
 `signoff/pending` lists the partition's slack and clocks in `clean-11`, the ECO data round's route, the top's missing routed database, and flat timing, which has not run on a routed build of the mended RTL.
