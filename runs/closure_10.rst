@@ -50,7 +50,7 @@ The data round that follows it was run three times on that database (6 threads):
    * - every changed cell padded, and the fall-back routing every net, the clock nets too
      - the same stop; the route of 33,932 nets went from 10,467 violations to 91 in six passes and kept 91 to its 64th (``FLW-0064``)
 
-Before each route the round's own figures were +9.6 ps of setup at SS and +12.0 ps of hold at FF, with the new nets ideal. The 91 violations of the last route are 36 metal spacing, 20 shorts, 16 end-of-line keep-outs, 14 cut spacing and 5 end-of-line spacing, 52 of them on M3 and 23 on M2; 45 lie within 13 um of the east edge, where the partition's output pins and the chain of clock buffers stand, and the rest by the SRAMs' edges (x from 20 to 30 um and from 60 to 70 um). The ``7_eco_clock`` database that they start from routed clean. A session of the data round stopped after its legalization (trial ``eco-part-data-cells``, 4 threads) lists the 40 cells that the round changed: 25 hold buffers (``BUFx2_ASAP7_75t_R``) by the link 3 input registers (x from 88 to 99 um, y from 118 to 151 um), by the SRAMs (x 20 to 27 um and 66 um), 10 slew buffers (``BUFx4_ASAP7_75t_R``), four head registers sized up to ``SDFHx4`` and two hold buffers swapped to SLVT in the head outputs' corner. Only 34 of the 91 violations lie within 5 um of one of them; most of the others lie on M3 and M2 along x = 98.5 to 99.4 um, by the east edge's pins, and five cut-spacing violations on V5 lie along y = 10.5 um between x = 27 and 53 um. Why a whole new route of the database leaves them, where the route stage's route of ``6_final`` and the clock round's route did not, was not found before this pass ended. Only the padding of every changed cell is kept from these three: the route stage keeps its old lookup, which misses cells whose names have escaped brackets (``STA-0349``), so that its databases repeat, and the fall-back routes signal nets only, as before, since routing the clock nets too did no better.
+Before each route the round's own figures were +9.6 ps of setup at SS and +12.0 ps of hold at FF, with the new nets ideal. The 91 violations of the last route are 36 metal spacing, 20 shorts, 16 end-of-line keep-outs, 14 cut spacing and 5 end-of-line spacing, 52 of them on M3 and 23 on M2; 45 lie within 13 um of the east edge, where the partition's output pins and the chain of clock buffers stand, and the rest by the SRAMs' edges (x from 20 to 30 um and from 60 to 70 um). The ``7_eco_clock`` database that they start from routed clean. A session of the data round stopped after its legalization (trial ``eco-part-data-cells``, 4 threads) lists the 40 cells that the round changed: 25 hold buffers (``BUFx2_ASAP7_75t_R``) by the link 3 input registers (x from 88 to 99 um, y from 118 to 151 um), by the SRAMs (x 20 to 27 um and 66 um), 10 slew buffers (``BUFx4_ASAP7_75t_R``), four head registers sized up to ``SDFHx4`` and two hold buffers swapped to SLVT in the head outputs' corner. Only 34 of the 91 violations lie within 5 um of one of them; most of the others lie on M3 and M2 along x = 98.5 to 99.4 um, by the east edge's pins, and five cut-spacing violations on V5 lie along y = 10.5 um between x = 27 and 53 um. A whole new route of ``7_eco_clock`` itself, every signal wire destroyed and the clock nets kept, on a new global route with the partition's layer adjustment of 0.15 (trial ``eco-part-clock-reroute``, 8 threads, 10:12 to 10:52 UTC), ended with no violation after seven passes (11,452, 1,028, 550, 35, 5, 5, 0); with an adjustment of 0.25 its global route overflowed (``GRT-0116``). So the clock round's database routes, and the violations come with the data round's cells or with the guides of its incremental global route, on which the fall-back routes; a new global route before the fall-back was not tried. Only the padding of every changed cell is kept from these three: the route stage keeps its old lookup, which misses cells whose names have escaped brackets (``STA-0349``), so that its databases repeat, and the fall-back routes signal nets only, as before, since routing the clock nets too did no better.
 
 The top's route and its reset registers
 ---------------------------------------

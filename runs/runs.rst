@@ -842,6 +842,17 @@ Every run below was made with the scripts of the commit named and the flow's pin
      -
      - 40 changed cells; 34 of the 91 violations of ``eco-part-chain-far`` lie within 5 um of one of them (``runs/closure_10.rst``)
      -
+   * - ``eco-part-clock-reroute``
+     - a2ffb23
+     - rsq_part
+     - every signal net of the ``7_eco_clock`` of ``eco-part-chain-far`` routed again on a new global route (layer adjustment 0.15)
+     -
+     -
+     -
+     - 0 (0.15); overflow at 0.25
+     - 0
+     - the clock round's database routes clean; the data round's violations come with its cells or its incremental guides (``runs/closure_10.rst``)
+     -
    * - ``top-route-pilot``
      - 9fe2093, then a2ffb23 for the ECO clock round
      - rsq
