@@ -249,7 +249,7 @@ Link timeout
 
 While the epoch waits for a change (some link is at ``E+1``), each link at ``E`` runs a timer that restarts on every good cell of that link. When the timer reaches ``LINK_TIMEOUT`` cycles, the link is forced to ``E+1``. Its open cell is dropped, and its beats are ignored until its next ``link_sop``. Neither the cell nor those beats are counted, whether or not a cell was open. A cell whose last beat came before the force is judged as usual, against the link version before the force, so a good cell of ``E`` is queued and every complete cell is either queued or counted. Cells already queued on the link are released as usual. Bit ``k`` of ``LINK_FORCED`` is set, and ``LINK_TIMEOUT_EVENTS`` counts one. A force that reaches a link which has already passed to ``E+1`` by a cell of its own has no effect on the link, but the timeout still sets the link's ``LINK_FORCED`` bit and counts one event.
 
-At the pins the force takes effect ``LINK_TIMEOUT`` + 8 cycles after the last beat of the first good cell of ``E+1`` on any link, or ``LINK_TIMEOUT`` + 7 cycles after the last beat of the link's own last good cell, whichever is later. A last beat in the cycle before still completes its cell, and a beat in that cycle or later is ignored as above.
+At the pins the force takes effect ``LINK_TIMEOUT`` + 8 cycles after the last beat of the first good cell of ``E+1`` on any link, or ``LINK_TIMEOUT`` + 7 cycles after the last beat of the link's own last good cell, whichever is later. A good cell of the link does not delay the force if its last beat comes in the five cycles before the force's cycle as the earlier cells give it. A last beat in the cycle before still completes its cell, and a beat in that cycle or later is ignored as above.
 
 Release
 -------

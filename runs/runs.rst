@@ -905,4 +905,5 @@ Records
 - ``closure_8.rst``: the partition-input setup margin in the top's flow from placement on, its trials, and the clean run ``clean-9``
 - ``closure_9.rst``: the link timeout's RTL change, the reset registers' regions, the partition's ECO data round on a clock net, and the clean run ``clean-11``
 - ``closure_10.rst``: the partition's head-output clock and the ECO clock round of both levels, the data round's route on the partition of ``clean-11``, the top's route time and its reset registers
+- ``closure_11.rst``: the force's cycle after a good cell of the forced link, the ECO stage's fall-back route, and the build ``b12``
 - ``probes/``: the probe scripts that ``closure_7.rst`` cites
