@@ -248,12 +248,14 @@ proc report_clock_pin_slew {file} {
 # stopped so in its third pass, and a second route of the changed nets and of that pin's
 # cell in the same session kept 482 violations (M2 spacing and shorts between new and kept
 # wires) through 64 passes (clean-4). A stop, or violations left, therefore destroy every
-# signal wire but the clock nets' that the ECO kept, and all of them are routed again on
-# their global routes; the router then finds access points for every cell. With scope
-# "signal" that is the first route. Both levels now use scope "changed". On the partition
-# of clean-11 that route kept 93 violations through 64 passes after the data round, and 91
-# with the clock nets routed again too (trial eco-part-chain-far, runs/closure_10.rst).
-proc route_changed_nets {drc_report changed_nets scope} {
+# signal wire but the clock nets', and all of them are routed again on a new global route
+# with the level's layer adjustment; the router then finds access points for every cell.
+# On the guides of the incremental global route instead, the partition of clean-11 kept 91
+# to 93 violations through 64 passes after the data round, where a new global route of its
+# clock round's database routed clean (trials eco-part-chain-far and eco-part-clock-reroute,
+# runs/closure_10.rst). With scope "signal" that is the first route. Both levels use scope
+# "changed".
+proc route_changed_nets {drc_report changed_nets scope layer_adjustment congestion_report} {
   if {$scope eq "changed"} {
     set failed [catch {detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc_report} message]
     if {$failed && ![string match *DRT-1231* $message]} {
@@ -277,7 +279,9 @@ proc route_changed_nets {drc_report changed_nets scope} {
     }
   }
   destroy_wires [lsort -unique $nets]
-  utl::info FLW 86 "every signal net routed again on its global route, [llength [lsort -unique $nets]] nets"
+  utl::info FLW 86 "every signal net routed again on a new global route, [llength [lsort -unique $nets]] nets"
+  set_global_routing_layer_adjustment $::signal_layers $layer_adjustment
+  global_route -congestion_iterations 30 -verbose -congestion_report_file $congestion_report
   detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc_report
 }
 

@@ -104,7 +104,8 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/${eco_o
 
 # detailed route of the changed nets, every other wire kept
 if {[llength $changed_nets] > 0} {
-  route_changed_nets $build_dir/reports/${eco_output}_drc.rpt $changed_nets $eco_route_scope
+  route_changed_nets $build_dir/reports/${eco_output}_drc.rpt $changed_nets $eco_route_scope \
+    $eco_layer_adjustment $build_dir/reports/${eco_output}_reroute_congestion.rpt
   check_route $build_dir/reports/${eco_output}_drc.rpt
 } else {
   utl::info FLW 88 "$eco_round round changed no net, nothing to route"

@@ -26,6 +26,9 @@ set eco_setup_margin 10.0
 # in clean-4, whose stage then changed more cells in the crossbar's centre, it had stopped on
 # a pin without access points, and the stage falls back to every signal net if it does.
 set eco_route_scope changed
+# A fall-back route (flow/lib/eco.tcl) routes globally again with the route
+# stage's layer adjustment (flow/rsq/route.tcl).
+set eco_layer_adjustment 0.25
 # The data round times the checks at the partitions' inputs with the flow's margin
 # (flow/rsq/setup.tcl) and with the 27 ps more that the route after the round's repair took
 # back from those paths on the routed top of clean-8 (eco-top-margin: +9.5 ps with the margin

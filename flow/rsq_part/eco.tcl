@@ -20,6 +20,9 @@ set eco_hold_margin 12.0
 set eco_slew_limit 185.0
 set eco_setup_margin 10.0
 set eco_route_scope changed
+# A fall-back route (flow/lib/eco.tcl) routes globally again with the route
+# stage's layer adjustment (flow/rsq_part/route.tcl); 0.25 overflowed here (GRT-0116).
+set eco_layer_adjustment 0.15
 # Clock nets over the slew limit are split in the clock round, so that the data round mends
 # hold on their routed wires. In clean-11 the data round put a slew buffer in front of every
 # load of a second-level tree net, and half the partition's registers took their clock 53
