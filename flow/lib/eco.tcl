@@ -247,39 +247,50 @@ proc report_clock_pin_slew {file} {
 # not touch. At the top, where the changed cells sit in the dense centre of the crossbar, it
 # stopped so in its third pass, and a second route of the changed nets and of that pin's
 # cell in the same session kept 482 violations (M2 spacing and shorts between new and kept
-# wires) through 64 passes (clean-4). A stop, or violations left, therefore destroy every
-# signal wire but the clock nets', and all of them are routed again on a new global route
-# with the level's layer adjustment; the router then finds access points for every cell.
-# On the guides of the incremental global route instead, the partition of clean-11 kept 91
-# to 93 violations through 64 passes after the data round, where a new global route of its
-# clock round's database routed clean (trials eco-part-chain-far and eco-part-clock-reroute,
-# runs/closure_10.rst). With scope "signal" that is the first route. Both levels use scope
-# "changed".
-proc route_changed_nets {drc_report changed_nets scope layer_adjustment congestion_report} {
-  if {$scope eq "changed"} {
-    set failed [catch {detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc_report} message]
-    if {$failed && ![string match *DRT-1231* $message]} {
-      error $message
-    }
-    if {!$failed && [route_violations $drc_report] == 0} {
-      return
-    }
-    if {$failed} {
-      utl::warn FLW 83 "routing of the changed nets stopped on a pin without access points"
-    } else {
-      utl::warn FLW 84 "[route_violations $drc_report] violations left after routing the changed nets"
-    }
-  } elseif {$scope ne "signal"} {
+# wires) through 64 passes (clean-4). A stop, or violations left, therefore lead to the
+# fall-back route (reroute_signal_nets), which the ECO stage runs in a session of its own.
+# With scope "signal" the fall-back is the first route. Returns 1 once the changed nets are
+# routed with no violation, and 0 when the fall-back is needed.
+proc route_changed_nets {drc_report scope} {
+  if {$scope eq "signal"} {
+    return 0
+  } elseif {$scope ne "changed"} {
     utl::error FLW 85 "eco_route_scope is $scope, not changed or signal"
   }
+  set failed [catch {detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc_report} message]
+  if {$failed && ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  if {!$failed && [route_violations $drc_report] == 0} {
+    return 1
+  }
+  if {$failed} {
+    utl::warn FLW 83 "routing of the changed nets stopped on a pin without access points"
+  } else {
+    utl::warn FLW 84 "[route_violations $drc_report] violations left after routing the changed nets"
+  }
+  return 0
+}
+
+# Fall-back route: the wires of every signal net and of every net that the round changed are
+# destroyed, and those nets are routed globally again with the level's layer adjustment and
+# then in detail. In the session whose route of the changed nets had stopped on DRT-1231,
+# this kept 91 violations on the partition of clean-11 after the data round, as a route on
+# the incremental route's guides did; a session of its own on the same database ended
+# clean (runs/closure_11.rst).
+proc destroy_signal_wires {changed_nets} {
   set nets $changed_nets
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {POWER GROUND CLOCK}} {
       lappend nets $net
     }
   }
-  destroy_wires [lsort -unique $nets]
-  utl::info FLW 86 "every signal net routed again on a new global route, [llength [lsort -unique $nets]] nets"
+  set nets [lsort -unique $nets]
+  destroy_wires $nets
+  utl::info FLW 86 "every signal net and every changed net to be routed again on a new global route, [llength $nets] nets"
+}
+
+proc reroute_signal_nets {drc_report layer_adjustment congestion_report} {
   set_global_routing_layer_adjustment $::signal_layers $layer_adjustment
   global_route -congestion_iterations 30 -verbose -congestion_report_file $congestion_report
   detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc_report
