@@ -601,7 +601,7 @@ The port budgets count from the register nearest the mean clock arrival, which t
 
 With chains stitched by placement, 7,346 of the 10,147 hold buffers of the partition's first routed pass served scan hops. Stitched in tree order, the partition's tree stage (run ``cts-part-3``) needed 3,501 hold buffers in all, 925 of them on scan hops, 544 at SRAM inputs, 1,054 at register data inputs and 976 in other logic, and the partition's utilization after the tree fell from 63.0% to 59.3%.
 
-A scripted ECO stage on the routed database of either level (``flow/lib/eco_stage.tcl`` with ``flow/<level>/eco.tcl``, ``make eco-rsq_part``) is the last stage of both levels, and the views, the netlist and the GDS of both levels come from its database, ``7_eco`` (``HANDOFF_rsq_part`` and ``HANDOFF_rsq`` in ``flow/pnr.mk``). It runs as two rounds, each a session of its own. The clock round reads the extracted parasitics of ``6_final``, makes the first two edits below, routes the changed nets and extracts them (``7_eco_clock``); the data round makes the other two on the extracted wires of that database. A net that an edit changes has no extracted wires until it is routed and counts as ideal, so hold mended in the same session as a clock edit is read with the new clock buffer's wires missing: in ``clean-7``, where one session made all four edits, the scan hop into ``g_link[0].u_queue.buffer_cell[527]_reg``, whose register had moved to a new clock buffer, showed 13.8 ps of hold at FF there, above the 12 ps margin, and kept 0.6 ps once routed (``runs/closure_7.rst``). A hold buffer's own new nets also count as ideal in the data round, which makes its data arrive early, so hold reads low there rather than high. The stage mends, on those wires, what the routed database still misses:
+A scripted ECO stage on the routed database of either level (``flow/lib/eco_stage.tcl`` with ``flow/<level>/eco.tcl``, ``make eco-rsq_part``) is the last stage of both levels, and the views, the netlist and the GDS of both levels come from its database, ``7_eco`` (``HANDOFF_rsq_part`` and ``HANDOFF_rsq`` in ``flow/pnr.mk``). It runs as three rounds, each a session of its own. The clock round reads the extracted parasitics of ``6_final``, makes the first two edits below, routes the changed nets and extracts them (``7_eco_clock``); the data round makes the other two on the extracted wires of that database (``7_eco_data``), and the final round makes them again on the data round's extracted wires (``7_eco``). Each round routes only the nets that it changed and those of the cells next to them. If the router stops on a pin without access points (``DRT-1231``) or leaves violations, the round destroys every signal wire, writes its database, and a session of its own routes every signal net on a new global route and finishes the round: in the session that had stopped, that route kept 91 violations on the partition, and in a session of its own it ended clean (``runs/closure_11.rst``). Such a whole new route can bring new slew misses, which is why the final round follows: in build ``b12`` the data round's new route left 32 pins of the partition over 200 ps at SS. A net that an edit changes has no extracted wires until it is routed and counts as ideal, so hold mended in the same session as a clock edit is read with the new clock buffer's wires missing: in ``clean-7``, where one session made all four edits, the scan hop into ``g_link[0].u_queue.buffer_cell[527]_reg``, whose register had moved to a new clock buffer, showed 13.8 ps of hold at FF there, above the 12 ps margin, and kept 0.6 ps once routed (``runs/closure_7.rst``). A hold buffer's own new nets also count as ideal in the data round, which makes its data arrive early, so hold reads low there rather than high. The stage mends, on those wires, what the routed database still misses:
 
 - at both levels, clock nets with a pin over 185 ps of slew at SS first get a ``BUFx8`` halfway between the driver and those pins, driving only them, so that the data round mends hold on their routed wires: a slew buffer that the data round put on such a net counted its new net as ideal, and the head of the ``scan_in[32]`` chain met hold there and missed it by 20.8 ps at FF once routed (trial ``eco-top-flow-margin``, ``runs/closure_8.rst``). In the partition of ``clean-11`` the data round's buffer went in front of every load of a second-level tree net, and half the partition's registers took their clock 53 ps later once routed (``runs/closure_9.rst``); the data round now leaves clock nets alone at both levels. Where the midpoint lies on a partition, the buffer is legalized beside the far pins and mends little (trial ``eco-top-clock-slew``);
 - clock pins over 45 ps of slew at SS get a ``BUFx8`` among their loads more than 12 um from the leaf buffer;

@@ -1,10 +1,14 @@
-# The ECO stage runs as two rounds, each a session of its own (ECO_ROUND). The clock round
+# The ECO stage runs as three rounds, each a session of its own (ECO_ROUND). The clock round
 # changes the clock tree on the extracted wires of 6_final, routes the changed nets and
 # extracts them (7_eco_clock). The data round then mends slew, hold and setup on the
-# extracted wires of that database (7_eco). A net that an edit changes has no extracted
+# extracted wires of that database (7_eco_data), and the final round does the same on the
+# extracted wires of the data round (7_eco). A net that an edit changes has no extracted
 # wires until it is routed, and counts as ideal: with both kinds of edit in one session, a
 # scan hop whose capture register had moved to a new clock buffer showed 13.8 ps of hold
 # at FF, above the 12 ps margin, and kept 0.6 ps once the buffer's nets were routed (clean-7).
+# The final round mends what the data round's route brought: on the partition of build b12
+# the data round's fall-back route, a whole new route, left 32 pins over the slew limit of
+# 200 ps at SS, up to 369 ps (runs/closure_11.rst). With nothing to mend it changes no net.
 set eco_round $::env(ECO_ROUND)
 if {![info exists eco_clock_slew_in_clock_round]} {
   set eco_clock_slew_in_clock_round 0
@@ -14,9 +18,12 @@ if {$eco_round eq "clock"} {
   set eco_output 7_eco_clock
 } elseif {$eco_round eq "data"} {
   set eco_input 7_eco_clock
+  set eco_output 7_eco_data
+} elseif {$eco_round eq "final"} {
+  set eco_input 7_eco_data
   set eco_output 7_eco
 } else {
-  utl::error FLW 87 "ECO_ROUND is $eco_round, not clock or data"
+  utl::error FLW 87 "ECO_ROUND is $eco_round, not clock, data or final"
 }
 
 set ::clock_tree_built 1
@@ -130,8 +137,8 @@ if {$eco_reroute} {
 }
 check_antennas -report_file $build_dir/reports/${eco_output}_antennas.rpt
 
-# fill, once the data round has placed its last cell
-if {$eco_round eq "data"} {
+# fill, once the data round has placed its cells
+if {$eco_round ne "clock"} {
   filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   check_placement -verbose
 }
@@ -140,7 +147,7 @@ check_supplies
 
 # The database and the DEF are written ahead of extraction, which drops the router's patches.
 write_db $build_dir/$eco_output.odb
-if {$eco_round eq "data"} {
+if {$eco_round ne "clock"} {
   write_def $build_dir/$eco_output.def
   write_verilog $build_dir/$eco_output.v
 }
@@ -157,7 +164,7 @@ reread_constraints 0
 report_corners $eco_output
 report_clock_arrivals $eco_output
 report_clock_pin_slew $build_dir/reports/${eco_output}_clock_slew.rpt
-if {$eco_round eq "data"} {
+if {$eco_round ne "clock"} {
   report_stage $eco_output
   report_hold_buffers $eco_output
   report_clock_latency -include_internal_latency > $build_dir/reports/${eco_output}_latency.rpt
