@@ -875,6 +875,72 @@ Every run below was made with the scripts of the commit named and the flow's pin
      -
      - reset registers of ``u_part0`` and ``u_part3`` beside those of ``u_part1`` and ``u_part2``; the four within 43.6 ps of the tree's target at SS after the clock tree
      -
+   * - ``b12`` clock round
+     - c88a0eb
+     - rsq_part
+     - ECO clock round on ``clean-11``'s ``6_final`` (6 threads, ``make eco-rsq_part``)
+     - -11.3
+     - -11.3
+     - -16.3 (FF)
+     -
+     - 0
+     - equal byte for byte to ``eco-part-chain-far``'s ``7_eco_clock`` (``runs/closure_11.rst``)
+     -
+   * - ``b12`` data round, first route
+     - c88a0eb
+     - rsq_part
+     - ECO data round, fall-back route in the same session on a new global route
+     -
+     -
+     - +12.2 (FF, new nets ideal)
+     - 0 (0.15)
+     - 91
+     - stopped by ``FLW-0064``; no database written
+     -
+   * - ``eco-part-fresh-session``
+     - 9937251 (by hand)
+     - rsq_part
+     - legalized database of ``eco-part-data-cells``, every signal net routed on a new global route in a fresh session
+     -
+     -
+     -
+     - 0 (0.15)
+     - 0
+     - eight passes; the 91 violations come from routing again in the session that had stopped on ``DRT-1231``
+     -
+   * - ``b12`` data round
+     - 9937251
+     - rsq_part
+     - ECO data round, fall-back route in a session of its own (``7_eco_data``)
+     - +2.9
+     - 0
+     - +5.6 (FF)
+     - 0 (0.15)
+     - 0
+     - sign-off: SIGNOFF FAIL on 32 pins over the 200 ps slew limit at SS (up to 369 ps); setup +3.8 ps, hold +5.6 ps, port skew 42.9 ps pass
+     -
+   * - ``eco-part-final-round`` (``b12`` final round)
+     - 9937251, as the final round of b8da9b0
+     - rsq_part
+     - a second data round on the data round's ``7_eco``, 26 slew and 11 hold buffers, 927 nets routed incrementally (6 threads); its outputs are ``b12``'s ``7_eco``
+     - +12.9
+     - 0
+     - +12.0 (FF)
+     -
+     - 0
+     - no slew violation in the flow's report
+     - 33,111 logic cells
+   * - ``top-route-edge``
+     - c88a0eb
+     - rsq
+     - route, final and ECO stages by hand on ``top-place-edge``'s ``4_cts`` (8 threads)
+     - -81.9 (``6_final``), +10.5 (data round before its route)
+     - -81.9
+     - +0.6 (FF, ``6_final``)
+     -
+     - 0 (route stage)
+     - route stage 77 minutes; the data round's route stopped on ``DRT-1231`` and the trial was stopped in its fall-back (``runs/closure_11.rst``)
+     -
 
 The synthesis slack of ``rsq`` leaves out every path through the partitions, whose Liberty views did not yet exist. The top's synthesis counts include 1,039 tie cells on the unused feedthrough inputs of ``u_part0`` and ``u_part3``.
 
@@ -891,7 +957,7 @@ Records
 - ``route_top.rst`` also holds the top's first routed pass
 - ``ir_top.rst``: the top's static drop and the grid that followed, judged by estimate
 - ``closure_part.rst`` and ``closure_top.rst``: the second pass of both levels, their ECO stages and sign-off runs
-- ``signoff_rsq_part.txt`` and ``signoff_rsq.txt``: excerpts of the sign-off runs of both levels in the latest clean run (``clean-8``)
+- ``signoff_rsq_part.txt`` and ``signoff_rsq.txt``: excerpts of the sign-off runs of the partition of build ``b12`` (``rec-part-12``) and of the top of the clean run ``clean-8``
 - ``mutants.rst``: the surviving mutants of both levels and why each survives
 - ``closure_3.rst``: the clean rebuilds, the fixes of the global-route stage, and the trials after the release
 - ``release_1_0.rst``: release 1.0, its ``make signoff`` run and the release runs of both levels

@@ -16,17 +16,18 @@ rsq,synth_cells,22273
 rsq,timed_endpoints,31770
 rsq,wire_length_um,463633
 rsq_part,bench_cells_out_per_cycle,2
+rsq_part,bench_data_change_cycles,13
 rsq_part,bench_dropped_cells,0
 rsq_part,bench_marker_latency_cycles,13
-rsq_part,cell_area_um2,5059.76
+rsq_part,cell_area_um2,5046.59
 rsq_part,core_area_um2,15541.7
 rsq_part,die_area_um2,16096.3
 rsq_part,excepted_endpoints,0
 rsq_part,exceptions,2
-rsq_part,hold_slack_ns,0.012256
+rsq_part,hold_slack_ns,0.011968
 rsq_part,period_ns,1.176
-rsq_part,power_mw,38.7557
-rsq_part,setup_slack_ns,0.01208
-rsq_part,synth_cells,25340
+rsq_part,power_mw,38.6293
+rsq_part,setup_slack_ns,0.013935
+rsq_part,synth_cells,25335
 rsq_part,timed_endpoints,27802
-rsq_part,wire_length_um,367168
+rsq_part,wire_length_um,359134

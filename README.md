@@ -4,45 +4,42 @@ RSQ queues the cells of the 16 fabric links of an 800 Gb/s fabric interface chip
 
 ![top level after its ECO stage, clean-8](runs/rsq_route.png)
 
-![partition after its ECO stage, clean-8](runs/rsq_part_eco.png)
+![partition after its ECO stage, build b12](runs/rsq_part_eco.png)
 
-**Release 2.1, the build of `clean-7`** (commit 55d0329), is the last build at SIGNOFF PASS at both levels with `signoff --release` passed and every project check passed (`runs/closure_6.rst`, `runs/release_2_1.rst`). Its RTL has two faults of the link timeout that commit 08c2e8c mends (design review C6 and C7): a good data cell of the epoch judged in the cycle in which its link is forced could be left behind by the epoch and stop its link, and a `LINK_TIMEOUT` below 5 counted several timeout events for one forced link. **No build of the mended RTL passes sign-off yet.** The figures below come from `clean-11`, `clean-8` and `clean-7` as each names; commit a2ffb23 and the records of `runs/closure_10.rst` add the ECO stage's new clock round and trials on `clean-11`'s databases, and no new build.
+**Release 2.1, the build of `clean-7`** (commit 55d0329), is the last build at SIGNOFF PASS at both levels with `signoff --release` passed and every project check passed (`runs/closure_6.rst`, `runs/release_2_1.rst`). Its RTL has two faults of the link timeout that commit 08c2e8c mends (design review C6 and C7): a good data cell of the epoch judged in the cycle in which its link is forced could be left behind by the epoch and stop its link, and a `LINK_TIMEOUT` below 5 counted several timeout events for one forced link.
 
-**The latest clean run, `clean-11`** (one `make signoff THREADS=8` from a clean checkout of commit 4603223 with an empty `build/`, started 00:42 UTC; `runs/closure_9.rst`), holds the mended RTL. Its partition fails sign-off: `rsq_part` SIGNOFF FAIL, 26 checks pass, slack and clocks fail (setup -63.7 ps at SS on the `head_version` outputs, hold -25.7 ps at FF, 433 of 1,224 port registers up to 114.3 ps from the mean clock arrival against 58.8 ps). Its top stopped in detailed routing when the route stage ran past the flow's one-hour time-out, so `clean-11` has no routed top, no top sign-off and no flat timing on routed databases.
+**On the mended RTL, the partition is signed off and the top is not yet built.** Build `b12` (`runs/closure_11.rst`) holds the partition of the RTL of 08c2e8c: its stages up to `6_final` are those of the clean run `clean-11` (flow of 4603223, whose inputs to those stages are unchanged since), and its ECO stage ran with the scripts of commit b8da9b0. The partition's record run `rec-part-12` (`signoff run signoff/rsq_part.toml --record` at commit b8da9b0 on that build) gives **SIGNOFF PASS rsq_part**, 28 checks pass (frozen, antenna, rebuilt, levels and faults not applicable). No top of the mended RTL has been routed by the flow on these partition views, so the top has no sign-off, flat timing has no routed figures, and the views of the mended RTL are not for hand-off. The figures of the top below are those of `clean-8` and `clean-7`, whose RTL is that before 08c2e8c.
 
-**Since `clean-11`** (commit a2ffb23 and the trials of `runs/closure_10.rst`, all on copies of `clean-11`'s databases): the partition's clock port and head outputs share a corner, while its tree's root stands in the upper half, so the head registers took their clock over 129 um of wire and the head outputs missed setup by 28.6 ps on `6_final`. The ECO stage's clock round now feeds those registers' clock buffer from the clock port through a chain of buffers, feeds every port register more than 45 ps from the mean, either side, from a tap of its own tree near it, and the data round leaves clock nets alone. On `clean-11`'s `6_final` that round routed clean and gave the head outputs +8.7 ps of setup at SS and every port register within 39.9 ps of the mean (trial `eco-part-chain-far`). The data round after it repaired setup and hold to +9.6 ps and +12.0 ps before its route, but its route stopped on a pin without access points (`DRT-1231`) in every trial, and the fall-back route of every net kept 91 to 93 violations, so that trial has no finished partition and the top was not built on it. At the top, the reset registers of `u_part0` and `u_part3` now stand beside those of `u_part1` and `u_part2` on the top region's edges (all four within 43.6 ps of the tree's target after the clock tree, trial `top-place-edge`), the ECO stage's port-register step is on, the route stage has two hours, and the top's sessions take up to 12 threads: `clean-11`'s top routed in 48 minutes of detailed routing at 6 threads by hand (trial `top-route-pilot`).
-
-The `clean-11` column of the table below holds the sign-off figures of the partition's record run `rec-part-11` (`signoff run signoff/rsq_part.toml --record` from a checkout of 7e084e2 on that build). The other figures are those of `clean-8` and `clean-7`, whose RTL is that before 08c2e8c.
-
-- `rsq_part` in `clean-8`: SIGNOFF PASS, 29 checks pass (frozen, antenna, rebuilt, levels and faults not applicable). Setup +12.1 ps at SS, hold +12.3 ps at FF, port registers within 49.3 ps of the mean clock arrival against 58.8 ps, clock-pin slew 44.7 ps, no slew violation, static drop 0.61%, power 38.8 mW (`runs/signoff_rsq_part.txt`).
+- `rsq_part` in `b12` (`rec-part-12`): SIGNOFF PASS. Setup +13.9 ps at SS, hold +12.0 ps at FF, port registers within 43.6 ps of the mean clock arrival against 58.8 ps, clock-pin slew 38.2 ps, data pin slew at most 189.4 ps, static drop 0.48%, power 38.6 mW, DRC and LVS clean (`runs/signoff_rsq_part.txt`).
+- `rsq_part` in `clean-8`: SIGNOFF PASS, 29 checks pass. Setup +12.1 ps at SS, hold +12.3 ps at FF, port registers within 49.3 ps of the mean clock arrival, clock-pin slew 44.7 ps, static drop 0.61%, power 38.8 mW.
 - `rsq` in `clean-8`: SIGNOFF PASS, 30 checks pass (frozen, antenna, rebuilt and faults not applicable). Setup +31.8 ps at SS, hold +7.6 ps at FF, port registers within 24.0 ps of the mean, clock-pin slew 23.6 ps, no slew violation, DRC and LVS clean, static drop 0.85%, power 212.2 mW with the four partitions (`runs/signoff_rsq.txt`).
-- Own checks on `clean-8`, within the make run: cell list and SLVT share (6.2% and 6.3% routed), floorplan targets, scan shift through every chain of both levels, the partition views' early derate, four-state and the 13 view sessions pass; flat timing passes its 36 group checks in shift mode and fails 1 of 36 in functional mode (setup -39.1 ps at SS from the top into the partitions). `runs/signoff.csv` holds the figures of the record runs of `clean-8`.
+- Own checks on `clean-8`, within the make run: cell list and SLVT share (6.2% and 6.3% routed), floorplan targets, scan shift through every chain of both levels, the partition views' early derate, four-state and the 13 view sessions pass; flat timing passes its 36 group checks in shift mode and fails 1 of 36 in functional mode (setup -39.1 ps at SS from the top into the partitions). Own checks on the partition of `b12`: cell list (5.9% SLVT routed), floorplan targets and scan shift through its 8 chains pass; the others need the top.
 
-| target | limit | `clean-11` (RTL of 08c2e8c, flow of 4603223) | `clean-8` (flow of 6cec4df) | `clean-7` (release 2.1, 55d0329) |
+| target | limit | `b12` (RTL of 08c2e8c, partition only) | `clean-8` (flow of 6cec4df) | `clean-7` (release 2.1, 55d0329) |
 |---|---|---|---|---|
-| core clock, setup at SS | 850 MHz (1.176 ns) | **rsq_part -63.7 ps**; rsq not routed (+11.3 ps at global route, flow) | rsq_part +12.1 ps; rsq +31.8 ps; **flat timing -39.1 ps** (top into the partitions) | rsq_part +10.7 ps; rsq +44.0 ps; flat timing +2.3 ps |
-| hold at SS, TT and FF | no violation | **rsq_part -25.7 ps at FF**, -1.2 ps at SS; rsq not routed | rsq_part +12.3 ps at FF; rsq +7.6 ps at FF; flat timing +6.2 ps at FF (inside the top) | rsq_part +0.6 ps at FF; rsq +10.3 ps at FF; flat timing +0.1 ps at FF (inside the partitions) |
-| clock-pin slew at TT | 60 ps | rsq_part 36.7 ps | rsq_part 44.7 ps; rsq 23.6 ps | rsq_part 46.4 ps; rsq 28.8 ps |
-| port registers from the mean clock arrival | 58.8 ps | **rsq_part 114.3 ps** | rsq_part 49.3 ps; rsq 24.0 ps | rsq_part 46.8 ps; rsq 23.5 ps |
-| data pin slew | 200 ps | rsq_part passes | both levels pass | both levels pass |
+| core clock, setup at SS | 850 MHz (1.176 ns) | rsq_part +13.9 ps; rsq not built | rsq_part +12.1 ps; rsq +31.8 ps; **flat timing -39.1 ps** (top into the partitions) | rsq_part +10.7 ps; rsq +44.0 ps; flat timing +2.3 ps |
+| hold at SS, TT and FF | no violation | rsq_part +12.0 ps at FF; rsq not built | rsq_part +12.3 ps at FF; rsq +7.6 ps at FF; flat timing +6.2 ps at FF (inside the top) | rsq_part +0.6 ps at FF; rsq +10.3 ps at FF; flat timing +0.1 ps at FF (inside the partitions) |
+| clock-pin slew at TT | 60 ps | rsq_part 38.2 ps | rsq_part 44.7 ps; rsq 23.6 ps | rsq_part 46.4 ps; rsq 28.8 ps |
+| port registers from the mean clock arrival | 58.8 ps | rsq_part 43.6 ps | rsq_part 49.3 ps; rsq 24.0 ps | rsq_part 46.8 ps; rsq 23.5 ps |
+| data pin slew | 200 ps | rsq_part passes (189.4 ps) | both levels pass | both levels pass |
 | static IR drop | 1.5% a level | rsq_part 0.48% (estimate) | rsq_part 0.61%; rsq 0.85% (estimates: typical-only SRAM views) | rsq_part 0.62%; rsq 0.86% |
-| power on the workload at TT | | rsq_part 38.8 mW (estimate) | rsq_part 38.8 mW; rsq 212.2 mW with the four partitions (estimates: typical-only SRAM views) | 38.8 mW; 212.3 mW |
+| power on the workload at TT | | rsq_part 38.6 mW (estimate) | rsq_part 38.8 mW; rsq 212.2 mW with the four partitions (estimates: typical-only SRAM views) | 38.8 mW; 212.3 mW |
 | DRC, LVS | clean | rsq_part clean | both levels clean | both levels clean |
 
-The flat timing figures of `clean-7` inside each level come from the later check (commit 68e9110) run on that build (`runs/closure_7.rst`). The targets below are measured on the RTL of 08c2e8c and the bench of 7e084e2 where a `clean-11` figure is given, and are the same in `clean-7` and `clean-8`, whose netlists come from the earlier RTL.
+The flat timing figures of `clean-7` inside each level come from the later check (commit 68e9110) run on that build (`runs/closure_7.rst`). The targets below are measured on the RTL of 08c2e8c where a `b12` or `clean-11` figure is given, and are the same in `clean-7` and `clean-8`, whose netlists come from the earlier RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 1.99 cells a cycle | 2.00, and 2.00 at `SKID_BEATS` 2, 3, 4, 6 and 8 | bench `workload`, `make sweep-skid` |
 | dropped cells in the workload | 0 | 0 | bench `workload` |
 | last marker to first newer cell | 16 cycles | 13, and 13 when the last link passes on a data cell after a lost marker | bench `versions` |
-| partition size | about 26,000 cells | 25,339 synthesized (25,340 in `clean-7` and `clean-8`) | `clean-11` |
+| partition size | about 26,000 cells | 25,335 synthesized (25,340 in `clean-7` and `clean-8`) | `rec-part-12` |
 | top size | about 22,300 cells (estimate corrected, `doc/plan.rst`) | 22,376 synthesized (22,273 in `clean-7` and `clean-8`) | `clean-11` |
-| cells off the approved list | none | none | `clean-7` and `clean-8` |
-| SLVT share | 28% | rsq_part 11.4% synthesized, 6.2% routed; rsq 12.4% and 6.3% | `clean-7` and `clean-8` |
+| cells off the approved list | none | none; rsq_part also in `b12` | `clean-7`, `clean-8` and `b12` |
+| SLVT share | 28% | rsq_part 10.7% synthesized and 5.9% routed in `b12` (11.4% and 6.2% in `clean-7` and `clean-8`); rsq 12.4% and 6.3% | `b12`, `clean-7` and `clean-8` |
 | outline | rsq_part 16,100 um2, rsq 97,500 um2 | 16,096 um2 and 97,489 um2 | `clean-7` and `clean-8` |
-| RTL coverage | 90% lines and branches | rsq_part 100% and 100%; rsq 99.5% and 98.3% | `rec-part-11` and the bench runs of 7e084e2 (`runs/mutants.rst`) |
-| mutants | 85% of 30, 70% of 20 in control logic | rsq_part 86.7% and 95%; rsq 96.7% and 95%; every survivor is recorded in `runs/mutants.rst` | `rec-part-11` and the bench runs of 7e084e2 |
+| RTL coverage | 90% lines and branches | rsq_part 100% and 100%; rsq 99.5% and 98.3% | `rec-part-12` and the bench runs of 7e084e2 (`runs/mutants.rst`) |
+| mutants | 85% of 30, 70% of 20 in control logic | rsq_part 86.7% and 95%; rsq 96.7% and 95%; every survivor is recorded in `runs/mutants.rst` | `rec-part-12` and the bench runs of 7e084e2 |
 
 ## RTL freeze
 
@@ -57,15 +54,15 @@ Closed so far on the mended RTL:
 - The link timeout's RTL (C6, C7): `link_oldest` counts a good data cell that waits for its commit, and a forced link sends one strobe and counts one event at any `LINK_TIMEOUT`. `timeout_sweep` moves a good cell of the epoch across the force on every link at `SKID_BEATS` 2, 4 and 8, and `timeout_events` checks one event at `LINK_TIMEOUT` 0, 1, 2, 4 and 5. The bench passes at both levels in `rec-part-11` and in the bench runs of 7e084e2.
 - `doc/interface.rst` gives the cycle figures a verifier needs for the AXI port's choice, register reads during traffic, the force at the pins, slot release, the first beats after a core reset, and credits; each was measured on the RTL of 08c2e8c.
 - Flat timing also times the paths from die inputs into the partition registers and from those registers to die outputs, in both modes, counted from the mean clock arrival of the top's sign-off (design review D19). It is seen to fail on die ports with budgets of a whole cycle and on die ports without budgets (`make check-flat-timing-bad`, on the placed databases of `clean-11`), and has not yet run on a routed build.
-- The ECO stage's clock round no longer hangs port registers' buffers on high tree nets, and the data round no longer buffers a whole clock net: on `clean-11`'s partition the clock round alone mends the head outputs' setup and the port skew (above), judged on the extracted database of that round in trial `eco-part-chain-far` and not yet by a sign-off run. The changed cells of the ECO stage now all get their free sites at legalization.
+- The partition of the mended RTL, build `b12`: SIGNOFF PASS in `rec-part-12` (above), with the cell list, floorplan targets and scan shift passing. The ECO stage's clock round feeds the head outputs' clock buffer from the clock port and gives far port registers buffers fed near them (port skew 114.3 ps in `clean-11`, 43.6 ps in `b12`); an ECO round whose route stops on a pin without access points routes every signal net again in a session of its own, which routed clean where the same route in the stopped session kept 91 violations; and a final round mends the slew misses that such a whole new route brings (32 pins up to 369 ps before it, none after) (`runs/closure_11.rst`).
+- The cycle in which the link timeout's force takes effect at the pins (`doc/interface.rst`, Link timeout) is stated for a good cell of the link that ends in the five cycles before it, and was checked on the RTL of 08c2e8c at `LINK_TIMEOUT` 64, 5, 2, 1 and 0 and `SKID_BEATS` 2 and 8 by a case of the bench not kept in the tree (`runs/closure_11.rst`).
 - The top's placement congestion estimate leaves out the unbuffered clock nets (`GRT-0229`), and the reset registers of `u_part0` and `u_part3` are kept beside those of `u_part1` and `u_part2` (`FLW-0091`); kept at the south end of their channels, as in `clean-11`, the one of `u_part3` came 73.6 ps after the mean on the routed top.
 
-`signoff/pending` lists the partition's slack and clocks in `clean-11`, the ECO data round's route, the top's missing routed database, and flat timing, which has not run on a routed build of the mended RTL.
+`signoff/pending` lists the top's missing routed database and level check, and flat timing, which has not run on a routed build of the mended RTL.
 
 Open:
 
-- **The partition's ECO data round cannot be routed** after the new clock round on `clean-11`'s partition (`runs/closure_10.rst`): its route stops on `DRT-1231` at `g_link[3].push_data[51]_reg/D`, as in every ECO trial on that database since `clean-11`, and the fall-back route keeps 91 to 93 violations through 64 passes, most of them on M3 within 13 um of the east edge, where the output pins and the new chain of clock buffers stand, and the rest by the SRAMs' edges. Routing the named cell's and its neighbours' nets again, and routing the clock nets too, did not clear them. Which of the round's cells cause them was not found.
-- **The top of the mended RTL** has no routed database from the flow. The new reset-register regions and the top's port-register step were judged only on `clean-11`'s partition views (trials `top-place-edge` to the clock tree, `top-route-pilot` through the ECO clock round on the old regions); the longer reset wires of `u_part0` and `u_part3` round `u_part1` and `u_part2` have not been timed, and whether flat timing into the partitions keeps the +61.5 ps of `clean-10` with the new netlists is not known.
+- **The top of the mended RTL** has no routed database from the flow. The top's stages of build `b12`, on the views of `b12`'s signed-off partition (commit b8da9b0, 12 threads), are not finished: its placement read -12.7 ps and its clock tree stage +38.7 ps of setup at SS in the flow's reports. On `clean-11`'s views with the new reset-register regions (trial `top-route-edge`), the top routed clean in 77 minutes at 8 threads and read -81.9 ps of setup at SS on `6_final`, on the enable of a crossbar lane's clock gate, which the ECO data round's repair took to +10.5 ps before its route; that route stopped on `DRT-1231`, so the top too will take the fall-back route, a whole new route, and the final round. The longer reset wires of `u_part0` and `u_part3` round `u_part1` and `u_part2` have not been timed by sign-off, and whether flat timing into the partitions keeps the +61.5 ps of `clean-10` with the new netlists is not known.
 - The route stage's legalization of repaired cells still misses cells whose names have escaped brackets (`STA-0349`), which then lose their placement padding; it is kept so that the stage's databases repeat, and the ECO stage pads every changed cell.
 - Flat timing reads each SPEF file without `-corner`. With both corners loaded, the reference register of the die ports read 8.6 ps earlier at FF than with a read for each corner, so the check's FF figures may rest on wires other than the FF extraction; reading every file for each corner disturbed the stitched boundary nets, and the read order was left as it is (`runs/closure_9.rst`).
 - The bench's reference model allows a window around the link timer's expiry, which below a `LINK_TIMEOUT` of 8 marks a force as possible on every link; `timeout_sweep` and `timeout_events` turn the model's timer off and force its links in the design's cycle.
@@ -102,4 +99,4 @@ It runs `signoff` on the RTL and bench of both levels (lock, design, bench), pla
 
 ## Build and hand-off
 
-`make signoff THREADS=12` rebuilds both levels from synthesis to the hand-off database of each (`HANDOFF_rsq_part` and `HANDOFF_rsq` in `flow/pnr.mk`, both `7_eco`: the routed database after the scripted ECO stage), on 15 cores (the partition's sessions take 6 threads and the top's up to 12, and a level's layout repeats exactly only at the same count; it has not run end to end at this commit, and the top's route stage alone took about 75 minutes at 6 threads in `clean-11` and trial `top-route-pilot`), writes the views that integration receives (`make views`: GDS, LEF, Liberty at SS, TT and FF, Verilog, SPEF and the SDC of each mode, under `build/views/`), and runs `signoff` on both levels and the project's own checks. The views are described in `doc/integration.rst` and checked with `make check-views`. The ECO stage (`flow/lib/eco_stage.tcl`, `doc/plan.rst`) mends the last misses in two rounds: the clock round buffers far clock sinks, feeds the partition's head-output clock buffer from the clock port and gives port registers more than 45 ps from the mean a buffer fed near them, on the extracted wires of `6_final`, and routes and extracts them (`7_eco_clock`), and the data round mends slew, hold and setup on those wires (`7_eco`); at both levels it routes only the nets that it changed and those of the cells next to them, and falls back to routing every signal net again if the router stops on a pin without access points or leaves violations.
+`make signoff THREADS=12` rebuilds both levels from synthesis to the hand-off database of each (`HANDOFF_rsq_part` and `HANDOFF_rsq` in `flow/pnr.mk`, both `7_eco`: the routed database after the scripted ECO stage), on 15 cores (the partition's sessions take 6 threads and the top's up to 12, and a level's layout repeats exactly only at the same count; it has not run end to end at this commit; the top's route stage alone took about 75 minutes at 6 threads in `clean-11` and trial `top-route-pilot`, and an ECO round's fall-back route about 40 minutes at the partition), writes the views that integration receives (`make views`: GDS, LEF, Liberty at SS, TT and FF, Verilog, SPEF and the SDC of each mode, under `build/views/`), and runs `signoff` on both levels and the project's own checks. The views are described in `doc/integration.rst` and checked with `make check-views`. The ECO stage (`flow/lib/eco_stage.tcl`, `doc/plan.rst`) mends the last misses in three rounds: the clock round buffers far clock sinks, feeds the partition's head-output clock buffer from the clock port and gives port registers more than 45 ps from the mean a buffer fed near them, on the extracted wires of `6_final`, and routes and extracts them (`7_eco_clock`), the data round mends slew, hold and setup on those wires (`7_eco_data`), and the final round mends them again on the data round's wires (`7_eco`); each round routes only the nets that it changed and those of the cells next to them, and falls back to routing every signal net again on a new global route, in a session of its own, if the router stops on a pin without access points or leaves violations.
