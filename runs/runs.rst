@@ -941,6 +941,17 @@ Every run below was made with the scripts of the commit named and the flow's pin
      - 0 (route stage)
      - route stage 77 minutes; the data round's route stopped on ``DRT-1231`` and the trial was stopped in its fall-back (``runs/closure_11.rst``)
      -
+   * - ``flat-spef-corner``
+     - cd2fccb and the next commit (by hand)
+     - flat
+     - flat timing, functional mode, on ``top-route-edge``'s ``6_final`` and ``b12``'s partition ``7_eco``: each SPEF file read once without ``-corner`` against once for each corner, and sessions of one corner
+     -
+     -
+     -
+     -
+     -
+     - read for each corner, both corners give the figures of their one-corner sessions (``runs/closure_12.rst``)
+     -
 
 The synthesis slack of ``rsq`` leaves out every path through the partitions, whose Liberty views did not yet exist. The top's synthesis counts include 1,039 tie cells on the unused feedthrough inputs of ``u_part0`` and ``u_part3``.
 
@@ -972,4 +983,5 @@ Records
 - ``closure_9.rst``: the link timeout's RTL change, the reset registers' regions, the partition's ECO data round on a clock net, and the clean run ``clean-11``
 - ``closure_10.rst``: the partition's head-output clock and the ECO clock round of both levels, the data round's route on the partition of ``clean-11``, the top's route time and its reset registers
 - ``closure_11.rst``: the force's cycle after a good cell of the forced link, the ECO stage's fall-back route, and the build ``b12``
+- ``closure_12.rst``: flat timing's parasitics at each corner, and the top of build ``b12``
 - ``probes/``: the probe scripts that ``closure_7.rst`` cites
