@@ -119,7 +119,10 @@ proc changed_instances {start} {
 # with a site free on either side. With lookup "sta" the padding goes to the cells that
 # get_cells finds by their database names, which misses names with escaped brackets
 # (STA-0349), so such cells are legalized without it; the route stage keeps that lookup, so
-# that its databases repeat. With lookup "db" (the ECO stage) every changed cell is padded.
+# that its databases repeat. With lookup "db" (the ECO stage) every changed cell is padded,
+# and with "none" (the top's route stage) none is: on the top of build b12 the placer stopped
+# with signal 11 in its padding check with either lookup, and legalized without padding
+# (runs/closure_12.rst).
 proc legalize_changed_cells {start {lookup sta}} {
   set changed {}
   set names {}
@@ -131,7 +134,7 @@ proc legalize_changed_cells {start {lookup sta}} {
     foreach inst [dict keys $changed] {
       dpl::set_padding_inst $inst 1 1
     }
-  } elseif {[llength $names] > 0} {
+  } elseif {$lookup ne "none" && [llength $names] > 0} {
     set_placement_padding -instances [get_cells $names] -left 1 -right 1
   }
   set locked {}

@@ -15,5 +15,9 @@ set layer_adjustment 0.25
 # run shows every class of violation while the top's tree is reworked.
 set route_slack_floor 1e9
 set repair_timing_at_route 1
+# the repaired cells are legalized in a session of their own, and without padding
+# (flow/lib/global_route.tcl, flow/lib/eco.tcl)
+set legalize_session own
+set legalize_lookup none
 source flow/lib/global_route.tcl
 source flow/lib/detail_route.tcl
