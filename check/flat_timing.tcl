@@ -35,19 +35,15 @@ read_verilog $::env(PART_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design rsq
 
+set partitions {u_part0 u_part1 u_part2 u_part3}
+foreach instance $partitions {
+  read_spef -path $instance $::env(PART_SPEF)
+}
+read_spef $::env(TOP_SPEF)
+
 # Each level's SPEF holds only its own side of a net that crosses a partition pin, and the
 # top's read replaces the partition side. The stitched nets are read last to put both back.
-# The files are read once for each corner, which gives each corner the figures of a session
-# with that corner alone, as sign-off times it; read once without -corner, both corners'
-# figures differed from such sessions (runs/closure_12.rst).
-set partitions {u_part0 u_part1 u_part2 u_part3}
-foreach corner {ss ff} {
-  foreach instance $partitions {
-    read_spef -corner $corner -path $instance $::env(PART_SPEF)
-  }
-  read_spef -corner $corner $::env(TOP_SPEF)
-  read_spef -corner $corner $::env(STITCH_SPEF)
-}
+read_spef $::env(STITCH_SPEF)
 set stitched 0
 set stream [open $::env(STITCH_SPEF)]
 while {[gets $stream line] >= 0} {

@@ -942,7 +942,7 @@ Every run below was made with the scripts of the commit named and the flow's pin
      - route stage 77 minutes; the data round's route stopped on ``DRT-1231`` and the trial was stopped in its fall-back (``runs/closure_11.rst``)
      -
    * - ``flat-spef-corner``
-     - cd2fccb and the next commit (by hand)
+     - cd2fccb and 115ae0a (by hand)
      - flat
      - flat timing, functional mode, on ``top-route-edge``'s ``6_final`` and ``b12``'s partition ``7_eco``: each SPEF file read once without ``-corner`` against once for each corner, and sessions of one corner
      -
@@ -950,8 +950,41 @@ Every run below was made with the scripts of the commit named and the flow's pin
      -
      -
      -
-     - read for each corner, both corners give the figures of their one-corner sessions (``runs/closure_12.rst``)
+     - read for each corner, each corner keeps only the last file's parasitics (167,957 drivers without, against 2,570); the check reads without ``-corner`` again (``runs/closure_12.rst``)
      -
+   * - ``route-again``
+     - b8da9b0 (by hand)
+     - rsq
+     - ``b12``'s route stage again from ``4_cts`` in a copy of the build (12 threads), beside the build's own second run
+     -
+     -
+     -
+     -
+     -
+     - both stopped with signal 11 in the first legalization after the repairs, as the first run had
+     -
+   * - ``legalize-probe``
+     - 03540f2 (by hand)
+     - rsq
+     - legalization alone of the repaired database of ``b12``'s route stage, fresh sessions of 1 thread
+     -
+     -
+     -
+     -
+     -
+     - signal 11 with padding by either lookup; legalized without padding
+     -
+   * - ``b12`` top route
+     - 03540f2
+     - rsq
+     - route stage: repairs of the 18:48 run, then the stage's own session from the repaired database (12 threads)
+     - +3.3 (global route, with margins)
+     - 0
+     - +7.5 (FF)
+     - 0 (0.25)
+     -
+     - 589,325 um of global route
+     - 45,333 instances
 
 The synthesis slack of ``rsq`` leaves out every path through the partitions, whose Liberty views did not yet exist. The top's synthesis counts include 1,039 tie cells on the unused feedthrough inputs of ``u_part0`` and ``u_part3``.
 

@@ -56,7 +56,6 @@ Closed so far on the mended RTL:
 - Flat timing also times the paths from die inputs into the partition registers and from those registers to die outputs, in both modes, counted from the mean clock arrival of the top's sign-off (design review D19). It is seen to fail on die ports with budgets of a whole cycle and on die ports without budgets (`make check-flat-timing-bad`, on the placed databases of `clean-11`), and has not yet run on a routed build.
 - The partition of the mended RTL, build `b12`: SIGNOFF PASS in `rec-part-12` (above), with the cell list, floorplan targets and scan shift passing. The ECO stage's clock round feeds the head outputs' clock buffer from the clock port and gives far port registers buffers fed near them (port skew 114.3 ps in `clean-11`, 43.6 ps in `b12`); an ECO round whose route stops on a pin without access points routes every signal net again in a session of its own, which routed clean where the same route in the stopped session kept 91 violations; and a final round mends the slew misses that such a whole new route brings (32 pins up to 369 ps before it, none after) (`runs/closure_11.rst`).
 - The cycle in which the link timeout's force takes effect at the pins (`doc/interface.rst`, Link timeout) is stated for a good cell of the link that ends in the five cycles before it, and was checked on the RTL of 08c2e8c at `LINK_TIMEOUT` 64, 5, 2, 1 and 0 and `SKID_BEATS` 2 and 8 by a case of the bench not kept in the tree (`runs/closure_11.rst`).
-- Flat timing reads every SPEF file once for each corner, which gives each corner the figures of a session with that corner alone, as sign-off times it; read once without `-corner`, as up to commit cd2fccb, both corners differed from such sessions (trial `flat-spef-corner`, `runs/closure_12.rst`), so the flat timing figures of `clean-7` and `clean-8` below rest on the old reads. The check still rejects every bad input (`make check-flat-timing-bad` on the placed databases of `b12`).
 - The top's placement congestion estimate leaves out the unbuffered clock nets (`GRT-0229`), and the reset registers of `u_part0` and `u_part3` are kept beside those of `u_part1` and `u_part2` (`FLW-0091`); kept at the south end of their channels, as in `clean-11`, the one of `u_part3` came 73.6 ps after the mean on the routed top.
 
 `signoff/pending` lists the top's missing routed database and level check, and flat timing, which has not run on a routed build of the mended RTL.
@@ -65,6 +64,7 @@ Open:
 
 - **The top of the mended RTL** has no routed database from the flow. The top's stages of build `b12`, on the views of `b12`'s signed-off partition (commit b8da9b0, 12 threads), are not finished: its placement read -12.7 ps and its clock tree stage +38.7 ps of setup at SS in the flow's reports. On `clean-11`'s views with the new reset-register regions (trial `top-route-edge`), the top routed clean in 77 minutes at 8 threads and read -81.9 ps of setup at SS on `6_final`, on the enable of a crossbar lane's clock gate, which the ECO data round's repair took to +10.5 ps before its route; that route stopped on `DRT-1231`, so the top too will take the fall-back route, a whole new route, and the final round. The longer reset wires of `u_part0` and `u_part3` round `u_part1` and `u_part2` have not been timed by sign-off, and whether flat timing into the partitions keeps the +61.5 ps of `clean-10` with the new netlists is not known.
 - The route stage's legalization of repaired cells still misses cells whose names have escaped brackets (`STA-0349`), which then lose their placement padding; it is kept so that the stage's databases repeat, and the ECO stage pads every changed cell.
+- Flat timing reads each SPEF file without `-corner`. Read so, the partition's worst FF slacks lay 4 to 5 ps from those of a session with the fast corner alone, so the check's FF figures may lie that far from sign-off's (`runs/closure_9.rst`). Reading every file for each corner (commit 115ae0a) is no cure: each read for a corner replaced the earlier ones, which left 167,957 drivers without parasitics, and it was taken back (`runs/closure_12.rst`).
 - The bench's reference model allows a window around the link timer's expiry, which below a `LINK_TIMEOUT` of 8 marks a force as possible on every link; `timeout_sweep` and `timeout_events` turn the model's timer off and force its links in the design's cycle.
 - The views' setup and hold checks at a partition's inputs carry no derate of the partition's own tree and data path. On the build of `clean-7`, the inputs with a register behind them read 31 to 77 ps better at SS through the views than in flat timing, and the feedthrough inputs up to 20 ps worse (`runs/closure_7.rst`). Flat timing (`make check-flat-timing`) is the check of those paths. The chip's views of `rsq` are written the same way (`doc/integration.rst`).
 - The partition's gated buffer words span the SRAM row, because their registers follow the SRAM's read-data pins, and the tree builder moves each word's clock gate to the centre of its registers, beside the SRAMs; their late port registers are mended at the ECO stage, not by the tree's structure (`runs/closure_4.rst`). The chain head of `scan_in[2]`, a register of such a word, took 12 hold buffers in the flow and keeps 334 ps of hold at SS on the hand-off database of `clean-7`; the over-repair is not removed.
