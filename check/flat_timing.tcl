@@ -171,7 +171,8 @@ foreach clock [lsort -unique [lmap delay $port_delays {lindex $delay 0}]] {
 
 # The arrival properties give the later of the two corners, so one corner's late and early
 # arrivals are read from the pin's paths, whose tag names the corner and the clock.
-proc corner_arrivals {pin clock corner} {
+# With missing_ok, a pin without both arrivals gives an empty list instead of failing the check.
+proc corner_arrivals {pin clock corner {missing_ok 0}} {
   global mode stage
   set arrivals [dict create]
   foreach min_max {max min} {
@@ -185,6 +186,9 @@ proc corner_arrivals {pin clock corner} {
     $iterator finish
   }
   if {[dict size $arrivals] != 2} {
+    if {$missing_ok} {
+      return {}
+    }
     puts "FLAT-TIMING FAIL $mode $stage: [get_full_name $pin] has no $clock arrival at $corner"
     exit 1
   }
@@ -199,7 +203,24 @@ proc reference_port_delays {corner} {
   set references [dict create]
   dict for {clock pins} $mean_pins {
     lassign $pins top_pins part_pins
-    set top_arrivals [lmap pin $top_pins {corner_arrivals $pin $clock $corner}]
+    # In shift mode the test enable of the clock gates is held at 1, and OpenSTA passes no
+    # rising edge through such a gate (ICGx1), so the registers behind the crossbar's lane
+    # gates have no arrival. They are left out of the mean and counted; their paths are not
+    # timed here in that mode.
+    set top_arrivals {}
+    set unclocked {}
+    foreach pin $top_pins {
+      set entry [corner_arrivals $pin $clock $corner 1]
+      if {[llength $entry] == 0} {
+        lappend unclocked [get_full_name $pin]
+      } else {
+        lappend top_arrivals $entry
+      }
+    }
+    if {[llength $top_arrivals] == 0} {
+      puts "FLAT-TIMING FAIL $mode $stage: no top register has a $clock arrival at $corner"
+      exit 1
+    }
     set part_arrivals {}
     foreach loads $part_pins {
       set arrivals [lmap pin $loads {corner_arrivals $pin $clock $corner}]
@@ -212,6 +233,10 @@ proc reference_port_delays {corner} {
     dict set references $clock $pin
     set note [format "%-5s %-2s %s mean %.1f ps over %d top registers and %d partition pins, reference %s (late %.1f ps, early %.1f ps)" \
       $mode $corner $clock $mean [llength $top_arrivals] [llength $part_arrivals] [get_full_name $pin] $late $early]
+    if {[llength $unclocked] > 0} {
+      append note [format "; %d top registers without a %s arrival left out, such as %s" \
+        [llength $unclocked] $clock [lindex $unclocked 0]]
+    }
     puts $note
     set stream [open $report a]
     puts $stream $note
