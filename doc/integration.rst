@@ -5,7 +5,7 @@ RSQ is delivered as one hard block, ``rsq``, of 565.056 x 172.53 um. It contains
 
 Both levels are signed off: ``signoff`` gives SIGNOFF PASS for ``rsq_part`` and for ``rsq`` (levels included), and the project's own checks pass, on the build of ``clean-7``, one ``make signoff`` from a clean checkout of commit 55d0329 (``runs/closure_6.rst``), which is release 2.1 (``runs/release_2_1.rst``: ``signoff --release`` passes at both levels). Its partition is that of release 2.0 (``clean-6``) byte for byte, so figures of the partition that name ``clean-6`` hold for it. The views and every figure below come from that build unless a figure names another run. Figures that rest on a partition abstract or on the typical-only SRAM views are marked as estimates. The points that the chip team should weigh are listed at the end of these notes.
 
-The RTL of release 2.1 has two faults of the link timeout that commit 08c2e8c mends (``design_review.rst``, C6 and C7): a good data cell of the epoch judged in the cycle in which its link is forced can be left in the queue when the epoch advances, which stops that link, and a ``LINK_TIMEOUT`` below 5 counts two to six ``LINK_TIMEOUT_EVENTS`` for one forced link. No setting avoids the first fault on release 2.1, and its event count is exact only at a ``LINK_TIMEOUT`` of 5 or more. No build of the mended RTL passes sign-off at both levels yet: the partition of build ``b12`` (ECO stage of commit b8da9b0) passes it, and no top has been routed on that partition's views, so no views of the mended RTL are for hand-off (``runs/closure_11.rst``).
+The RTL of release 2.1 has two faults of the link timeout that commit 08c2e8c mends (``design_review.rst``, C6 and C7): a good data cell of the epoch judged in the cycle in which its link is forced can be left in the queue when the epoch advances, which stops that link, and a ``LINK_TIMEOUT`` below 5 counts two to six ``LINK_TIMEOUT_EVENTS`` for one forced link. No setting avoids the first fault on release 2.1, and its event count is exact only at a ``LINK_TIMEOUT`` of 5 or more. Build ``b12`` of the mended RTL passes sign-off at both levels (``rec-part-12`` and ``rec-top-12``, SIGNOFF PASS) and every project check but one: flat timing misses hold at FF by 1.4 ps from the die input ``link_data[256]`` into ``u_part1``, so until it is mended that input needs 1.4 ps more minimum delay outside RSQ than the functional SDC's budget of 0 ps (``signoff/pending``, ``runs/closure_12.rst``). Its views (``make views`` on ``b12``) are those of the mended RTL, but no release has been cut from them: ``signoff --release`` has not run on ``b12``, and the figures below are those of ``clean-7`` unless ``b12`` is named.
 
 Views
 -----

@@ -985,6 +985,28 @@ Every run below was made with the scripts of the commit named and the flow's pin
      -
      - 589,325 um of global route
      - 45,333 instances
+   * - ``b12`` top final and ECO
+     - 03540f2
+     - rsq
+     - ``6_final``; ECO clock round (1 buffer, 36 nets); data round (24 slew and 436 hold buffers, 7,833 nets, no fall-back); final round (29 hold buffers, 843 nets) to ``7_eco`` (12 threads)
+     - +100.5 (``6_final``), +10.4 (``7_eco``)
+     - 0
+     - -1.6 (FF, ``6_final``), +12.0 (FF, ``7_eco``)
+     -
+     - 0 (each round)
+     - ``runs/closure_12.rst``
+     - 543,189 instances with fill
+   * - ``rec-top-12``
+     - e7b75bd
+     - rsq
+     - ``signoff run signoff/rsq.toml -j 8 --record`` on ``b12``'s ``7_eco``
+     - +94.7 (SS)
+     -
+     - +12.0 (FF)
+     -
+     - 0
+     - SIGNOFF PASS rsq, 29 checks; port skew 34.3 ps, clock-pin slew 23.0 ps, static drop 1.26%, 212.7 mW
+     -
 
 The synthesis slack of ``rsq`` leaves out every path through the partitions, whose Liberty views did not yet exist. The top's synthesis counts include 1,039 tie cells on the unused feedthrough inputs of ``u_part0`` and ``u_part3``.
 
@@ -1001,7 +1023,7 @@ Records
 - ``route_top.rst`` also holds the top's first routed pass
 - ``ir_top.rst``: the top's static drop and the grid that followed, judged by estimate
 - ``closure_part.rst`` and ``closure_top.rst``: the second pass of both levels, their ECO stages and sign-off runs
-- ``signoff_rsq_part.txt`` and ``signoff_rsq.txt``: excerpts of the sign-off runs of the partition of build ``b12`` (``rec-part-12``) and of the top of the clean run ``clean-8``
+- ``signoff_rsq_part.txt`` and ``signoff_rsq.txt``: excerpts of the record runs of both levels of build ``b12`` (``rec-part-12`` and ``rec-top-12``)
 - ``mutants.rst``: the surviving mutants of both levels and why each survives
 - ``closure_3.rst``: the clean rebuilds, the fixes of the global-route stage, and the trials after the release
 - ``release_1_0.rst``: release 1.0, its ``make signoff`` run and the release runs of both levels

@@ -1,20 +1,21 @@
 name,figure,value
 rsq,bench_cells_out_per_cycle,2
+rsq,bench_data_change_cycles,13
 rsq,bench_dropped_cells,0
 rsq,bench_marker_latency_cycles,13
-rsq,cell_area_um2,4886.85
+rsq,cell_area_um2,5273.57
 rsq,core_area_um2,95900.6
 rsq,die_area_um2,97489.1
 rsq,excepted_endpoints,8
 rsq,exceptions,8
-rsq,hold_slack_ns,0.00762
+rsq,hold_slack_ns,0.011964
 rsq,max_delays_ns,8.528
 rsq,period_ns,1.176
-rsq,power_mw,212.204
-rsq,setup_slack_ns,0.031815
-rsq,synth_cells,22273
-rsq,timed_endpoints,31770
-rsq,wire_length_um,463633
+rsq,power_mw,212.669
+rsq,setup_slack_ns,0.094715
+rsq,synth_cells,22364
+rsq,timed_endpoints,31834
+rsq,wire_length_um,521919
 rsq_part,bench_cells_out_per_cycle,2
 rsq_part,bench_data_change_cycles,13
 rsq_part,bench_dropped_cells,0
