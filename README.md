@@ -8,7 +8,7 @@ RSQ queues the cells of the 16 fabric links of an 800 Gb/s fabric interface chip
 
 **Release 2.1, the build of `clean-7`** (commit 55d0329), is the last build at SIGNOFF PASS at both levels with `signoff --release` passed and every project check passed (`runs/closure_6.rst`, `runs/release_2_1.rst`). Its RTL has two faults of the link timeout that commit 08c2e8c mends (design review C6 and C7): a good data cell of the epoch judged in the cycle in which its link is forced could be left behind by the epoch and stop its link, and a `LINK_TIMEOUT` below 5 counted several timeout events for one forced link.
 
-**On the mended RTL, build `b12` is signed off at both levels.** Build `b12` (`runs/closure_11.rst`, `runs/closure_12.rst`) holds both levels of the RTL of 08c2e8c. The partition's stages up to `6_final` are those of the clean run `clean-11` (flow of 4603223, whose inputs to those stages are unchanged since), and its ECO stage ran with the scripts of commit b8da9b0; the top's stages ran on the signed-off partition's views, up to `4_cts` with the flow of b8da9b0 and from its route stage on with that of commit 03540f2 (12 threads). The partition's record run `rec-part-12` gives **SIGNOFF PASS rsq_part**, 28 checks pass. The top's record run `rec-top-12` (`signoff run signoff/rsq.toml --record` at commit e7b75bd) gives ****SIGNOFF PASS rsq**, 29 checks pass (levels included)**. `b12` was not one `make signoff` from a clean checkout (`runs/closure_12.rst` says which stages ran how), and `signoff --release` has not run on it. Flat timing, the project's check of the paths that the views leave out, misses hold by 1.4 ps at FF on one die input into a partition (`signoff/pending`).
+**On the mended RTL, build `b12` is signed off at both levels.** Build `b12` (`runs/closure_11.rst`, `runs/closure_12.rst`) holds both levels of the RTL of 08c2e8c. The partition's stages up to `6_final` are those of the clean run `clean-11` (flow of 4603223, whose inputs to those stages are unchanged since), and its ECO stage ran with the scripts of commit b8da9b0; the top's stages ran on the signed-off partition's views, up to `4_cts` with the flow of b8da9b0 and from its route stage on with that of commit 03540f2 (12 threads). The partition's record run `rec-part-12` gives **SIGNOFF PASS rsq_part**, 28 checks pass. The top's record run `rec-top-12` (`signoff run signoff/rsq.toml --record` at commit e7b75bd) gives **SIGNOFF PASS rsq**, 29 checks pass (levels included). `b12` was not one `make signoff` from a clean checkout (`runs/closure_12.rst` says which stages ran how), and `signoff --release` has not run on it. Flat timing, the project's check of the paths that the views leave out, misses hold by 1.4 ps at FF on one die input into a partition (`signoff/pending`).
 
 - `rsq_part` in `b12` (`rec-part-12`): SIGNOFF PASS. Setup +13.9 ps at SS, hold +12.0 ps at FF, port registers within 43.6 ps of the mean clock arrival against 58.8 ps, clock-pin slew 38.2 ps, data pin slew at most 189.4 ps, static drop 0.48%, power 38.6 mW, DRC and LVS clean (`runs/signoff_rsq_part.txt`).
 - `rsq` in `b12` (`rec-top-12`): SIGNOFF PASS, 29 checks pass (frozen, antenna, rebuilt and faults not applicable). Setup +94.7 ps at SS (the enable of the crossbar lane gate `u_xbar.gen_lane[0].u_lane_gate.u_icg`), hold +12.0 ps at FF, port registers within 34.3 ps of the mean, clock-pin slew 23.0 ps, data pin slew at most 185.3 ps, DRC and LVS clean, static drop 1.26% (VDD) and 0.80%, power 212.7 mW with the four partitions (`runs/signoff_rsq.txt`).
@@ -65,7 +65,7 @@ Closed so far on the mended RTL:
 
 Open:
 
-- **Flat timing on `b12`** misses hold at FF by 1.4 ps from the die input `link_data[256]` (bit 0 of link 8) to `u_part1/g_link[0].push_data[0]_reg/D`, +72.7 ps at SS; the top's sign-off sees that input only through the partition view's hold arc, which passes. The path has not been mended. The figure lies within the check's few picoseconds of weakness at FF (next item but two), so it is listed rather than judged either way (`runs/closure_12.rst`).
+- **Flat timing on `b12`** misses hold at FF by 1.4 ps from the die input `link_data[256]` (bit 0 of link 4) to `u_part1/g_link[0].push_data[0]_reg/D`, +72.7 ps at SS; the top's sign-off sees that input only through the partition view's hold arc, which passes. The path has not been mended. The figure lies within the check's few picoseconds of weakness at FF (the item on flat timing's SPEF reads below), so it is listed rather than judged either way (`runs/closure_12.rst`).
 - In shift mode, 3,202 of the top's 6,357 registers sit behind the crossbar lane gates, whose test enable the shift SDC holds at 1. OpenSTA passes no rising edge through such a gate, so flat timing leaves those registers out of the die ports' mean and does not time their paths in that mode (commit e7b75bd). `signoff` times them.
 - The top's route stage legalizes its repaired cells with no padding: with one site of padding, the placer stopped with signal 11 in its padding check on `b12`'s top, whatever the session, and legalized cleanly without it (`runs/closure_12.rst`). The route stage's full detailed route finds access points for every cell, and the ECO stage still pads every changed cell.
 - `b12` is not the output of one `make signoff` from a clean checkout: the partition's stages up to `6_final` are `clean-11`'s, the partition's final ECO round is trial `eco-part-final-round`, and the top's route stage was started again by hand from its saved repaired database after the change of commit 03540f2. `signoff --release` has not run on `b12`, so the last release stays 2.1.
