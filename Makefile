@@ -98,7 +98,7 @@ ci-bench:
 	signoff run signoff/rsq_part.toml --only $(CI_CHECKS) --out $(CI_OUT)/rsq_part -j $(THREADS)
 	signoff run signoff/rsq.toml --only $(CI_CHECKS) --out $(CI_OUT)/rsq -j $(THREADS)
 
-ci-flow: place-rsq_part check-floorplan-rsq_part check-floorplan-bad check-cells check-cells-bad check-four-state check-four-state-bad
+ci-flow: place-rsq_part check-floorplan-rsq_part check-floorplan-bad check-cells check-cells-bad check-four-state check-four-state-bad check-bench-bad
 
 # the top's early run reads the partition's views, which CI makes from the placed partition
 ci-early: place-rsq_part synth-rsq

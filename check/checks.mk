@@ -43,6 +43,35 @@ check-four-state-bad: check/four_state.sv $(RTL_rsq) tests/cases/four_state_bval
 	@grep -q "s_axi_bvalid is x" $(CHECKS)/four_state_bad/four_state.log
 	@echo "check-four-state-bad: unreset write response rejected"
 
+# The bench built by Verilator: the core_reset run must pass on the RTL and fail with the reset
+# of judged_version_old removed, where a version-old cell judged as the reset reaches the
+# partitions leaves a VERSION_OLD event after the reset.
+BENCH_MODELS := tests/cases/icg_model.sv tb/fakeram_256x128.v tb/fakeram_256x64.v
+BENCH_TB := tb/rsq_model.sv tb/rsq_tb.sv
+
+# rtl files, folder
+define bench_run
+	@rm -rf $(2) && mkdir -p $(2)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module rsq_tb \
+		-j $(THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --output-groups $(THREADS) --output-split-cfuncs 1000 -Mdir $(2)/obj -o bench $(BENCH_MODELS) $(1) $(BENCH_TB) > $(2)/build.log 2>&1 \
+		|| { tail -n 20 $(2)/build.log; echo "BENCH FAIL: build error"; exit 1; }
+	timeout 120 $(2)/obj/bench +verilator+seed+1 +test=core_reset +period_ns=1.176 > $(2)/core_reset.log 2>&1; \
+		echo "exit $$?" >> $(2)/core_reset.log
+endef
+
+.PHONY: check-bench-bad
+check-bench-bad: $(BENCH_MODELS) $(BENCH_TB) $(RTL_rsq) tests/cases/version_old_no_reset.patch
+	$(call bench_run,$(RTL_rsq),$(CHECKS)/bench_good)
+	@tail -n 1 $(CHECKS)/bench_good/core_reset.log | grep -qx "exit 0"
+	@grep -q "^BENCH PASS" $(CHECKS)/bench_good/core_reset.log
+	@rm -rf $(CHECKS)/bench_bad_rtl && mkdir -p $(CHECKS)/bench_bad_rtl/rtl
+	cp rtl/rsq_version.sv $(CHECKS)/bench_bad_rtl/rtl/
+	patch -s -p1 -d $(CHECKS)/bench_bad_rtl < tests/cases/version_old_no_reset.patch
+	$(call bench_run,$(subst rtl/rsq_version.sv,$(CHECKS)/bench_bad_rtl/rtl/rsq_version.sv,$(RTL_rsq)),$(CHECKS)/bench_bad)
+	@grep -q "^BENCH FAIL" $(CHECKS)/bench_bad/core_reset.log
+	@grep -q "VERSION_OLD reads 1, expected 0" $(CHECKS)/bench_bad/core_reset.log
+	@echo "check-bench-bad: the RTL passes core_reset; judged_version_old without its reset fails it"
+
 # scan shift simulation
 # The kit has Verilog models for RVT only, so the LVT and SLVT cells are renamed copies. Every
 # flop output gets 10 ps, because the clock trees have no delay in this simulation and a flop

@@ -867,14 +867,16 @@ module rsq_tb;
     monitor_on = 1;
   endtask
 
-  // core_rst_n alone; link stimulus stops at the pin and starts again after the reset
-  task automatic core_reset(int length, bit odd);
+  // core_rst_n alone; link stimulus stops carry cycles after the pin (at the pin by default)
+  // and starts again after the reset
+  task automatic core_reset(int length, bit odd, int carry = 0);
     int waited;
     @(negedge core_clk);
     core_rst_n = 0;
     core_reset_low = 1;
     core_fall_cycle = cycle;
     model.core_reset_assert();
+    wait_cycles(carry);
     for (int k = 0; k < LINKS; k++) begin
       traffic_on[k] = 0;
       marker_pending[k] = 0;
@@ -1719,6 +1721,64 @@ module rsq_tb;
     check_registers();
     traffic(850, 30);
     version_change(100);
+    wait_cycles(40);
+
+    // Cells judged while the reset is still on its way to the partitions: each link sends
+    // back-to-back cells of one error kind from a start of 0 to 7 beats (k mod 8), so in
+    // every cycle one link of each group of eight judges a cell of its kind, at the
+    // partitions' first reset edge too. The links run on for 10 cycles after the pin, and
+    // every counter must read zero after the reset (doc/interface.rst, Clocks and resets).
+    schedule_change(30, 16'h8000, '0);
+    wait_passed(16'h7FFF, 500);
+    traffic_stop();
+    wait_cycles(20);
+    for (int round = 0; round < 3; round++) begin
+      logic [3:0] version;
+      version = model.epoch;
+      for (int k = 0; k < LINKS; k++) begin
+        push_gap(k, k % 8);
+        repeat (3) begin
+          case (round)
+            // links 0 to 7 are past the epoch: VERSION_OLD; links 8 to 15: VERSION_WINDOW
+            0: push_cell(k, k < 8 ? make_cell(CELL_IDLE, version, 0, k) : make_cell(CELL_IDLE, 4'(version + 3), 0, k));
+            // CRC_DATA and CRC_CONTROL
+            1: push_cell(k, corrupt(make_cell(k < 8 ? CELL_DATA : CELL_IDLE, version, pick_group(), k)));
+            // FRAMING: good reserved cells, and beats without a start of cell
+            default: begin
+              if (k < 8)
+                push_cell(k, make_cell(CELL_RESERVED, version, 0, k));
+              else
+                push_beats(k, make_cell(CELL_IDLE, version, 0, k), 1, 7, 0);
+            end
+          endcase
+        end
+      end
+      wait_cycles(8);
+      core_reset(12, round % 2, 10);
+      check_registers();
+    end
+
+    // QUEUE_FULL: every queue full with no credit left, then data cells that find no slot
+    traffic(850, 30);
+    exhaust_credits();
+    traffic_stop();
+    wait_cycles(30);
+    for (int k = 0; k < LINKS; k++)
+      repeat (QUEUE_CELLS - model.occupancy(k))
+        push_cell(k, make_cell(CELL_DATA, model.epoch, pick_group(), k));
+    while (!links_empty())
+      @(negedge core_clk);
+    wait_cycles(20);
+    for (int k = 0; k < LINKS; k++) begin
+      push_gap(k, k % 8);
+      repeat (3)
+        push_cell(k, make_cell(CELL_DATA, model.epoch, pick_group(), k));
+    end
+    wait_cycles(8);
+    core_reset(12, 1, 10);
+    check_registers();
+    release_credits();
+    traffic(850, 30);
     wait_cycles(40);
   endtask
 

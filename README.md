@@ -40,8 +40,8 @@ The flat timing figures of `clean-7` inside each level come from the later check
 | cells off the approved list | none | none; both levels also in `b12` | `clean-7`, `clean-8` and `b12` |
 | SLVT share | 28% | rsq_part 10.7% synthesized and 5.9% routed in `b12` (11.4% and 6.2% in `clean-7` and `clean-8`); rsq 11.9% and 6.6% in `b12` (12.4% and 6.3% before) | `b12`, `clean-7` and `clean-8` |
 | outline | rsq_part 16,100 um2, rsq 97,500 um2 | 16,096 um2 and 97,489 um2 | `clean-7` and `clean-8` |
-| RTL coverage | 90% lines and branches | rsq_part 100% and 100%; rsq 99.5% and 98.3% | `rec-part-12` and the bench runs of 7e084e2 (`runs/mutants.rst`) |
-| mutants | 85% of 30, 70% of 20 in control logic | rsq_part 86.7% and 95%; rsq 96.7% and 95%; every survivor is recorded in `runs/mutants.rst` | `rec-part-12` and the bench runs of 7e084e2 |
+| RTL coverage | 90% lines and branches | rsq_part 100% and 100%; rsq 99.5% and 98.3% | `rec-part-12`, the bench runs of 7e084e2, and again with the reset rounds of `core_reset` (`runs/mutants.rst`) |
+| mutants | 85% of 30, 70% of 20 in control logic | rsq_part 86.7% and 95%; rsq 96.7% and 95%; every survivor is recorded in `runs/mutants.rst` | `rec-part-12`, the bench runs of 7e084e2, and again with the reset rounds of `core_reset` (`runs/mutants.rst`) |
 
 ## RTL freeze
 
@@ -58,6 +58,7 @@ Closed so far on the mended RTL:
 - Flat timing also times the paths from die inputs into the partition registers and from those registers to die outputs, in both modes, counted from the mean clock arrival of the top's sign-off (design review D19). It is seen to fail on die ports with budgets of a whole cycle and on die ports without budgets (`make check-flat-timing-bad`, on the placed databases of `clean-11` and `b12`). On the hand-off databases of `b12` these groups pass in shift mode and all but one in functional mode (below).
 - The partition of the mended RTL, build `b12`: SIGNOFF PASS in `rec-part-12` (above), with the cell list, floorplan targets and scan shift passing. The ECO stage's clock round feeds the head outputs' clock buffer from the clock port and gives far port registers buffers fed near them (port skew 114.3 ps in `clean-11`, 43.6 ps in `b12`); an ECO round whose route stops on a pin without access points routes every signal net again in a session of its own, which routed clean where the same route in the stopped session kept 91 violations; and a final round mends the slew misses that such a whole new route brings (32 pins up to 369 ps before it, none after) (`runs/closure_11.rst`).
 - The top of the mended RTL, build `b12`: routed by the flow on the signed-off partition's views, with no fall-back route in its ECO stage; SIGNOFF PASS in `rec-top-12` (above), its levels check included. Every own check ran on `b12`: cell list, floorplan targets, scan shift of both levels, the views' early derate, four-state and the view sessions pass.
+- A cell judged while the core reset is on its way to the partitions leaves no event after the reset: the bench's `core_reset` run ends with four core resets over back-to-back error cells of every kind, ending on every cycle of a cell, and checks that every counter reads zero after each. The reset of `judged_version_old` removed, `VERSION_OLD` reads 1 and the run fails (`make check-bench-bad`, in CI); so it does with any other judgement or event register's reset removed, but for `event_commit` (`runs/mutants.rst`).
 - The cycle in which the link timeout's force takes effect at the pins (`doc/interface.rst`, Link timeout) is stated for a good cell of the link that ends in the five cycles before it, and was checked on the RTL of 08c2e8c at `LINK_TIMEOUT` 64, 5, 2, 1 and 0 and `SKID_BEATS` 2 and 8 by a case of the bench not kept in the tree (`runs/closure_11.rst`).
 - The top's placement congestion estimate leaves out the unbuffered clock nets (`GRT-0229`), and the reset registers of `u_part0` and `u_part3` are kept beside those of `u_part1` and `u_part2` (`FLW-0091`); kept at the south end of their channels, as in `clean-11`, the one of `u_part3` came 73.6 ps after the mean on the routed top.
 
@@ -101,7 +102,7 @@ The test command, which CI runs through `.ci/run`:
 
     make -j 2 ci THREADS=6
 
-It runs `signoff` on the RTL and bench of both levels (lock, design, bench), places the partition through the floorplan and placement checks, rejects the bad inputs of the project's own checks, and runs `signoff --early` on the placed partition and the synthesized top. `make signoff` is the whole rebuild and sign-off run, outside CI.
+It runs `signoff` on the RTL and bench of both levels (lock, design, bench, coverage, mutants), places the partition through the floorplan and placement checks, rejects the bad inputs of the project's own checks (among them the bench's `core_reset` run on the RTL with the reset of `judged_version_old` removed, `make check-bench-bad`), and runs `signoff --early` on the placed partition and the synthesized top. `make signoff` is the whole rebuild and sign-off run, outside CI.
 
 ## Build and hand-off
 
