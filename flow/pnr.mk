@@ -1,5 +1,5 @@
-# Each level caps its sessions' threads in its setup.tcl (the partition at 6, the top at 12),
-# and a level's layout repeats exactly only at the same count.
+# Each level sets its sessions' threads in its setup.tcl (the partition at most 6, the top 12
+# whatever THREADS is), since a level's layout repeats exactly only at the same count.
 PNR_THREADS := $(THREADS)
 # the stage that each level hands off: its views, GDS and netlist come from this database
 HANDOFF_rsq_part ?= 7_eco

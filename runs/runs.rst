@@ -1007,6 +1007,28 @@ Every run below was made with the scripts of the commit named and the flow's pin
      - 0
      - SIGNOFF PASS rsq, 29 checks; port skew 34.3 ps, clock-pin slew 23.0 ps, static drop 1.26%, 212.7 mW
      -
+   * - ``clean-12``
+     - 06158ec and this commit's top thread count
+     - rsq_part
+     - clean ``make signoff`` to ``7_eco`` (6 threads)
+     - +12.9 (flow)
+     -
+     - +12.0 (FF)
+     - 0 (global route)
+     - 0
+     - every stage's figures those of ``b12`` (``runs/closure_13.rst``)
+     - 59.7%
+   * - ``part-c13``
+     - 7bc95a8 bench
+     - rsq_part
+     - ``signoff run signoff/rsq_part.toml -j 3`` on ``clean-12``'s ``7_eco``
+     - +13.9 (SS)
+     -
+     - +12.0 (FF)
+     -
+     - 0
+     - SIGNOFF PASS rsq_part, 29 checks, record 18 of 18; the figures of ``rec-part-12``
+     -
 
 The synthesis slack of ``rsq`` leaves out every path through the partitions, whose Liberty views did not yet exist. The top's synthesis counts include 1,039 tie cells on the unused feedthrough inputs of ``u_part0`` and ``u_part3``.
 
@@ -1039,4 +1061,5 @@ Records
 - ``closure_10.rst``: the partition's head-output clock and the ECO clock round of both levels, the data round's route on the partition of ``clean-11``, the top's route time and its reset registers
 - ``closure_11.rst``: the force's cycle after a good cell of the forced link, the ECO stage's fall-back route, and the build ``b12``
 - ``closure_12.rst``: flat timing's parasitics at each corner, and the top of build ``b12``
+- ``closure_13.rst``: the clean run ``clean-12`` after a clean ``make signoff`` of 06158ec failed at the top, and the top's thread count
 - ``probes/``: the probe scripts that ``closure_7.rst`` cites

@@ -1,9 +1,11 @@
 set design rsq
 set build_dir build/rsq
 set sdc flow/rsq/func.sdc
-# The top takes up to 12 threads: its detailed routing took 48 minutes at 6 (trial
-# top-route-pilot, runs/closure_10.rst).
-set threads [expr {min($::env(THREADS), 12)}]
+# The top's sessions take 12 threads whatever THREADS is, since its layout repeats only at
+# one thread count: the signed-off top of build b12 ran at 12, and with up to THREADS a
+# make signoff at the Makefile's default of 8 ran it at 8. Its detailed routing took 48
+# minutes at 6 (trial top-route-pilot, runs/closure_10.rst).
+set threads 12
 
 set corners {ss}
 set macro_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef build/rsq_part/rsq_part.lef]

@@ -10,6 +10,8 @@ RSQ queues the cells of the 16 fabric links of an 800 Gb/s fabric interface chip
 
 **On the mended RTL, build `b12` is signed off at both levels.** Build `b12` (`runs/closure_11.rst`, `runs/closure_12.rst`) holds both levels of the RTL of 08c2e8c. The partition's stages up to `6_final` are those of the clean run `clean-11` (flow of 4603223, whose inputs to those stages are unchanged since), and its ECO stage ran with the scripts of commit b8da9b0; the top's stages ran on the signed-off partition's views, up to `4_cts` with the flow of b8da9b0 and from its route stage on with that of commit 03540f2 (12 threads). The partition's record run `rec-part-12` gives **SIGNOFF PASS rsq_part**, 28 checks pass. The top's record run `rec-top-12` (`signoff run signoff/rsq.toml --record` at commit e7b75bd) gives **SIGNOFF PASS rsq**, 29 checks pass (levels included). `b12` was not one `make signoff` from a clean checkout (`runs/closure_12.rst` says which stages ran how), and `signoff --release` has not run on it. Flat timing, the project's check of the paths that the views leave out, misses hold by 1.4 ps at FF on one die input into a partition (`signoff/pending`).
 
+**A clean `make signoff` has not yet given `b12`'s top.** A clean `make signoff` of commit 06158ec failed at the top on data pin slew (82 pins over 200 ps at SS, worst 326.8 ps) and on the record's setup figure (+57.5 ps against +94.7 ps); both items are listed in `signoff/pending`. At that commit the top's sessions took the Makefile's default of 8 threads, where `b12`'s ran at 12; from this commit they take 12 whatever `THREADS` is (`flow/rsq/setup.tcl`). The clean run `clean-12`, with this flow, repeated `b12`'s partition exactly: its sign-off run `part-c13` gives SIGNOFF PASS rsq_part, 29 checks, the record met with `rec-part-12`'s figures. Its top repeated `b12`'s placement and clock tree figures and parted from `b12` in the route stage's first repair; it has no sign-off run (`runs/closure_13.rst`).
+
 - `rsq_part` in `b12` (`rec-part-12`): SIGNOFF PASS. Setup +13.9 ps at SS, hold +12.0 ps at FF, port registers within 43.6 ps of the mean clock arrival against 58.8 ps, clock-pin slew 38.2 ps, data pin slew at most 189.4 ps, static drop 0.48%, power 38.6 mW, DRC and LVS clean (`runs/signoff_rsq_part.txt`).
 - `rsq` in `b12` (`rec-top-12`): SIGNOFF PASS, 29 checks pass (frozen, antenna, rebuilt and faults not applicable). Setup +94.7 ps at SS (the enable of the crossbar lane gate `u_xbar.gen_lane[0].u_lane_gate.u_icg`), hold +12.0 ps at FF, port registers within 34.3 ps of the mean, clock-pin slew 23.0 ps, data pin slew at most 185.3 ps, DRC and LVS clean, static drop 1.26% (VDD) and 0.80%, power 212.7 mW with the four partitions (`runs/signoff_rsq.txt`).
 - Own checks on `b12`: cell list and SLVT share (5.9% and 6.6% routed), floorplan targets, scan shift through every chain of both levels, the partition views' early derate, four-state and the 12 view sessions pass; flat timing passes its 44 group checks in shift mode and fails 1 of 44 in functional mode (hold -1.4 ps at FF from `link_data[256]` into `u_part1`).
@@ -62,13 +64,14 @@ Closed so far on the mended RTL:
 - The cycle in which the link timeout's force takes effect at the pins (`doc/interface.rst`, Link timeout) is stated for a good cell of the link that ends in the five cycles before it, and was checked on the RTL of 08c2e8c at `LINK_TIMEOUT` 64, 5, 2, 1 and 0 and `SKID_BEATS` 2 and 8 by a case of the bench not kept in the tree (`runs/closure_11.rst`).
 - The top's placement congestion estimate leaves out the unbuffered clock nets (`GRT-0229`), and the reset registers of `u_part0` and `u_part3` are kept beside those of `u_part1` and `u_part2` (`FLW-0091`); kept at the south end of their channels, as in `clean-11`, the one of `u_part3` came 73.6 ps after the mean on the routed top.
 
-`signoff/pending` lists the one flat timing miss of `b12`.
+`signoff/pending` lists the one flat timing miss of `b12` and the two items of the top that a clean `make signoff` of 06158ec failed.
 
 Open:
 
 - **Flat timing on `b12`** misses hold at FF by 1.4 ps from the die input `link_data[256]` (bit 0 of link 4) to `u_part1/g_link[0].push_data[0]_reg/D`, +72.7 ps at SS; the top's sign-off sees that input only through the partition view's hold arc, which passes. The path has not been mended. The figure lies within the check's few picoseconds of weakness at FF (the item on flat timing's SPEF reads below), so it is listed rather than judged either way (`runs/closure_12.rst`).
 - In shift mode, 3,202 of the top's 6,357 registers sit behind the crossbar lane gates, whose test enable the shift SDC holds at 1. OpenSTA passes no rising edge through such a gate, so flat timing leaves those registers out of the die ports' mean and does not time their paths in that mode (commit e7b75bd). `signoff` times them.
 - The top's route stage legalizes its repaired cells with no padding: with one site of padding, the placer stopped with signal 11 in its padding check on `b12`'s top, whatever the session, and legalized cleanly without it (`runs/closure_12.rst`). The route stage's full detailed route finds access points for every cell, and the ECO stage still pads every changed cell.
+- **A clean `make signoff` at the top** (`signoff/pending`: `rsq:electrical`, `rsq:record`): the clean run of 06158ec missed the slew limit on 82 data pins at SS and read setup 37.2 ps below the record. Whether its thread count alone explains it is not shown: `clean-12`'s top, at 12 threads, parted from `b12`'s in the route stage's first repair (913 slew buffers and 326 resized cells against 942 and 297), so the top's stages do not repeat between clean runs even at one thread count, and the record of a top laid out once may not be met by the next clean run (`runs/closure_13.rst`).
 - `b12` is not the output of one `make signoff` from a clean checkout: the partition's stages up to `6_final` are `clean-11`'s, the partition's final ECO round is trial `eco-part-final-round`, and the top's route stage was started again by hand from its saved repaired database after the change of commit 03540f2. `signoff --release` has not run on `b12`, so the last release stays 2.1.
 - The partition's route stage legalizes its repaired cells with the padding lookup that misses cells whose names have escaped brackets (`STA-0349`), which then lose their placement padding; it is kept so that the partition's stage databases repeat, and the ECO stage pads every changed cell.
 - Flat timing reads each SPEF file without `-corner`. Read so, the partition's worst FF slacks lay 4 to 5 ps from those of a session with the fast corner alone, so the check's FF figures may lie that far from sign-off's (`runs/closure_9.rst`). Reading every file for each corner (commit 115ae0a) is no cure: each read for a corner replaced the earlier ones, which left 167,957 drivers without parasitics, and it was taken back (`runs/closure_12.rst`).
@@ -106,4 +109,4 @@ It runs `signoff` on the RTL and bench of both levels (lock, design, bench, cove
 
 ## Build and hand-off
 
-`make signoff THREADS=12` rebuilds both levels from synthesis to the hand-off database of each (`HANDOFF_rsq_part` and `HANDOFF_rsq` in `flow/pnr.mk`, both `7_eco`: the routed database after the scripted ECO stage), on 15 cores (the partition's sessions take 6 threads and the top's up to 12, and a level's layout repeats exactly only at the same count; it has not run end to end at this commit; the top's route stage alone took about 75 minutes at 6 threads in `clean-11` and trial `top-route-pilot`, and an ECO round's fall-back route about 40 minutes at the partition), writes the views that integration receives (`make views`: GDS, LEF, Liberty at SS, TT and FF, Verilog, SPEF and the SDC of each mode, under `build/views/`), and runs `signoff` on both levels and the project's own checks. The views are described in `doc/integration.rst` and checked with `make check-views`. The ECO stage (`flow/lib/eco_stage.tcl`, `doc/plan.rst`) mends the last misses in three rounds: the clock round buffers far clock sinks, feeds the partition's head-output clock buffer from the clock port and gives port registers more than 45 ps from the mean a buffer fed near them, on the extracted wires of `6_final`, and routes and extracts them (`7_eco_clock`), the data round mends slew, hold and setup on those wires (`7_eco_data`), and the final round mends them again on the data round's wires (`7_eco`); each round routes only the nets that it changed and those of the cells next to them, and falls back to routing every signal net again on a new global route, in a session of its own, if the router stops on a pin without access points or leaves violations.
+`make signoff THREADS=12` rebuilds both levels from synthesis to the hand-off database of each (`HANDOFF_rsq_part` and `HANDOFF_rsq` in `flow/pnr.mk`, both `7_eco`: the routed database after the scripted ECO stage), on 15 cores (the partition's sessions take THREADS threads up to 6 and the top's 12 whatever THREADS is, since a level's layout repeats exactly only at the same count, and `b12` ran at 6 and 12; it has not run end to end at this commit; the top's route stage alone took about 75 minutes at 6 threads in `clean-11` and trial `top-route-pilot`, and an ECO round's fall-back route about 40 minutes at the partition), writes the views that integration receives (`make views`: GDS, LEF, Liberty at SS, TT and FF, Verilog, SPEF and the SDC of each mode, under `build/views/`), and runs `signoff` on both levels and the project's own checks. The views are described in `doc/integration.rst` and checked with `make check-views`. The ECO stage (`flow/lib/eco_stage.tcl`, `doc/plan.rst`) mends the last misses in three rounds: the clock round buffers far clock sinks, feeds the partition's head-output clock buffer from the clock port and gives port registers more than 45 ps from the mean a buffer fed near them, on the extracted wires of `6_final`, and routes and extracts them (`7_eco_clock`), the data round mends slew, hold and setup on those wires (`7_eco_data`), and the final round mends them again on the data round's wires (`7_eco`); each round routes only the nets that it changed and those of the cells next to them, and falls back to routing every signal net again on a new global route, in a session of its own, if the router stops on a pin without access points or leaves violations.
