@@ -226,9 +226,9 @@ For the survivors of 889f3ff no bench check was added, so none had to be seen to
 A lost reset of a judgement register
 ------------------------------------
 
-With the reset of ``judged_version_old`` removed (``rsq_version.sv``, the line ``judged_version_old <= 1'b0;``), every bench run passed until the ``core_reset`` run gained the part below. The register keeps an event of a cell judged in the cycle before the partitions' reset takes hold, and passes it to ``event_version_old`` in the first cycle after that reset ends, when the top's counters are already out of their reset, so ``VERSION_OLD`` reads 1 after a core reset, where ``doc/interface.rst`` (Clocks and resets) gives zero. The partitions' reset lags the pin by three cycles (the two-stage synchronizer and the register of ``partition_reset_n``), and the bench stopped the link stimulus at the pin, so no cell was judged in those cycles.
+A judgement register of ``rsq_version`` without its reset keeps the event of a cell judged in the cycle before the partitions' reset takes hold, and passes it to its event register in the first cycle after that reset ends, when the top's counters are already out of their reset. The counter then reads 1 after a core reset, where ``doc/interface.rst`` (Clocks and resets) gives zero. The partitions' reset lags the pin by three cycles (the two-stage synchronizer and the register of ``partition_reset_n``), so only a cell judged in those cycles shows the fault, and only while the link stimulus runs on past the pin.
 
-``core_reset`` now ends with four more core resets, each over back-to-back cells of one error kind per group of eight links. Link ``k`` starts after ``k mod 8`` idle beats, so the eight links of a group end a cell in every one of the eight cycles of a cell, and the links run on for 10 cycles after the pin. The kinds are a version older than the link (links 0 to 7, after links 0 to 14 have passed) and a version outside the window (links 8 to 15); bad CRC on data and on control cells; good reserved cells and beats with no start of cell (``FRAMING``); and data cells that find every queue full with no credit left (``QUEUE_FULL``). After each reset every counter must read zero.
+The ``core_reset`` run ends with four core resets, each over back-to-back cells of one error kind per group of eight links. Link ``k`` starts after ``k mod 8`` idle beats, so the eight links of a group end a cell in every one of the eight cycles of a cell, and the links run on for 10 cycles after the pin. The kinds are a version older than the link (links 0 to 7, after links 0 to 14 have passed) and a version outside the window (links 8 to 15); bad CRC on data and on control cells; good reserved cells and beats with no start of cell (``FRAMING``); and data cells that find every queue full with no credit left (``QUEUE_FULL``). After each reset every counter must read zero.
 
 A scratch copy of ``rsq_version.sv`` with one reset removed at a time, built as the bench check builds it, gave these results on the ``core_reset`` run (seed 1):
 
@@ -254,4 +254,4 @@ A scratch copy of ``rsq_version.sv`` with one reset removed at a time, built as 
 
 ``make check-bench-bad`` (in CI) builds the bench with Verilator on the RTL and on the RTL with ``tests/cases/version_old_no_reset.patch``, and passes only if ``core_reset`` passes on the first and fails on the second with ``VERSION_OLD reads 1, expected 0``. Its builds take the kit's clock gate from the behavioural model ``tests/cases/icg_model.sv``. ``signoff run signoff/rsq.toml --only lock,design,bench,coverage,mutants -j 6`` and the same for ``signoff/rsq_part.toml`` on the new bench passed all five checks at both levels with the figures of before: at ``rsq`` coverage 99.5% of lines and 98.3% of branches, mutants 29 of 30 and 19 of 20 (survivors 6 and 111); at ``rsq_part`` 100% and 100%, 26 of 30 and 19 of 20 (survivors 14, 21, 27, 28 and 96, as before).
 
-The reason given above for mutant 20 rests on the stimulus that stopped at the pin. With the links running on after the pin, a commit in the cycle before the partitions' reset leaves ``event_commit`` set through that reset, and the top's ``rsq_epoch``, out of its reset one cycle earlier, reads it for one cycle. What that does to the link timers was not looked into; the run above does not catch it.
+The reason given above for mutant 20 holds only for link stimulus that stops at the pin. With the links running on after the pin, a commit in the cycle before the partitions' reset leaves ``event_commit`` set through that reset, and the top's ``rsq_epoch``, out of its reset one cycle earlier, reads it for one cycle. What that does to the link timers was not looked into; the run above does not catch it.

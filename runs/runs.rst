@@ -1029,6 +1029,17 @@ Every run below was made with the scripts of the commit named and the flow's pin
      - 0
      - SIGNOFF PASS rsq_part, 29 checks, record 18 of 18; the figures of ``rec-part-12``
      -
+   * - ``clean-12``
+     - dd5a96b
+     - rsq
+     - clean ``make signoff THREADS=12`` on ``clean-12``'s partition views, to ``6_final``, the ECO clock round and the data round's fall-back route, unfinished (12 threads)
+     - +69.0 (flow)
+     - 0.0
+     - -1.1 (FF)
+     - 0 (global route)
+     - 0
+     - 47 pins over the 200 ps slew limit at ``6_final``; parts from ``b12`` in the route stage's first repair (``runs/closure_13.rst``)
+     - 27.9%
 
 The synthesis slack of ``rsq`` leaves out every path through the partitions, whose Liberty views did not yet exist. The top's synthesis counts include 1,039 tie cells on the unused feedthrough inputs of ``u_part0`` and ``u_part3``.
 

@@ -1,10 +1,9 @@
 set design rsq
 set build_dir build/rsq
 set sdc flow/rsq/func.sdc
-# The top's sessions take 12 threads whatever THREADS is, since its layout repeats only at
-# one thread count: the signed-off top of build b12 ran at 12, and with up to THREADS a
-# make signoff at the Makefile's default of 8 ran it at 8. Its detailed routing took 48
-# minutes at 6 (trial top-route-pilot, runs/closure_10.rst).
+# The top's sessions take 12 threads whatever THREADS is, since a layout repeats only at
+# one thread count and the signed-off top of build b12 ran at 12. Its detailed routing
+# took 48 minutes at 6 (trial top-route-pilot, runs/closure_10.rst).
 set threads 12
 
 set corners {ss}
