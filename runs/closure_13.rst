@@ -33,7 +33,7 @@ The top's flow files are those of ``b12`` but for the thread count, which is 12 
 - ``5_route``: detailed routing 12,051, 2,511, 2,225, 94, 5, 1, 1 and 0 violations in eight passes, 04:06 to about 04:31 UTC (``b12``: 12,794, 2,459, 2,054, 109, 9 and 0 in six).
 - ``6_final`` (flow's report on its extraction): setup +69.0 ps at SS, on the enable of ``u_xbar.gen_lane[0].u_lane_gate.u_icg`` from ``u_xbar.input_valid[3]_reg``; hold +13.7 ps at SS and -1.1 ps at FF; 543,895 instances with fill; 47 pins over the 200 ps slew limit at SS, worst ``place3949/A`` at 232.2 ps (``b12``: +100.5 ps, +13.8 ps, -1.6 ps, 8 pins, worst ``place3949/A`` at 246.5 ps).
 - ECO clock round (04:43 UTC): no clock net over the limit, no port register more than 45 ps from the mean, no net changed, nothing routed.
-- ECO data round (from about 04:45 UTC): 41 slew buffers (41 nets over 185 ps) and 221 hold buffers in two rounds at the 12 ps margin; the route of the 5,045 changed nets stopped on ``DRT-1231`` (``out_cell[356]_reg/SE`` without access point), and the round fell back to routing every signal net again, 40,110 nets on a new global route, in a session of its own (04:57 UTC). ``b12``'s data round made 24 slew and 436 hold buffers and routed 7,833 nets incrementally with no ``DRT-1231``. The fall-back route had not ended when this record was written and is not part of it, so ``clean-12``'s top has no ``7_eco``, no views, no sign-off run and no own checks after the route.
+- ECO data round (from about 04:45 UTC): 41 slew buffers (41 nets over 185 ps) and 221 hold buffers in two rounds at the 12 ps margin; the route of the 5,045 changed nets stopped on ``DRT-1231`` (``out_cell[356]_reg/SE`` without access point), and the round fell back to routing every signal net again, 40,110 nets on a new global route, in a session of its own (04:57 UTC). ``b12``'s data round made 24 slew and 436 hold buffers and routed 7,833 nets incrementally with no ``DRT-1231``. The fall-back route was stopped unfinished at 04:58 UTC, to free the cores for a CI run, so ``clean-12``'s top has no ``7_eco``, no views, no sign-off run and no own checks after the route.
 
 ``runs/rsq_clean12_final.png`` is the stage image of this top's ``6_final`` (``flow/lib/image.tcl``), scaled with the ``convert`` command of ``make pictures``.
 

@@ -1032,7 +1032,7 @@ Every run below was made with the scripts of the commit named and the flow's pin
    * - ``clean-12``
      - dd5a96b
      - rsq
-     - clean ``make signoff THREADS=12`` on ``clean-12``'s partition views, to ``6_final``, the ECO clock round and the data round's fall-back route, unfinished (12 threads)
+     - clean ``make signoff THREADS=12`` on ``clean-12``'s partition views, to ``6_final``, the ECO clock round and the data round's fall-back route, stopped unfinished (12 threads)
      - +69.0 (flow)
      - 0.0
      - -1.1 (FF)

@@ -10,7 +10,7 @@ RSQ queues the cells of the 16 fabric links of an 800 Gb/s fabric interface chip
 
 **On the mended RTL, build `b12` is signed off at both levels.** Build `b12` (`runs/closure_11.rst`, `runs/closure_12.rst`) holds both levels of the RTL of 08c2e8c. The partition's stages up to `6_final` are those of the clean run `clean-11` (flow of 4603223, whose inputs to those stages are unchanged since), and its ECO stage ran with the scripts of commit b8da9b0; the top's stages ran on the signed-off partition's views, up to `4_cts` with the flow of b8da9b0 and from its route stage on with that of commit 03540f2 (12 threads). The partition's record run `rec-part-12` gives **SIGNOFF PASS rsq_part**, 28 checks pass. The top's record run `rec-top-12` (`signoff run signoff/rsq.toml --record` at commit e7b75bd) gives **SIGNOFF PASS rsq**, 29 checks pass (levels included). `b12` was not one `make signoff` from a clean checkout (`runs/closure_12.rst` says which stages ran how), and `signoff --release` has not run on it. Flat timing, the project's check of the paths that the views leave out, misses hold by 1.4 ps at FF on one die input into a partition (`signoff/pending`).
 
-**A clean `make signoff` has not yet given `b12`'s top.** A clean `make signoff` of commit 06158ec failed at the top on data pin slew (82 pins over 200 ps at SS, worst 326.8 ps) and on the record's setup figure (+57.5 ps against +94.7 ps); both items are listed in `signoff/pending`. At that commit the top's sessions took the Makefile's default of 8 threads, where `b12`'s ran at 12; from this commit they take 12 whatever `THREADS` is (`flow/rsq/setup.tcl`). The clean run `clean-12`, with this flow, repeated `b12`'s partition exactly: its sign-off run `part-c13` gives SIGNOFF PASS rsq_part, 29 checks, the record met with `rec-part-12`'s figures. Its top repeated `b12`'s placement and clock tree figures and parted from `b12` in the route stage's first repair; its `6_final` reads setup +69.0 ps at SS and 47 pins over the slew limit, its ECO data round stopped on `DRT-1231` and fell back to a whole new route, and the run ended there, with no sign-off run of its top (`runs/closure_13.rst`).
+**A clean `make signoff` has not yet given `b12`'s top.** A clean `make signoff` of commit 06158ec failed at the top on data pin slew (82 pins over 200 ps at SS, worst 326.8 ps) and on the record's setup figure (+57.5 ps against +94.7 ps); both items are listed in `signoff/pending`. At that commit the top's sessions took the Makefile's default of 8 threads, where `b12`'s ran at 12; from this commit they take 12 whatever `THREADS` is (`flow/rsq/setup.tcl`). The clean run `clean-12`, with this flow, repeated `b12`'s partition exactly: its sign-off run `part-c13` gives SIGNOFF PASS rsq_part, 29 checks, the record met with `rec-part-12`'s figures. Its top repeated `b12`'s placement and clock tree figures and parted from `b12` in the route stage's first repair; its `6_final` reads setup +69.0 ps at SS and 47 pins over the slew limit, its ECO data round stopped on `DRT-1231` and fell back to a whole new route, which was stopped unfinished, so its top has no sign-off run (`runs/closure_13.rst`).
 
 - `rsq_part` in `b12` (`rec-part-12`): SIGNOFF PASS. Setup +13.9 ps at SS, hold +12.0 ps at FF, port registers within 43.6 ps of the mean clock arrival against 58.8 ps, clock-pin slew 38.2 ps, data pin slew at most 189.4 ps, static drop 0.48%, power 38.6 mW, DRC and LVS clean (`runs/signoff_rsq_part.txt`).
 - `rsq` in `b12` (`rec-top-12`): SIGNOFF PASS, 29 checks pass (frozen, antenna, rebuilt and faults not applicable). Setup +94.7 ps at SS (the enable of the crossbar lane gate `u_xbar.gen_lane[0].u_lane_gate.u_icg`), hold +12.0 ps at FF, port registers within 34.3 ps of the mean, clock-pin slew 23.0 ps, data pin slew at most 185.3 ps, DRC and LVS clean, static drop 1.26% (VDD) and 0.80%, power 212.7 mW with the four partitions (`runs/signoff_rsq.txt`).
